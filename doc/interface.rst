@@ -1,0 +1,297 @@
+Alkes-DDC interface
+===================
+
+The block has four clock domains, a 164-bit band input with its enables on the west
+edge, a 32-bit AXI4-Lite register port on the north edge, a 64-bit AXI4-Stream master
+on the east edge and the clock, reset and scan pins on the south edge. This document
+gives what is seen at the ports and in the registers, fully enough to verify the
+block from it. The arithmetic of the data path and the timing of a run are in the
+Alkes-DDC specification, sections Word index and run, and Retune.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - core_clk
+     - 1
+     - in
+     - 
+     - 1.2 GHz core clock from the chip clock unit
+   * - ctl_clk
+     - 1
+     - in
+     - 
+     - 600 MHz, core_clk divided by 2, rising edges aligned with core_clk
+   * - acq_clk
+     - 1
+     - in
+     - 
+     - 800 MHz stream clock, asynchronous
+   * - scan_clk
+     - 1
+     - in
+     - 
+     - 100 MHz shift clock
+   * - core_rst_n, ctl_rst_n, acq_rst_n
+     - 1 each
+     - in
+     - asynchronous
+     - active-low reset of each domain
+   * - band_data
+     - 160
+     - in
+     - core_clk
+     - band ``b`` lane ``l`` bit ``k`` at ``40b + 10l + k``, lane 0 earliest
+   * - band_valid
+     - 4
+     - in
+     - core_clk
+     - band ``b`` carries samples in this word
+   * - band_enable
+     - 4
+     - out
+     - core_clk
+     - band ``b`` is requested from the converter interface
+   * - s_axil_aw*, w*, b*, ar*, r*
+     - 16-bit address, 32-bit data
+     - 
+     - ctl_clk
+     - AXI4-Lite slave, without AxPROT
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tready
+     - 64, 1, 1
+     - out, out, in
+     - acq_clk
+     - AXI4-Stream master, no TLAST
+   * - scan_mode, scan_en
+     - 1 each
+     - in
+     - static, scan_clk
+     - scan_mode selects scan_clk for every register, scan_en shifts
+   * - scan_in, scan_out
+     - 16 each
+     - in, out
+     - scan_clk
+     - scan chains; scan_out is 0 while scan_mode is 0
+
+band_enable[b] is 1 while ENABLE is 1, the core is out of reset and band ``b`` is in
+the active BAND_SEL or, while a retune is pending, in the shadow BAND_SEL. It is a
+register output and follows a change of these within 4 core cycles.
+
+Register map
+------------
+
+Addresses are byte addresses. Every access is a whole 32-bit word: a write with
+WSTRB other than 0xF ends with SLVERR and changes nothing. Reads of write-only bits
+return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - R
+     - 0x414C_4B31
+     - block identifier
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0
+     - [0] ENABLE; [1] RETUNE, write 1 to request a retune, reads 1 while one is
+       pending
+   * - 0x0008
+     - STATUS
+     - R, W1C
+     - 0
+     - [0] CORE_RESET, the core is in reset; [1] RETUNE_PENDING; [2] ACTIVE_SET, the
+       copy of the tune now active; [3] OVERFLOW, sticky, write 1 to clear;
+       [15:8] SWAP_COUNT, retunes taken, modulo 256
+   * - 0x000C
+     - DECIMATION
+     - RW, E
+     - 3
+     - [3:0] log2 R, 3 to 9; other values end with SLVERR
+   * - 0x0010
+     - TAP_COUNT
+     - RW, E
+     - 127
+     - [6:0] most taps per output
+   * - 0x0014
+     - CIC_SHIFT
+     - RW, E
+     - 4
+     - [3:0] extra right shift after the integrator-comb
+   * - 0x0018
+     - SCALE
+     - RW, E
+     - 0x4000
+     - [15:0] unsigned gain of the crossover sum
+   * - 0x001C
+     - CONFIG
+     - R
+     - 
+     - [1:0] MAC_UNITS, the number of complex MAC units (2 or 3)
+   * - 0x0020
+     - BAND_SEL
+     - RW, S
+     - 0x4
+     - [1:0] band of channel 0; [3:2] band of channel 1
+   * - 0x0024
+     - LANE_ROTATE
+     - RW, S
+     - 0
+     - [1:0] rotation of channel 0; [3:2] rotation of channel 1
+   * - 0x0028
+     - NCO_FREQ_0
+     - RW, S
+     - 0
+     - phase step of channel 0 per output
+   * - 0x002C
+     - NCO_FREQ_1
+     - RW, S
+     - 0
+     - phase step of channel 1 per output
+   * - 0x0030
+     - NCO_PHASE_0
+     - RW, S
+     - 0
+     - phase offset of channel 0
+   * - 0x0034
+     - NCO_PHASE_1
+     - RW, S
+     - 0
+     - phase offset of channel 1
+   * - 0x1000 - 0x17FC
+     - LO_TABLE
+     - RW, S, T
+     - 
+     - shadow LO table, word ``a`` lane ``p`` at ``0x1000 + 32a + 4p``,
+       ``{S, C}``
+   * - 0x2000 - 0x21FC
+     - TAPS_0
+     - RW, S, T
+     - 
+     - shadow tap set of channel 0, tap ``t`` at ``0x2000 + 4t``, ``{im, re}``
+   * - 0x2400 - 0x25FC
+     - TAPS_1
+     - RW, S, T
+     - 
+     - shadow tap set of channel 1, tap ``t`` at ``0x2400 + 4t``
+   * - 0x3000 - 0x33FC
+     - NCO_TABLE
+     - RW, T
+     - 
+     - entry ``i`` at ``0x3000 + 4i``, ``{S, C}``
+
+Access codes: E, written only while ENABLE is 0; S, a shadow copy, written only while
+no retune is pending; T, a table in a core-side macro. Every other address ends with
+SLVERR, and a read of it returns 0. A write to ID ends with SLVERR.
+
+A shadow register reads back its shadow copy. After a retune the shadow copies hold
+the tune that was active before it, so software writes every shadow copy before the
+next retune. The reset values above are those of both copies.
+
+Tables
+------
+
+A table word is wider than the bus, so writes are staged. Writes to LO lanes 0 to 6
+go to a staging register and end with OKAY at once. The write to lane 7 writes the
+staged lanes and its own data as one 256-bit word to the shadow LO table at the word
+address of that write. Writes to an even tap ``t`` are staged, and the write to the
+odd tap ``t + 1`` writes taps ``t`` and ``t + 1`` as one word. Each NCO entry is
+written alone. Software therefore writes a whole LO word, lanes 0 to 7 in order, and
+taps in pairs, even first. A commit uses whatever the staging register holds.
+
+The tap and NCO macros are shared with the data path, which has priority. A table
+write or read waits for a free cycle of its macro, and its response (BVALID or
+RVALID) waits with it. The data path leaves free cycles in every frame, so a table
+access ends within ``2R + 16`` core cycles. A read returns the 32-bit lane or tap
+from the macro, not from the staging register.
+
+Collisions and order
+--------------------
+
+The slave serves one transaction at a time. When a write (AWVALID and WVALID) and a
+read (ARVALID) are first seen in the same cycle, the write is served first;
+otherwise transactions are served in the order in which they arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - table write or read against data-path reads of the same macro
+     - the data path is served; the access waits for a free cycle and then ends OKAY
+   * - RETUNE written while a retune is pending
+     - OKAY, and the pending request is unchanged; one swap follows
+   * - write to a shadow register or shadow table while a retune is pending
+     - SLVERR, nothing written
+   * - write to DECIMATION, TAP_COUNT, CIC_SHIFT or SCALE while ENABLE is 1
+     - SLVERR, nothing written
+   * - RETUNE written while ENABLE is 0
+     - the copies swap at once; RETUNE_PENDING stays 0 and ACTIVE_SET toggles
+   * - ENABLE cleared while a retune is pending
+     - the swap happens with that write
+   * - any table access while the core is in reset
+     - ends at once with SLVERR and changes nothing; register accesses are served
+       normally
+   * - FIFO full when a word is ready
+     - the word is dropped and STATUS.OVERFLOW is set
+   * - FIFO empty
+     - m_axis_tvalid stays 0
+
+Stream
+------
+
+m_axis_tvalid rises when a word is in the output register, and m_axis_tdata is stable
+until the beat is accepted with m_axis_tready. Words leave in the order in which they
+were formed. The FIFO holds 128 words beside the output register.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously at the pin. Inside the
+block, every register sees both the assertion and the release of its domain's reset
+on its own clock edge, through a synchronizer. Table contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ctl_rst_n alone
+     - The register file returns to its reset values, which clears ENABLE, RETUNE,
+       ACTIVE_SET and the staging registers. The data path stops, band_enable falls
+       and no more words are formed; words already in the FIFO still stream out.
+       While in reset the register port accepts nothing (AWREADY, WREADY and ARREADY
+       are 0) and presents no response.
+   * - core_rst_n alone
+     - The data path and the FIFO are cleared and band_enable is 0. A beat already
+       presented on the stream stays until it is accepted; m_axis_tvalid then stays
+       0 until a new word is formed. Table accesses end with SLVERR, and
+       STATUS.CORE_RESET is 1. The tune, ENABLE and ACTIVE_SET are kept, so with
+       ENABLE at 1 the data path starts a new run on the same tables after the
+       reset.
+   * - acq_rst_n alone
+     - m_axis_tvalid is 0 for the whole reset, and a presented beat is dropped. The
+       FIFO is cleared. The data path runs on, and words formed while the FIFO is
+       being cleared are dropped and set STATUS.OVERFLOW.
+
+The FIFO is cleared by a handshake between its two sides, so that neither pointer
+changes while the other side is using it. A reset of either side makes that side
+request a clear. The other side stops popping (or pushing), clears its pointer on
+its own clock and acknowledges. The requesting side then clears its pointer and
+withdraws the request, and the other side resumes. Pushes and pops are held from the
+request until the handshake is complete. With acq_clk stopped, the write side holds
+and drops every word until acq_clk runs again and the handshake completes.
