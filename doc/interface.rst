@@ -243,6 +243,11 @@ otherwise transactions are served in the order in which they arrive.
      - the copies swap at once; RETUNE_PENDING stays 0 and ACTIVE_SET toggles
    * - ENABLE cleared while a retune is pending
      - the swap happens with that write
+   * - one CONTROL write sets ENABLE and RETUNE while ENABLE is 0
+     - the copies swap at once, and the run then starts on the new copy
+   * - NCO_TABLE written during a run
+     - the entry is used from the next read of it, so outputs around the write may
+       use either value; software loads the NCO table while ENABLE is 0
    * - any table access while the core is in reset
      - ends at once with SLVERR and changes nothing; register accesses are served
        normally
@@ -263,7 +268,9 @@ Resets
 
 Each domain has an active-low reset, asserted asynchronously at the pin. Inside the
 block, every register sees both the assertion and the release of its domain's reset
-on its own clock edge, through a synchronizer. Table contents survive every reset.
+on its own clock edge, through a synchronizer. A pulse of any width is caught, and
+acts at the first clock edges after it, so a domain whose clock is stopped during
+its reset is reset once the clock runs again. Table contents survive every reset.
 
 .. list-table::
    :header-rows: 1

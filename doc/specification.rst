@@ -51,6 +51,12 @@ A run ends when ENABLE falls or the core enters reset. All data-path state is
 cleared at the start of a run, so every run begins from zero state, with the
 sample history counted from word 0 (see Band filter).
 
+Words still in the pipeline when a run ends are discarded, and so is a word of
+which only the first output was formed. The stream therefore carries a prefix of
+the run's words: every delivered word is correct and in order, and no word is
+missing ahead of the last one delivered (FIFO overflow aside). How many words of
+the tail are delivered is not specified.
+
 Band select and capture
 -----------------------
 
@@ -94,6 +100,12 @@ Samples stay in time order on lanes 0 to 3. The mixer products, 14 bits each, ar
 The product of a 10-bit sample and a 16-bit word is at most ``2^24`` in magnitude,
 so the rounded result always fits in 14 bits. Software writes ``S`` as minus the
 sine for a down-conversion.
+
+The table repeats every 256 samples, so the coarse LO lies on a grid of 18.75 MHz
+and a window centre can be up to 9.375 MHz off the grid. The fine NCO acts only
+after decimation, so at R = 16 and above some window centres cannot pass the comb
+and the integrator-comb. The reachable offset for each R is derived in the Alkes-DDC
+reachable window offset document, and the driver picks the nearest coarse LO.
 
 Parallel-input comb
 -------------------

@@ -1,0 +1,171 @@
+Alkes-DDC design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+hazards. Each finding below was shown with a failing case, and each was fixed in the
+plan or the specification without easing a requirement. A second review of the fixed
+plan found six more cases, DR-12 to DR-17, which are fixed in the specification. A
+later change to the architecture is reviewed the same way and adds rows here.
+
+A finding is high when it gives wrong output data, a corrupted table or a protocol
+violation in normal use, and medium when it costs a stated capability or a target.
+Bench runs are named by their plusarg. ``tests/run_mac_units.sh`` runs the impulse
+case at the MAC_UNITS value that the sign-off bench does not use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 34 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two bands with NCO_FREQ 0x0800_0000 and 0xF800_0000 drift 22.5 degrees apart
+       per output. Carried across a retune, their phase difference was 0, 90, 180 or
+       270 degrees depending on a boundary count that software cannot see, so a tone
+       at the crossover could cancel.
+     - high
+     - Both phase accumulators restart at each retune boundary and when ENABLE
+       rises, so the first output of a tune has the phase NCO_PHASE.
+     - ``retune``, several retunes with a crossover tone
+   * - DR-2
+     - With LANE_ROTATE at 1 the LO lanes were rotated while the comb still took
+       lane 0 as the earliest sample. A tone 37.5 MHz from fs/4 then left an image at
+       -26 dBc inside a 75 MHz window.
+     - high
+     - Samples stay in time order. The rotate is a funnel shift of the LO lanes over
+       the current and the previous word, which delays the LO by 0 to 3 samples.
+     - ``rotate``, LANE_ROTATE 1 and 3
+   * - DR-3
+     - At R = 8 with two units, the product of tap 14 reached the accumulator after
+       the rotation slot had taken the sum. With three units the shared unit's last
+       product for band 1 fell in band 1's rotation slot, and 8 of 23 taps were lost.
+     - high
+     - The finished sum and the shared unit's partial sum move through a separate
+       adder into a holding register per band, and the held sum is rotated in a slot
+       of the next frame. T stays 8 x MAC_UNITS - 1.
+     - ``impulse``, and ``tests/run_mac_units.sh`` at the other MAC_UNITS
+   * - DR-4
+     - Moving the window from the crossover of bands 0 and 1 to that of bands 1 and
+       2 changed BAND_SEL, which could change only with ENABLE low, so the stream
+       stopped and refilled.
+     - medium
+     - BAND_SEL has a shadow copy that swaps with the LO table. band_enable covers
+       both pairs while the retune is pending.
+     - ``retune``, bands (0, 1) to (1, 2) with no output missing
+   * - DR-5
+     - The 64-word LO table puts the coarse LO on an 18.75 MHz grid. At R = 64 a
+       window centred 9 MHz off the grid left the recursive stage with its upper edge
+       29 dB down and an alias only 3.2 dB down, which the fine NCO cannot undo.
+     - medium
+     - None in hardware, because the table length is fixed. The reachable offset for
+       each R is derived in Reachable window offset, the driver picks the nearest
+       coarse LO, and the limit is stated for integration.
+     - ``offset_limit`` at the limit of one narrow span, and
+       ``scripts/offset_limit.py``
+   * - DR-6
+     - With both FIFO pointers at 5, a core reset cleared the write pointer in one
+       step, a change of three Gray bits. A reset shorter than an acq_clk period, or
+       one with acq_clk stopped, never reached the read side, which then read about
+       250 stale words.
+     - high
+     - The FIFO is cleared by a request and acknowledge handshake between its two
+       sides, so neither pointer moves while the other side uses it. This replaces
+       the combined reset first planned (see DR-13).
+     - ``core_reset``, with a pulse shorter than one core period and with acq_clk
+       stopped
+   * - DR-7
+     - After an odd number of retunes, a core reset alone returned the active
+       selection to table 0, which held half of the next tune, while ENABLE stayed 1.
+       Later writes then went to the wrong shadow.
+     - medium
+     - The active selection and the pending retune are held in the register file on
+       ctl_clk and cleared only by a ctl reset, which also clears ENABLE. The data
+       path restarts on the same tables.
+     - ``core_reset``, after an odd number of retunes
+   * - DR-8
+     - Software held the core in reset while loading tables. The first table write
+       never completed, and all later accesses, including the one that would
+       release the reset, queued behind it.
+     - medium
+     - A table access during a core reset ends at once with SLVERR and writes
+       nothing. STATUS.CORE_RESET shows the reset.
+     - ``regs``
+   * - DR-9
+     - With TREADY low and a beat presented, the plan both kept the beat until it was
+       accepted and forced TVALID low in reset, which breaks AXI4-Stream for one reset
+       or the other.
+     - medium
+     - An acq reset drops the presented beat and holds TVALID low for the whole
+       reset. A core reset alone keeps the presented beat until it is accepted.
+     - ``acq_reset`` and ``core_reset``, TREADY low at the reset, under stream
+       protocol assertions
+   * - DR-10
+     - With ctl_clk on the north edge and scan_clk on the south, one mode needed a
+       212 um trunk to the ctl registers, about 110 to 125 ps. That broke either the
+       350 ps insertion limit of scan_clk or the match of ctl_clk to core_clk.
+     - medium
+     - ctl_clk and ctl_rst_n moved to the south edge beside core_clk and scan_clk,
+       with the core and ctl clock muxes at the pins. The scan_clk branch to the acq
+       mux on the east edge is held to 350 ps.
+     - first clock-tree run, insertion and skew of each clock in both modes and the
+       offset between core_clk and ctl_clk
+   * - DR-11
+     - Each macro input needs 50 ps of hold. An early macro clock relieves that hold
+       and costs setup on the macro inputs, the 256-bit LO write bus from ctl_clk
+       among them. The plan had cost and benefit reversed and gave the read paths as
+       the reason, though they fit at offset 0 (about 450 of 833 ps).
+     - medium
+     - The skew schedule gives input-hold relief as the reason, checks the setup cost
+       on the write buses, and marks the read-side hold margin as an estimate on the
+       typical-only macro model.
+     - first clock-tree runs with and without the offset, comparing hold buffers and
+       the setup slack of the macro input buses
+   * - DR-12
+     - A retune swapped the band pair but left LANE_ROTATE as it was, so after a live
+       retune the new bands ran with the old rotation and were misphased.
+     - high
+     - LANE_ROTATE has an active and a shadow copy, which swap with BAND_SEL and the
+       LO table at the same word.
+     - ``retune``, with LANE_ROTATE different in the two tunes
+   * - DR-13
+     - A core reset cleared the FIFO read logic asynchronously while it fed live
+       stream registers, so TVALID could go metastable or a beat could carry parts of
+       two words.
+     - high
+     - The FIFO is cleared by a request and acknowledge handshake, and all resets
+       act synchronously in each domain.
+     - ``core_reset`` and ``acq_reset``, in mid-traffic
+   * - DR-14
+     - The retune swap did not wait for the newly enabled bands to deliver data, so
+       the first words of the new tune could enter as zeros.
+     - medium
+     - A boundary is taken only when band_valid of both new bands is high at the
+       decision edge E0 + B - 16. Otherwise the next boundary is tried.
+     - ``retune``, with a new band held invalid past a boundary
+   * - DR-15
+     - After a retune the NCO phase was one output ahead of the phase that the same
+       tune has after ENABLE, so the crossover phase depended on how the tune was
+       reached.
+     - high
+     - The phase counter restarts at the first output of the new tune, whose sum is
+       the first one rotated with NCO_PHASE.
+     - ``retune``, each tune checked against the model
+   * - DR-16
+     - A reset asserted asynchronously into synchronous logic could cut a table write
+       in flight and corrupt a macro word.
+     - high
+     - Assertion and release of each reset reach all registers on a clock edge
+       through the synchronizer, so a macro write is either complete or not started.
+     - ``ctl_reset`` and ``core_reset``, with a table write in flight
+   * - DR-17
+     - After a core reset or a new ENABLE, history words of the previous run entered
+       the first outputs.
+     - medium
+     - History words not yet written in the current run read as zero at the MAC
+       operand.
+     - ``core_reset`` and ``spans``, each run after one with data
