@@ -1,0 +1,108 @@
+{
+ "top": "alkes_ddc",
+ "files": [
+  "rtl/ddc_sync.sv",
+  "rtl/ddc_reset_sync.sv",
+  "rtl/ddc_clock_gate.sv",
+  "rtl/ddc_clock_mux.sv",
+  "rtl/ddc_sram_64x256.sv",
+  "rtl/ddc_sram_128x64.sv",
+  "rtl/ddc_sram_256x32.sv",
+  "rtl/ddc_regfile_128x64.sv",
+  "rtl/ddc_input_capture.sv",
+  "rtl/ddc_lo_table.sv",
+  "rtl/ddc_mixer.sv",
+  "rtl/ddc_comb4.sv",
+  "rtl/ddc_cic.sv",
+  "rtl/ddc_slot_sequencer.sv",
+  "rtl/ddc_mac_unit.sv",
+  "rtl/ddc_nco.sv",
+  "rtl/ddc_band_filter.sv",
+  "rtl/ddc_output_stage.sv",
+  "rtl/ddc_out_fifo.sv",
+  "rtl/ddc_axil_slave.sv",
+  "rtl/ddc_regfile.sv",
+  "rtl/ddc_table_loader.sv",
+  "rtl/ddc_core_control.sv",
+  "rtl/alkes_ddc.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.83333,
+   "target_ns": 0.83333
+  },
+  {
+   "port": "ctl_clk",
+   "period_ns": 1.66667,
+   "target_ns": 1.66667
+  },
+  {
+   "port": "acq_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ctl_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "acq_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "alkes_ddc_tb",
+  "files": [
+   "tb/ddc_model_pkg.sv",
+   "tb/alkes_ddc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/ddc_model_pkg.sv",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram7_128x64",
+  "fakeram7_256x32",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config.tcl",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_clocks_per_output",
+  "claimed": 16
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Camino, Etude comparative de diverses structures de filtres numeriques, chapter 2 sections 2.2, 2.3.3 and 3.4, chapter 1 section 6.1.3"
+  ]
+ }
+}
