@@ -28,6 +28,7 @@ model = ["models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/flow/kit/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -1,0 +1,212 @@
+DESIGN := alkes_ddc
+BUILD := build/flow
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python
+export FLOW_HOME
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# sources: the file list of design.json without the macro models, which the
+# libraries stand for in synthesis
+DESIGN_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(DESIGN_FILES)),)
+DESIGN_FILES := $(wildcard rtl/*.sv)
+endif
+SYNTH_FILES := $(filter-out models/%,$(DESIGN_FILES))
+
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl constraints/func.sdc constraints/scan_chains.tcl tools/hooks.tcl
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+LIB_GROUPS := AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120 SEQ:220123
+SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard \
+  $(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_SS_nldm_$(word 2,$(subst :, ,$(group))).lib*)))
+MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+EQUIVALENCE_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+
+# Each stage has a sum of the content of its inputs, rewritten only when it
+# changes, so that a stage runs again when an input changes and not when a
+# file is merely touched or rebuilt alike.
+define content_sum
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+.PHONY: signoff all synth floorplan place cts route final views eco equivalence ci-flow early test check-floorplan check-floorplan-fault clean FORCE
+FORCE:
+
+all: final views
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+# synthesis
+$(BUILD)/1_synth.sum: FORCE
+	$(call content_sum,$(SYNTH_FILES) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS),$(SYNTH_FILES))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth) > $(BUILD)/logs/1_synth.log 2>&1
+	cp $(BUILD)/synth/1_synth.v $@
+
+# run-time copy of the register file's LEF, its supply stripes clear of its pins
+KIT_COPIES := $(BUILD)/kit/fakeregfile_128x64.lef
+$(BUILD)/kit/fakeregfile_128x64.lef: $(PLATFORM)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	awk '/PIN VDD|PIN VSS/ {supply = 1} /END VDD|END VSS/ {supply = 0} \
+	  supply {sub(/RECT 0.048 /, "RECT 0.096 ")} {print}' $< > $@
+
+# layout stages, each from the database of the one before
+$(BUILD)/2_floorplan.sum: FORCE | $(BUILD)/1_synth.v $(KIT_COPIES)
+	$(call content_sum,$(BUILD)/1_synth.v $(KIT_COPIES) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
+
+$(BUILD)/3_place.sum: FORCE | $(BUILD)/2_floorplan.odb
+	$(call content_sum,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+
+$(BUILD)/4_cts.sum: FORCE | $(BUILD)/3_place.odb
+	$(call content_sum,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl)
+
+$(BUILD)/5_route.sum: FORCE | $(BUILD)/4_cts.odb
+	$(call content_sum,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl)
+
+$(BUILD)/6_final.sum: FORCE | $(BUILD)/5_route.odb
+	$(call content_sum,$(BUILD)/5_route.odb $(FLOW_COMMON) flow/finish.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
+	@mkdir -p $(BUILD)/logs
+	FLOW_NETLIST=$(BUILD)/1_synth.v $(call lay_out,flow/floorplan.tcl) > $(BUILD)/logs/2_floorplan.log 2>&1
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.sum
+	$(call lay_out,flow/place.tcl) > $(BUILD)/logs/3_place.log 2>&1
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sum
+	$(call lay_out,flow/cts.tcl) > $(BUILD)/logs/4_cts.log 2>&1
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sum
+	$(call lay_out,flow/route.tcl) > $(BUILD)/logs/5_route.log 2>&1
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	$(call lay_out,flow/finish.tcl) > $(BUILD)/logs/6_final.log 2>&1
+
+# GDS: the routed DEF with the cells' own layouts; the SRAMs have none
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(PLATFORM)/KLayout/asap7.lyt \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM)/lef/fakeram7_*.lef) $(KIT_COPIES)" \
+	  "$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" > $(BUILD)/logs/6_final_gds.log 2>&1
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) openroad -no_splash -exit flow/image.tcl > $(BUILD)/logs/6_final_image.log 2>&1
+
+# hand-off views, one session a corner
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	FLOW_CORNER=$* $(call lay_out,flow/views.tcl) > $(BUILD)/logs/views_$*.log 2>&1
+
+# an ECO round on the final database: make eco ECO=eco/NAME.tcl
+eco: $(BUILD)/6_final.odb
+	FLOW_ECO=$(ECO) $(call lay_out,flow/eco.tcl) > $(BUILD)/logs/eco_$(basename $(notdir $(ECO))).log 2>&1
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIVALENCE_NETLIST ?= $(BUILD)/3_place.v
+EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
+equivalence: $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call prove_equivalence,$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR),$(BUILD)/synth/stages)
+
+# continuous integration: through global placement, then the checks of the
+# placed design in both modes
+ci-flow: $(BUILD)/3_place.odb check-floorplan
+	CHECK_MODE=func $(call lay_out,flow/check.tcl) > $(BUILD)/logs/check_func.log 2>&1
+	CHECK_MODE=shift $(call lay_out,flow/check.tcl) > $(BUILD)/logs/check_shift.log 2>&1
+	@! grep -E '$(UNMATCHED_MESSAGES)' $(BUILD)/logs/check_func.log $(BUILD)/logs/check_shift.log \
+	  || { echo "a constraint names nothing"; exit 1; }
+
+# the sign-off command's constraint and tap check on the placed design
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out build/signoff-early
+
+# the checks of every landing
+test:
+	scripts/ci.sh
+
+check-floorplan: $(BUILD)/3_place.odb
+	FLOW_BUILD=$(BUILD) CHECK_DEF=$(BUILD)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the check must refuse a placement with planted faults
+check-floorplan-fault: $(BUILD)/3_place.odb
+	FLOW_BUILD=$(BUILD) openroad -no_splash -exit tests/cases/floorplan_faults.tcl > $(BUILD)/logs/floorplan_faults.log 2>&1
+	! FLOW_BUILD=$(BUILD) CHECK_DEF=$(BUILD)/floorplan_faults.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+CHECKS := build/checks
+TARGET_SESSIONS := floorplan layout func:slow func:fast shift:slow shift:fast
+
+.PHONY: check-targets check-targets-fault check-scan check-scan-fault check-xprop check-xprop-fault
+
+# targets that sign-off does not measure, one session for each mode and corner
+check-targets: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for session in $(TARGET_SESSIONS); do \
+	  part=$${session%%:*}; corner=$${session#$$part}; corner=$${corner#:}; \
+	  name=targets_$$part$${corner:+_$$corner}; \
+	  CHECK_PART=$$part CHECK_CORNER=$$corner $(call lay_out,scripts/check_targets.tcl) \
+	    > $(CHECKS)/$$name.log 2>&1 || status=1; \
+	  cat $(CHECKS)/$$name.rpt || status=1; \
+	done; \
+	exit $$status
+
+# the check must refuse a schedule that it cannot read and a missing SPEF
+check-targets-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/schedule_faults.py doc/clocking.rst $(CHECKS)/cases/clocking.rst
+	! CHECK_PART=func CHECK_CORNER=slow CHECK_SCHEDULE=$(CHECKS)/cases/clocking.rst CHECK_OUTPUT=$(CHECKS)/cases \
+	  $(call lay_out,scripts/check_targets.tcl) > $(CHECKS)/cases/targets_schedule.log 2>&1
+	grep -q "^FAIL skew schedule group LO tables has no readable intended offset" $(CHECKS)/cases/targets_func_slow.rpt
+	grep -q "clock pins are in no schedule group" $(CHECKS)/cases/targets_func_slow.rpt
+	! CHECK_PART=func CHECK_CORNER=fast CHECK_SPEF=$(CHECKS)/cases/missing.spef CHECK_OUTPUT=$(CHECKS)/cases \
+	  $(call lay_out,scripts/check_targets.tcl) > $(CHECKS)/cases/targets_spef.log 2>&1
+	grep -q "^FAIL missing input $(CHECKS)/cases/missing.spef" $(CHECKS)/cases/targets_func_fast.rpt
+
+check-scan: $(BUILD)/6_final.v
+	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/logs/3_place.log
+
+# the simulation must refuse a netlist with two scan inputs swapped
+check-scan-fault: $(BUILD)/6_final.v
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/scan_swap.py $(BUILD)/6_final.v $(CHECKS)/cases/scan_swap.v
+	! SCAN_WORK=$(CHECKS)/cases/scan_swap \
+	  scripts/scan_shift.sh $(CHECKS)/cases/scan_swap.v $(BUILD)/logs/3_place.log
+	grep -q "^SCAN SHIFT FAIL" $(CHECKS)/cases/scan_swap/simulation.log
+
+check-xprop:
+	scripts/xprop.sh
+
+# the run must refuse the RTL with one control output's register left without reset
+check-xprop-fault:
+	tests/cases/xprop_no_reset.sh $(CHECKS)/cases/xprop_no_reset
+	! XPROP_WORK=$(CHECKS)/cases/xprop scripts/xprop.sh $(CHECKS)/cases/xprop_no_reset
+	grep -q "s_axil_bvalid is unknown" $(CHECKS)/cases/xprop/simulation.log
+
+# full sign-off from a clean build: the layout to GDS and its views, the
+# sign-off command, then the project's own checks
+signoff: final views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(MAKE) check-targets check-scan check-xprop
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_design $build_dir/4_cts.odb
+set ::clock_tree_built 1
+load_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+hook route
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_route
+
+# repair on global routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 5_repaired
+
+# detailed route
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt
+save_stage 5_route

@@ -1,0 +1,98 @@
+set design alkes_ddc
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set vt_flavours {LVT RVT SLVT}
+set vt_tags {LVT L RVT R SLVT SL}
+set lib_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set corners {slow SS fast FF}
+set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64}
+# The register file's M4 supply stripes start 24 nm from its pins, so no wire
+# can reach those pins within the spacing rule; a run-time copy of its LEF
+# starts them at 0.096 um, as in the SRAMs, and the flow reads that copy.
+set lef_copies {fakeregfile_128x64}
+
+# cells that no step may use: fractional drive strengths congest the pins,
+# DFFHQx4 has no scan twin and scan flops come in by the scan swap; the RTL's
+# own clock gates may still be sized
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DFFL* DHL* DLL*}
+
+# floorplan
+# 2198 sites by 704 rows (118.7 by 190.1 um): the cells of the first
+# synthesis with scan flops (6,446 um2), the taps and the SRAMs (5,189 um2) at 52%
+set site asap7sc7p5t
+set core_sites 2198
+set core_rows 704
+set core_margin 1.08
+set utilization_target 52
+
+# macros
+# a band of low density on the pin edge of each macro leaves room for the
+# hold buffers of its inputs
+set macro_pin_halo 6.0
+set macro_halo 1.08
+set macro_gap 2.16
+set nco_pool_width 30.0
+set macro_tap_halo 1.08
+
+# pins
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+set west_corner_clearance 8.0
+set clock_pin_pitch 2.0
+
+# power grid
+# M9 straps over the M1 and M2 rails, joined by narrow via stacks that leave
+# M3 to M7 open for signals; M8 straps lie only over the SRAMs, where they join
+# the M5 straps of each macro to M9
+set rail_width 0.018
+set m9_strap_width 1.0
+set m9_strap_pitch 8.0
+set m9_strap_offset 1.5
+set stack_columns 2
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+set macro_m8_width 0.5
+set macro_m8_pitch 4.32
+set supply_pin_layer M9
+
+# placement
+set place_density 0.62
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_out_gate AND2x2_ASAP7_75t_R
+
+# clock tree
+# LVT buffers keep the insertion delay within its limit at the slow corner
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 60
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# timing repair
+set setup_margin 10
+set hold_margin 10
+set slew_margin 10
+set cap_margin 10
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+# fill of each threshold flavour, since the implant layers must match their neighbours
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
