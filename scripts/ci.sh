@@ -1,0 +1,36 @@
+#!/bin/bash
+# landing checks: function, flow through global placement, equivalence,
+# early constraint check and floorplan targets
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL (last lines of build/ci/$name.log)"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step flow make ci-flow
+step equivalence make equivalence
+step signoff-early make early
+step floorplan make check-floorplan
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
