@@ -70,6 +70,9 @@
   "top": "alkes_ddc_tb",
   "files": [
    "tb/ddc_model_pkg.sv",
+   "tb/ddc_bench_if.sv",
+   "tb/ddc_bench_pkg.sv",
+   "tb/ddc_protocol_checks.sv",
    "tb/alkes_ddc_tb.sv"
   ],
   "inc": [],
@@ -77,7 +80,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=spans",
+   "+test=retune",
+   "+test=rotate",
+   "+test=impulse",
+   "+test=core_reset",
+   "+test=ctl_reset",
+   "+test=acq_reset",
+   "+test=regs",
+   "+test=backpressure",
+   "+test=offset_limit"
   ]
  },
  "spec": "doc/specification.rst",
@@ -90,7 +103,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/config.tcl",
+  "config": "flow/settings.tcl",
   "sdc": [
    "constraints/func.sdc"
   ]

@@ -42,8 +42,9 @@ edge ``E0`` is defined as follows. Edges are counted in core_clk cycles, and the
 ctl_clk edges coincide with every second core_clk edge.
 
 * After ENABLE rises, ``E0`` is the fourth core_clk edge after the ctl_clk edge at
-  which CONTROL.ENABLE changes to 1. That is the edge at which ``s_axil_bvalid`` rises
-  for the write.
+  which CONTROL.ENABLE changes to 1. CONTROL.ENABLE changes at the same ctl_clk edge
+  at which ``s_axil_bvalid`` rises for the write, so ``E0`` is the fourth core_clk
+  edge after the one that raises ``s_axil_bvalid``.
 * After a core reset with ENABLE at 1, ``E0`` is the sixth core_clk edge after the
   first edge at which ``core_rst_n`` is sampled high.
 
