@@ -23,7 +23,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $design {*}$::env(SYNTH_FILES)
+# a parameter override is only for the record run at the other MAC_UNITS value
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $design {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff -read_dir constraints constraints/func.sdc
 
 synthesize -stages $out/stages
