@@ -36,3 +36,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.write_req", "u_out_fifo.write_ack", "u_out_fifo.read_req", "u_out_fifo.read_ack"]
+reason = "Gray-coded FIFO pointers and the four-phase clear handshake between core_clk and acq_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "outside pin, asserted asynchronously and passed to the core domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ctl_rst_n"]
+to = ["u_ctl_rst_sync.stage1", "u_ctl_rst_sync.stage2"]
+reason = "outside pin, asserted asynchronously and passed to the ctl domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["acq_rst_n"]
+to = ["u_acq_rst_sync.stage1", "u_acq_rst_sync.stage2"]
+reason = "outside pin, asserted asynchronously and passed to the acq domain through its reset synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
