@@ -116,7 +116,7 @@ return 0.
      - 0
      - [0] CORE_RESET, the core is in reset; [1] RETUNE_PENDING; [2] ACTIVE_SET, the
        copy of the tune now active; [3] OVERFLOW, sticky, write 1 to clear;
-       [15:8] SWAP_COUNT, retunes taken, modulo 256
+       [15:8] SWAP_COUNT, swaps of the tune, at a boundary or at once, modulo 256
    * - 0x000C
      - DECIMATION
      - RW, E
@@ -255,6 +255,12 @@ otherwise transactions are served in the order in which they arrive.
      - the word is dropped and STATUS.OVERFLOW is set
    * - FIFO empty
      - m_axis_tvalid stays 0
+   * - a new overflow in the cycle of a write of 1 to STATUS.OVERFLOW
+     - OVERFLOW stays set
+   * - a table read in flight when ACTIVE_SET toggles
+     - the read returns the copy that was the shadow when the read was accepted
+   * - write to ID or CONFIG
+     - SLVERR, nothing written
 
 Stream
 ------
@@ -301,4 +307,5 @@ request a clear. The other side stops popping (or pushing), clears its pointer o
 its own clock and acknowledges. The requesting side then clears its pointer and
 withdraws the request, and the other side resumes. Pushes and pops are held from the
 request until the handshake is complete. With acq_clk stopped, the write side holds
-and drops every word until acq_clk runs again and the handshake completes.
+and drops every word, setting STATUS.OVERFLOW, until acq_clk runs again and the
+handshake completes.

@@ -105,8 +105,8 @@ sine for a down-conversion.
 The table repeats every 256 samples, so the coarse LO lies on a grid of 18.75 MHz
 and a window centre can be up to 9.375 MHz off the grid. The fine NCO acts only
 after decimation, so at R = 16 and above some window centres cannot pass the comb
-and the integrator-comb. The reachable offset for each R is derived in the Alkes-DDC
-reachable window offset document, and the driver picks the nearest coarse LO.
+and the integrator-comb. The reachable offset for each R is derived in the document Reachable window
+offset, and the driver picks the nearest coarse LO.
 
 Parallel-input comb
 -------------------
@@ -246,9 +246,14 @@ Throughput and latency
 
 The data path takes 8 samples per core cycle (four lanes of two bands) without a
 stall. The band input pin to the mixer product register is five register stages:
-capture, band select, operand, and the two multiplier stages. The latency from the
-last input word of an output to the stream word is fixed and is given with the
-pipeline below.
+capture, band select, operand, and the two multiplier stages. The front of the data path gives a
+recursive-stage output 15 core cycles after the pin edge of its last input word,
+and the band filter and output stage push a stream word into the FIFO 2R + 16
+cycles after its second output's newest sample, so a word enters the FIFO 2R + 31
+core cycles after the pin edge of its last input word (47 at R = 8). The crossing to
+acq_clk adds a few acq_clk cycles, and the workload run measures 55 to 56 core
+cycles from that edge to the stream at R = 8. The band filter's slot map and
+pipeline are given in the document Band filter and output stage.
 
 Clock domains
 -------------
