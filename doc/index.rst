@@ -9,6 +9,10 @@ bands at the crossover and streams 16-bit I and Q through a two-clock FIFO. The 
 ``alkes_ddc``, is one flat ASAP7 layout of about 50,000 placed instances and eight
 SRAM macros, with a 1.2 GHz core clock.
 
+The RTL is frozen at commit cb48b81, the last change to ``rtl/`` and ``models/``.
+After it, an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and is recorded with that reason.
+
 .. toctree::
    :maxdepth: 1
 

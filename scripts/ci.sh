@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step flow make ci-flow
 step equivalence make equivalence
 step signoff-early make early

@@ -48,6 +48,10 @@ and the project's own target check on the same layout. The run records are in
 
 ## What is closed and what is open
 
+The RTL is frozen at commit cb48b81. After it, an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and coverage runs in the
+landing checks.
+
 Closed: the specification and interface, the reference model and the testbench
 (eleven runs, all passing), the RTL at full size, constraints for both modes, the
 flow from synthesis to GDS with scan chains and clock gates, equivalence of the
