@@ -48,6 +48,8 @@ package ddc_bench_pkg;
     bit            r_seen;
     longint        write_turnaround;
     bit [31:0]     read_reply;
+    longint        read_accept_edge;
+    longint        read_response_edge;
 
     // loop bounds of the table loaders are variables, so the simulator does not unroll them
     int            table_rows;
@@ -422,10 +424,10 @@ package ddc_bench_pkg;
     endfunction
 
     function void model_read(bit [15:0] address, bit [31:0] data, bit [1:0] resp, longint response_edge,
-                             core_state_t state);
+                             longint accept_edge, core_state_t state);
       access_t expected;
       model.core_state = state;
-      expected = model.read(address, response_edge);
+      expected = model.read(address, response_edge, accept_edge);
       if (expected.either && resp == RESP_SLVERR)
         return;
       if (resp !== expected.resp)
@@ -460,7 +462,7 @@ package ddc_bench_pkg;
       join
       state = merge_state(state, core_state_now());
       if (request.kind != REQUEST_WRITE && request.read_first) begin
-        model_read(request.read_address, read_data, read_resp, read_edge, state);
+        model_read(request.read_address, read_data, read_resp, read_edge, read_accept, state);
         check_table_time(request.read_address, read_resp, read_accept, read_edge);
       end
       if (request.kind != REQUEST_READ) begin
@@ -469,10 +471,12 @@ package ddc_bench_pkg;
         check_table_time(request.address, write_resp, write_accept, write_edge);
       end
       if (request.kind != REQUEST_WRITE && !request.read_first) begin
-        model_read(request.read_address, read_data, read_resp, read_edge, state);
+        model_read(request.read_address, read_data, read_resp, read_edge, read_accept, state);
         check_table_time(request.read_address, read_resp, read_accept, read_edge);
       end
       read_reply = read_data;
+      read_accept_edge = read_accept;
+      read_response_edge = read_edge;
     endtask
 
     task reg_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
@@ -578,6 +582,38 @@ package ddc_bench_pkg;
         reads++;
       end while (status[1] && reads < 1000);
       $display("%0d LO reads while a retune was pending", reads);
+    endtask
+
+    // a table read presented lead cycles before ACTIVE_SET toggles, accepted before and answered after
+    task read_across_toggle(input bit [15:0] address, input int lead);
+      bit [31:0] data;
+      bit [31:0] old_shadow;
+      bit [31:0] new_shadow;
+      bit known;
+      longint toggle_edge;
+      int waited;
+      waited = 0;
+      while (!model.swap_scheduled) begin
+        wait_cycles(1);
+        if (++waited > 2000) begin
+          fail("no swap scheduled for a read across the toggle");
+          return;
+        end
+      end
+      toggle_edge = model.clear_edge;
+      old_shadow = model.table_word(~model.active_set, address, known);
+      new_shadow = model.table_word(model.active_set, address, known);
+      if (old_shadow == new_shadow)
+        fail($sformatf("both copies hold %08h at %04h", old_shadow, address));
+      wait_cycles(int'(toggle_edge - lead - vif.edge_count));
+      reg_read(address, data);
+      $display("read of %04h accepted at edge %0d, answered at %0d, ACTIVE_SET toggled at %0d: %08h",
+               address, read_accept_edge, read_response_edge, toggle_edge, data);
+      if (read_accept_edge >= toggle_edge || read_response_edge <= toggle_edge)
+        fail($sformatf("read of %04h not in flight when ACTIVE_SET toggled", address));
+      if (data !== old_shadow)
+        fail($sformatf("read of %04h across the toggle: %08h, expected %08h from the copy that was the shadow",
+                       address, data, old_shadow));
     endtask
 
     task check_delivered();
@@ -887,6 +923,14 @@ package ddc_bench_pkg;
         request_retune();
         if (k == 1)
           read_lo_while_pending();
+
+        // reads in flight when ACTIVE_SET toggles. The data path reads the same LO copy and
+        // fetches word 32 about 32 cycles after the toggle, and the LO read waits for that fetch.
+        if (k == 2)
+          read_across_toggle(ADDR_TAPS_0 + 16'd12, 6);
+        if (k == 3)
+          read_across_toggle(ADDR_LO_TABLE + 16'(32 * 32 + 4), 6);
+
         wait_retune_done();
         wait_cycles(200);
         write_shadow(4'h4, 4'h0, k % 2 ? 32'h0800_0000 : 32'h0, k % 2 ? 32'hF800_0000 : 32'h4000_0000,
@@ -1043,7 +1087,9 @@ package ddc_bench_pkg;
       check_delivered();
       reg_check(ADDR_STATUS);
 
-      // acq_clk stopped through the reset
+      // acq_clk stopped through the reset, so the new run's words are dropped
+      reg_write(ADDR_STATUS, 32'h8);
+      expect_value(ADDR_STATUS, 32'h0, 32'h8);
       vif.acq_running = 0;
       wait_cycles(20);
       core_reset(30, 2);
@@ -1052,6 +1098,9 @@ package ddc_bench_pkg;
       vif.acq_running = 1;
       wait_cycles(800);
       check_delivered();
+      expect_value(ADDR_STATUS, 32'h8, 32'h8);
+      reg_write(ADDR_STATUS, 32'h8);
+      expect_value(ADDR_STATUS, 32'h0, 32'h8);
 
       // after an odd number of swaps the reset keeps the active set
       request_retune();
@@ -1235,7 +1284,9 @@ package ddc_bench_pkg;
 
       // errors
       reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_ID, 32'hFFFF_FFFF);
       reg_write(ADDR_CONFIG, 32'h0);
+      reg_write(ADDR_CONFIG, 32'hFFFF_FFFF);
       reg_write(ADDR_SCALE, 32'h1111, 4'h7);
       reg_write(ADDR_TAP_COUNT, 32'h11, 4'h0);
       reg_write(ADDR_NCO_FREQ_0, 32'h1111_1111, 4'hE);
@@ -1432,6 +1483,13 @@ package ddc_bench_pkg;
       reg_read(ADDR_STATUS, status);
       if (!status[3])
         fail("OVERFLOW not set with the FIFO full");
+
+      // cleared while words are still dropped, it is set again by the next one
+      reg_write(ADDR_STATUS, 32'h8);
+      wait_cycles(80);
+      reg_read(ADDR_STATUS, status);
+      if (!status[3])
+        fail("OVERFLOW not set again by words dropped after a clear");
       set_tready(1);
       wait_cycles(1200);
       check_delivered();

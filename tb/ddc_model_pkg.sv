@@ -109,6 +109,7 @@ package ddc_model_pkg;
     longint    swap_word;
     longint    clear_edge;
     longint    last_clear_edge;
+    longint    toggle_edges [$];
     longint    swap_words [$];
 
     // run state
@@ -172,6 +173,7 @@ package ddc_model_pkg;
       swap_scheduled = 0;
       swap_count = 0;
       last_clear_edge = -100;
+      toggle_edges.delete();
       foreach (lo_stage[p])
         lo_stage[p] = 0;
       tap_stage = 0;
@@ -208,9 +210,25 @@ package ddc_model_pkg;
         last_clear_edge = clear_edge;
         swap_scheduled = 0;
         pending = 0;
-        active_set = ~active_set;
+        toggle(clear_edge);
         swap_count++;
       end
+    endfunction
+
+    function void toggle(longint core_edge);
+      active_set = ~active_set;
+      toggle_edges.push_back(core_edge);
+      if (toggle_edges.size() > 8)
+        void'(toggle_edges.pop_front());
+    endfunction
+
+    // the shadow copy as it was at an edge, taking a toggle at that edge as done
+    function bit shadow_at(longint core_edge);
+      bit set;
+      set = ~active_set;
+      for (int k = toggle_edges.size() - 1; k >= 0 && toggle_edges[k] > core_edge; k--)
+        set = ~set;
+      return set;
     endfunction
 
     // a read this close to a swap may see either side of it
@@ -226,8 +244,8 @@ package ddc_model_pkg;
       return core_edge <= last_clear_edge + 4;
     endfunction
 
-    function void swap_now();
-      active_set = ~active_set;
+    function void swap_now(longint core_edge);
+      toggle(core_edge);
       swap_count++;
       pending = 0;
       swap_scheduled = 0;
@@ -287,13 +305,13 @@ package ddc_model_pkg;
         return result;
       end
       case (address)
-        ADDR_ID:
+        ADDR_ID, ADDR_CONFIG:
           return result;
         ADDR_CONTROL: begin
           result.resp = RESP_OKAY;
           if (data[1]) begin
             if (!enable)
-              swap_now();
+              swap_now(core_edge);
             else if (!pending) begin
               pending = 1;
               request_edge = core_edge;
@@ -301,7 +319,7 @@ package ddc_model_pkg;
           end
           if (enable && !data[0]) begin
             if (pending)
-              swap_now();
+              swap_now(core_edge);
             stop_run(core_edge);
           end
           if (!enable && data[0])
@@ -325,10 +343,6 @@ package ddc_model_pkg;
             ADDR_CIC_SHIFT: cic_shift = data[3:0];
             default: scale = data[15:0];
           endcase
-          return result;
-        end
-        ADDR_CONFIG: begin
-          result.either = 1;
           return result;
         end
         ADDR_BAND_SEL: band_sel[~active_set] = data[3:0];
@@ -398,9 +412,30 @@ package ddc_model_pkg;
       end
     endfunction
 
-    function access_t read(bit [15:0] address, longint core_edge);
-      access_t result;
+    // one word of a table copy, with known cleared for a word never written
+    function bit [31:0] table_word(bit set, bit [15:0] address, output bit known);
       int index;
+      int channel;
+      if (address < 16'h1800) begin
+        index = (address - ADDR_LO_TABLE) >> 2;
+        known = lo_known[set][index / 8][index % 8];
+        return lo_table[set][index / 8][index % 8];
+      end
+      if (address < 16'h2600) begin
+        channel = address >= ADDR_TAPS_1;
+        index = (address - (channel ? ADDR_TAPS_1 : ADDR_TAPS_0)) >> 2;
+        known = tap_known[set][channel][index];
+        return tap_table[set][channel][index];
+      end
+      index = (address - ADDR_NCO_TABLE) >> 2;
+      known = nco_known[index];
+      return nco_table[index];
+    endfunction
+
+    // a read at its response edge, where a table read takes the copy that was the shadow at its accept edge
+    function access_t read(bit [15:0] address, longint core_edge, longint accept_edge);
+      access_t result;
+      bit known;
       advance(core_edge);
       result.either = 0;
       result.resp = RESP_OKAY;
@@ -412,29 +447,11 @@ package ddc_model_pkg;
           result.mask = 0;
           return result;
         end
-        if (core_state == CORE_UNSURE) begin
+        if (core_state == CORE_UNSURE)
           result.either = 1;
-        end
-        if (address < 16'h2600 && near_swap(core_edge))
+        result.data = table_word(shadow_at(accept_edge), address, known);
+        if (!known)
           result.mask = 0;
-        if (address < 16'h1800) begin
-          index = (address - ADDR_LO_TABLE) >> 2;
-          result.data = lo_table[~active_set][index / 8][index % 8];
-          if (!lo_known[~active_set][index / 8][index % 8])
-            result.mask = 0;
-        end else if (address < 16'h2600) begin
-          int channel;
-          channel = address >= ADDR_TAPS_1;
-          index = (address - (channel ? ADDR_TAPS_1 : ADDR_TAPS_0)) >> 2;
-          result.data = tap_table[~active_set][channel][index];
-          if (!tap_known[~active_set][channel][index])
-            result.mask = 0;
-        end else begin
-          index = (address - ADDR_NCO_TABLE) >> 2;
-          result.data = nco_table[index];
-          if (!nco_known[index])
-            result.mask = 0;
-        end
         return result;
       end
       if (!is_register(address)) begin
