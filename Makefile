@@ -20,7 +20,7 @@ endif
 SYNTH_FILES := $(filter-out models/%,$(DESIGN_FILES))
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl constraints/func.sdc constraints/scan_chains.tcl tools/hooks.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl tools/hooks.tcl
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -40,7 +40,7 @@ define content_sum
 @cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: signoff all synth floorplan place cts route final views eco equivalence ci-flow early test check-floorplan check-floorplan-fault clean FORCE
+.PHONY: check-mac-units signoff all synth floorplan place cts route final views eco equivalence ci-flow early test check-floorplan check-floorplan-fault clean FORCE
 FORCE:
 
 all: final views
@@ -202,11 +202,15 @@ check-xprop-fault:
 	! XPROP_WORK=$(CHECKS)/cases/xprop scripts/xprop.sh $(CHECKS)/cases/xprop_no_reset
 	grep -q "s_axil_bvalid is unknown" $(CHECKS)/cases/xprop/simulation.log
 
+# the impulse run at the other MAC_UNITS value
+check-mac-units:
+	tests/run_mac_units.sh 3
+
 # full sign-off from a clean build: the layout to GDS and its views, the
 # sign-off command, then the project's own checks
 signoff: final views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(MAKE) check-targets check-scan check-xprop
+	$(MAKE) check-floorplan check-targets check-scan check-xprop check-mac-units
 
 clean:
 	rm -rf $(BUILD)

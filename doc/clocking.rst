@@ -55,8 +55,14 @@ one point and neither mode has a trunk that the other lacks. A trunk across the 
 height of the block would cost about 110 to 125 ps, which would break either the
 350 ps insertion limit of scan_clk or the match between ctl_clk and core_clk (DR-10
 of the design review). The acq mux is placed at the acq_clk pin on the east edge.
-Its scan_clk branch runs about 170 um from the south pins, roughly 95 ps, and is held
-to the same 350 ps insertion limit as the other trees.
+Its scan_clk branch runs about 130 um from the south pins and is held to the same
+350 ps insertion limit as the other trees.
+
+The muxes are fixed in place and kept whole by the layout, in the low threshold
+flavour of the tree buffers. Repair must neither size nor copy a mux: a copy would
+take scan_clk from a net of its own, and the registers behind the copies would then
+be skewed in shift mode alone. scan_clk meets a root buffer of the tree's own kind at
+its pin, which drives the three muxes.
 
 Clock gates (``ddc_clock_gate``) are integrated clock-gating cells whose test enable
 is driven by scan_en, so all gates are open during shift.
@@ -205,20 +211,68 @@ Insertion and skew
      - 80
 
 Each scheduled offset is within 150 ps of nominal. ctl_clk has the higher insertion
-limit because its registers lie along the north edge, about 212 um from its pin, and
+limit because its registers lie along the north edge, about 190 um from its pin, and
 its tree still has to arrive with core_clk's at the registers that exchange data
 with it.
+
+The tree builder builds one tree from each mux, with buffers of the LVT library and a
+skew bound of 60 ps, and balances the gated branches against the rest. The ctl tree
+comes out earlier than the core tree, so delay buffers between the ctl_clk pin and
+the functional input of its mux bring its registers to the mean arrival of the core
+registers at SS. They sit ahead of the mux, so the shift tree does not carry them.
+The SRAM clock pins are taken off the register trees and get a tree of their own from
+a buffer beside each mux, which brings them about 50 ps ahead of the registers. Delay
+buffers in front of the buffer that drives each pin then set its scheduled offset
+(see Skew schedule). Every inserted delay buffer is kept from repair.
+
+The figures below are the insertion of each tree (latest arrival at any of its clock
+pins, late derate included), as the project's target check reads it on the routed
+layout with extracted parasitics. The skew within each tree and the core-to-ctl
+offset are given with the skew schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mode
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - core_clk
+     - func
+     - 302.2
+     - 181.1
+   * - ctl_clk
+     - func
+     - 299.1
+     - 176.1
+   * - acq_clk
+     - func
+     - 160.4
+     - 94.0
+   * - scan_clk, core branch
+     - shift
+     - 310.1
+     - 183.1
+   * - scan_clk, ctl branch
+     - shift
+     - 269.0
+     - 156.9
+   * - scan_clk, acq branch
+     - shift
+     - 222.3
+     - 125.8
 
 Skew schedule
 -------------
 
 Registers sit at offset 0 of their clocks. The clock pins of the LO, history, tap and
-NCO macros are candidates for an early offset of about 40 ps. Each of the 862 inputs
-of these macros needs 50 ps of hold at all corners, and at offset 0 a large share of
-them needs hold buffers at FF. The early offset removes most of that padding. It costs
-40 ps of setup on the same inputs, among them the 256-bit LO write bus launched on
-ctl_clk. The read paths gain 40 ps as well, but they fit without it. Their hold margin
-at FF rests on the typical-only macro model, so it is an estimate.
+NCO macros are clocked 40 ps early. Each of the 862 inputs of these macros needs 50 ps
+of hold at all corners, and at offset 0 a large share of them needs hold buffers at
+FF. The early clock relieves that hold. Its cost is setup on the same inputs, among
+them the 256-bit LO write bus launched on ctl_clk, and hold on the read paths, whose
+margin at FF rests on the typical-only macro model and is therefore an estimate. The
+read paths fit without the offset. The comparison that settled the offset is given
+under Early macro clock.
 
 .. list-table::
    :header-rows: 1
@@ -235,78 +289,128 @@ at FF rests on the typical-only macro model, so it is an estimate.
      - all registers on core_clk, the band port registers included
      - 0
      - reference of the core tree, and the band budgets count from the mean arrival
-     - not yet measured
-     - not yet measured
+     - skew 21.7
+     - skew 16.1
    * - ctl registers
      - ctl_clk
      - all registers on ctl_clk
      - 0
      - paths to and from core_clk are timed both ways without exception
-     - not yet measured
-     - not yet measured
+     - 0.6
+     - 0.2
    * - acq registers
      - acq_clk
      - FIFO read side and stream port registers
      - 0
      - the stream budget counts from the mean arrival
-     - not yet measured
-     - not yet measured
+     - skew 3.9
+     - skew 6.5
    * - LO tables
      - core_clk
      - clock pins of ``u_lo_table_0`` and ``u_lo_table_1``
-     - -40, candidate
-     - hold relief on 264 inputs each, the write bus from ctl_clk among them, at a
-       cost of 40 ps of setup on them
-     - not yet measured
-     - not yet measured
+     - -40
+     - hold relief on 264 inputs each, the write bus from ctl_clk among them, for
+       20 ps of setup on the address and enables
+     - -40.8
+     - -21.1
    * - history and tap tables
      - core_clk
      - clock pins of ``u_history_0``, ``u_history_1``, ``u_taps_0``, ``u_taps_1``
-     - -40, candidate
-     - hold relief on 73 inputs each, at a cost of 40 ps of setup on them
-     - not yet measured
-     - not yet measured
+     - -40
+     - hold relief on 73 inputs each, at no loss of setup on them
+     - -40.9
+     - -21.7
    * - NCO table
      - core_clk
      - clock pin of ``u_nco_table``
-     - -40, candidate
-     - hold relief on 42 inputs, at a cost of 40 ps of setup on them
-     - not yet measured
-     - not yet measured
+     - -40
+     - hold relief on 42 inputs, whose address setup slack grows from 49 to 136 ps
+     - -38.9
+     - -22.6
    * - FIFO write side
      - core_clk
      - write clock pin of ``u_out_fifo_ram``
      - 0
      - 72 switching inputs, padded rather than skewed
-     - not yet measured
-     - not yet measured
+     - -3.9
+     - -3.0
    * - FIFO read side
      - acq_clk
      - read clock pin of ``u_out_fifo_ram``
      - 0
      - part of the acq group
-     - not yet measured
-     - not yet measured
+     - -4.2
+     - -4.4
    * - shift
      - scan_clk
      - all registers
      - 0
      - chains stay within one tree
-     - not yet measured
-     - not yet measured
+     - skew 21.7, 11.9, 3.9
+     - skew 16.1, 8.3, 6.5
 
 Offsets are measured from the mean clock arrival of the core registers, for ctl_clk
 as well because its edges are aligned with those of core_clk, and from that of the acq
-registers on acq_clk. In shift each tree is measured from its own registers. A
-reference group reads 0 by definition, so its row reports the skew within the group
-instead. Each measured offset must be within 20 ps of intent at SS.
+registers on acq_clk. In shift each tree is measured from its own registers, and the
+row gives the skew of the core, ctl and acq branches. A reference group reads 0 by
+definition, so its row reports the skew within the group instead. Each measured
+offset must be within 20 ps of intent at SS. The offsets are set at SS, and the
+delays shrink at FF, so the early groups read about half their offset there.
 
-The first clock-tree runs, with and without the macro offset, compare the hold-buffer
-area and the setup slack of the macro input buses, and settle the three candidate
-rows.
+Early macro clock
+-----------------
 
-At offset 0, an input whose launching register is clocked up to 80 ps before the macro
-needs up to about 100 ps of padding at FF, about three hold buffers. Over the 862
-inputs that is about 230 um², or 2.4% of the estimated standard-cell area against the
-limit of 8% for all hold buffers. This figure is an estimate on the typical-only
-macro model.
+The clock tree was built both ways on the same placement, once with the LO, history,
+tap and NCO tables at offset 0 and once at -40 ps, and each layout was routed and
+extracted. The setup slack is the worst over the bus at SS, the hold buffers are those
+that stand in front of the macro inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Offset 0
+     - Offset -40 ps
+   * - Measured offset of the LO, history and tap, NCO groups at SS (ps)
+     - -5.4, -4.8, -3.2
+     - -40.8, -40.9, -38.9
+   * - Hold buffers in the block, count and area
+     - 4,087, 347.6 um² (4.9%)
+     - 2,918, 245.2 um² (3.5%)
+   * - Hold buffers in front of macro inputs
+     - 1,856
+     - 963
+   * - of these, on the LO write bus (2 x 256 bits from ctl_clk)
+     - 1,702
+     - 899
+   * - Setup slack of the LO write bus, ``u_lo_table_0`` / ``u_lo_table_1`` (ps)
+     - 279.6 / 137.7
+     - 297.1 / 195.9
+   * - Setup slack of the LO address and enables (ps)
+     - 131.0
+     - 110.5
+   * - Setup slack of the history and tap inputs (ps)
+     - 118.2
+     - 141.9
+   * - Setup slack of the NCO inputs (ps)
+     - 48.9
+     - 135.5
+   * - Setup slack of the FIFO write inputs, offset 0 in both (ps)
+     - 124.5
+     - 106.8
+   * - Setup slack of the macro read paths (ps)
+     - 226.5
+     - 263.3
+   * - Hold slack of the macro read paths at FF (ps)
+     - 146.0
+     - 113.4
+   * - Worst setup and hold slack of the block, SS and FF (ps)
+     - 21.0, 9.6
+     - 23.3, 9.7
+
+The early clock halves the hold buffers in front of the macro inputs and removes 29%
+of all hold buffers. It costs no setup on the macro input buses as a whole, because
+most of the padding that it saves sat on those same paths: only the LO address and
+enables, which need little padding, lose 20 ps, and keep 110 ps. The read paths lose
+33 ps of hold margin at FF and keep 113 ps, an estimate on the typical-only model. The
+schedule therefore keeps the four table groups at -40 ps.

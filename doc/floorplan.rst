@@ -4,13 +4,15 @@ Alkes-DDC floorplan
 The block is a rectangle of about 1.6 to 1 with its long edges west and east. Data
 enters as 164 band inputs along the west edge, crosses the short dimension from west
 to east through the mixers, the comb and recursive stage and the band filter, and
-leaves as a 64-bit stream in the middle of the east edge. The register port is on the
+leaves as a 64-bit stream at the middle of the east edge. The register port is on the
 north edge and the clocks enter at the middle of the south edge. Each of the eight
 SRAM macros sits next to the logic that reads it, with its pins facing that logic.
 
 Coordinates below are core coordinates in microns, with the origin at the south-west
-corner of the core. The die is the core plus a margin of 1.08 um (4 rows, 20 sites)
-on each side, which holds the pin shapes and the ends of the supply straps.
+corner of the core, except where pins are given in die coordinates. The die is the
+core plus a margin of 1.08 um (4 rows, 20 sites) on each side, which holds the pin
+shapes and the ends of the supply straps. The floorplan script finds every macro,
+port and clock mux by query and places it by the rules below.
 
 Area and outline
 ----------------
@@ -53,31 +55,27 @@ The core area follows from the standard-cell area ``Ac`` as
    A = (Ac + 5188.8) / 0.52
    H = sqrt(1.6 A),  W = H / 1.6
 
-rounded up to whole rows (0.27 um) and sites (0.054 um). The first estimate is a core
-of 2445 sites by 786 rows, 132.03 x 212.22 um (28,019 um²). At 52% it holds
-14,570 um² of cells and macros, which leaves 9,381 um² for standard cells, an average
-of 0.19 um² over 50,000 instances. That average corresponds to about one scan flop
-(0.36 um²) for each four or five logic cells (0.09 to 0.13 um²). The outline is fixed
-from the first synthesis with scan flops.
+rounded up to whole rows (0.27 um) and sites (0.054 um). The first synthesis with
+scan flops gave 6,446 um² of cells and taps, so A is 22,375 um², H is 189.2 um and W
+is 118.3 um. The core is 704 rows by 2198 sites, 118.69 x 190.08 um (22,561 um²), and
+stays fixed from that synthesis on.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - First estimate
-     - Measured
-   * - Standard-cell area with scan flops (um²)
-     - 9,381
-     - *not yet measured (first synthesis)*
+     - Value
    * - Core width x height (um)
-     - 132.03 x 212.22
-     - *follows from the measured area*
-   * - Utilization at the first placement (%)
-     - 52
-     - *not yet measured*
+     - 118.69 x 190.08
+   * - Die width x height (um)
+     - 120.85 x 192.24
+   * - Utilization at the floorplan (%)
+     - 52.0
+   * - Utilization at the end of the flow (%)
+     - 55
 
-The keep-outs around the macros take about 430 um², 1.5% of the core. They are not
-counted in the utilization.
+The clock tree, the port buffers and the hold buffers add the three points between
+the floorplan and the end of the flow.
 
 Regions
 -------
@@ -90,29 +88,29 @@ The regions follow the order of the data path.
   the read pins of ``u_lo_table_0``, and the channel 1 mixers the south half, next to
   ``u_lo_table_1``. Each table holds the LO words of both channels, so half of each
   table's read bus (128 bits) crosses the strip to the other channel's mixers, a run
-  of about 120 um that the LO read budget covers.
+  of up to about 120 um that the LO read budget covers.
 * Centre. The parallel-input comb and the recursive stage, channel 0 north of
-  channel 1.
-* East half. The band filter. The channel 0 MAC unit sits west of ``u_history_0`` and
-  ``u_taps_0``, the channel 1 unit west of ``u_history_1`` and ``u_taps_1``. The
-  holding registers, the NCO rotation, the third MAC unit where it exists, the
-  crossover sum and the output stage fill the middle of the east half, west of the
-  NCO table.
-* East column, between the FIFO register file and the east edge. The acq clock
-  mux, the FIFO read side, its synchronizers and the stream output register.
+  channel 1, with the NCO table on the east side of the centre.
+* East part. The band filter in the 30 um pool between the NCO table and the band
+  tables. The channel 0 MAC unit sits west of ``u_history_0`` and ``u_taps_0``, the
+  channel 1 unit west of ``u_history_1`` and ``u_taps_1``. The holding registers, the
+  NCO rotation, the crossover sum and the output stage fill the middle of the pool,
+  in front of the FIFO register file.
+* East edge, around the FIFO register file. The acq clock mux, the FIFO read side,
+  its synchronizers and the stream output registers, next to the stream pins.
 * North edge. The AXI4-Lite slave, the register file and the table loader, under the
   register pins. The loader's 256-bit write bus to the LO tables starts at the west
   end of this region, next to ``u_lo_table_0``.
+
+Global placement decides these regions from the connectivity. The script fixes only
+the macros, the pins and the clock muxes.
 
 Macros
 ------
 
 Each macro of this kit has all its signal pins on one edge, on M4, which is the west
-edge in orientation R0. Read data leaves at the south end of that edge and the clock,
-enables and address at the north end. The supply pins are M4 stripes across the whole
-macro. The flow finds each macro by its
-instance name and places it by the rule in the table. The first-estimate position is
-the lower-left corner.
+edge in orientation R0. The supply pins are M4 stripes across the whole macro. The
+script places each macro by the rule in the table and then fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +120,13 @@ the lower-left corner.
      - Rule
      - Orientation
      - Pins face
-     - First estimate (x, y)
+     - Lower-left corner (x, y)
    * - ``u_lo_table_0``
      - fakeram7_64x256
      - north-west corner, flush with the west and north core edges
      - MY
      - east
-     - 0, 165.42
+     - 0, 143.26
    * - ``u_lo_table_1``
      - fakeram7_64x256
      - south-west corner, flush with the west and south core edges
@@ -140,91 +138,78 @@ the lower-left corner.
      - north-east corner, flush with the east and north core edges
      - R0
      - west
-     - 115.31, 190.62
+     - 101.97, 168.46
    * - ``u_history_0``
      - fakeram7_128x64
-     - flush with the east edge, 1.08 um below ``u_taps_0``
+     - flush with the east edge, 2.16 um below ``u_taps_0``
      - R0
      - west
-     - 115.31, 167.94
+     - 101.97, 144.74
    * - ``u_history_1``
      - fakeram7_128x64
-     - flush with the east edge, 1.08 um above ``u_taps_1``
+     - flush with the east edge, 2.16 um above ``u_taps_1``
      - MX
      - west
-     - 115.31, 22.68
+     - 101.97, 23.76
    * - ``u_taps_1``
      - fakeram7_128x64
      - south-east corner, flush with the east and south core edges
      - MX
      - west
-     - 115.31, 0
-   * - ``u_nco_table``
-     - fakeram7_256x32
-     - centred on the core's height, back to back with the FIFO 1.08 um west of it
-     - R0
-     - west
-     - 98.03, 85.11
+     - 101.97, 0
    * - ``u_out_fifo_ram``
      - fakeregfile_128x64
-     - centred on the core's height, 16.2 um in from the east edge
+     - flush with the east edge, centred on the core's height
+     - R0
+     - west
+     - 110.33, 78.26
+   * - ``u_nco_table``
+     - fakeram7_256x32
+     - centred on the core's height, its pin edge 36 um west of the band tables
      - MY
      - east
-     - 107.47, 89.31
+     - 57.61, 74.04
 
 The two LO tables are mirror images about the core's horizontal centre line, so the
-read pins of both face the mixers in the middle of the west strip and the clock pin
-of ``u_lo_table_1`` lies near the clock entry on the south edge. The history and tap
-macros of each channel are stacked with their read pins towards the MAC unit. The tap
+read pins of both face the mixers in the middle of the west strip. The history and
+tap macros of each channel are stacked with their pins towards the MAC unit. The tap
 macros take the corners because they are written only from the register side, and
 the history macros sit nearer the centre, where the recursive stage delivers the
 samples that they store. ``u_history_1`` and ``u_taps_1`` are the mirror images of
 ``u_history_0`` and ``u_taps_0``.
 
-The FIFO register file faces east because its read side belongs to acq_clk, and the
-column in front of it then holds the whole acq_clk domain next to the stream pins,
-which keeps that clock tree small. Its write side, 64 data bits, 7 address bits and
-the enable, crosses the NCO table and the register file on M5 to M7, a run of about
-20 um. The column is 16.2 um wide, so its rows are wider than 14 um after the
-keep-out and get tap cells.
+The FIFO register file stands between the stream pins, with its pins towards the
+output stage that writes it. Its read side is on acq_clk, and the acq clock mux, the
+read pointer logic and the stream registers sit south of it, next to the acq_clk pin.
+The NCO table faces east into the MAC pool, whose 30 um leave room for the rotation
+multipliers between the table's pins and the band tables' keep-outs.
 
 Keep-outs
 ---------
 
-Each macro has a hard keep-out, in which no standard cell is placed, and on its pin
-edge a partial blockage, which global placement fills to at most half. The rest of
-the partial blockage is left for the hold buffers that the hold repair inserts at the
-macro inputs.
+Every macro has a hard keep-out of 1.08 um on all sides, in which the rows are cut,
+so no standard cell or tap stands there. On its pin edge a partial blockage 6.0 um
+wide, as high as the macro plus its keep-out, holds global placement to at most 30%
+density. The blockage only steers global placement, which leaves room at the pins,
+and it is removed before repair, so that the hold buffers of the macro inputs can
+use that room.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Hard keep-out (um)
-     - Partial blockage (um)
-   * - pin edge
-     - 1.08
-     - 5.4 beyond the keep-out, 50% density
-   * - other edges inside the core
-     - 0.54
-     - none
-   * - edges flush with the core boundary
-     - 0
-     - none
-
-Two macros that face each other with their backs or sides are placed so that their
-keep-outs touch (1.08 um apart), and no row is left between them. Any other gap
-between a macro and another macro or the core edge is at least 14 um, so each row
-beside a macro is long enough to hold tap cells.
-
-The partial blockage is sized from the hold padding at offset 0 of the macro clock.
+The partial blockage was sized from the hold padding at offset 0 of the macro clock.
 With a launching clock that arrives up to 80 ps before the macro clock, an input needs
 up to about 100 ps of padding at FF, three hold buffers of 0.09 um² each. The LO table
-has 264 switching inputs and would need about 70 um², against 126 um² that its
-partial blockage leaves free. A history or tap macro needs about 19 um² of its 58 um².
+has 264 switching inputs and would need about 70 um², against about 200 um² that its
+partial blockage leaves free. A history or tap macro needs about 19 um² of its 95 to
+100 um².
+
+Two band tables that face the same way stand 2.16 um apart, so that their keep-outs
+touch and no row is left between them. Any other gap between a macro and another macro or the
+core edge is at least 14 um, so each row beside a macro is long enough to hold tap
+cells.
 
 Pins
 ----
+
+Pins are spread evenly over their span. Positions are die coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -239,33 +224,34 @@ Pins
      - band_data[159:0], band_valid[3:0], band_enable[3:0]
      - 168
      - M4
-     - 0.624
-     - y 53.7 to 158.5
+     - 0.48
+     - y 56.1 to 136.1
    * - North
      - s_axil_aw*, w*, b*, ar*, r*
      - 114
      - M5
-     - 0.576
-     - x 41.4 to 107.1
+     - 0.50
+     - x 40.6 to 96.8
    * - East
      - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tready, acq_clk, acq_rst_n
      - 68
      - M4
-     - 0.624
-     - y 84.9 to 127.3
+     - 0.85 south of the FIFO, 0.96 north of it
+     - y 48.0 to 77.8 and 114.5 to 144.2
    * - South
-     - core_clk, ctl_clk, scan_clk, core_rst_n, ctl_rst_n, scan_mode, scan_en,
-       scan_in[15:0], scan_out[15:0]
+     - core_rst_n, ctl_rst_n, scan_mode, scan_en, scan_in[15:0], ctl_clk,
+       core_clk, scan_clk, scan_out[15:0]
      - 39
      - M5
-     - 0.576, 2.304 between clocks
-     - centred on x 66.0
+     - 0.70 west of the clocks, 1.91 east of them, 2.0 between clocks
+     - x 40.7 to 96.1
 
-The pitches are whole multiples of the layer's track pitch (13 tracks of M4 and 12 of
-M5). Each span keeps at least 5.4 um clear of the macros on its edge, so no pin sits
-in front of a macro.
+The north and south spans keep 6 um clear of the macros on their edge and the west
+span 8 um clear of the LO tables, so no pin sits in front of a macro. The east spans
+keep only the 1.08 um keep-out from the band tables and the FIFO, whose pins face
+west.
 
-West pins are ordered by lane from north to south (lane 0 first). Within a lane they
+West pins are ordered by lane from south to north (lane 0 first). Within a lane they
 are ordered by bit, and the four bands of each bit are side by side, so each
 band-select multiplexer takes four neighbouring pins. band_valid[3:0] and
 band_enable[3:0] sit in the middle, between lanes 1 and 2.
@@ -273,14 +259,30 @@ band_enable[3:0] sit in the middle, between lanes 1 and 2.
 North pins run from west to east in the order of the AXI4-Lite channels: write
 address, write data, write response, read address and read data.
 
-East pins are centred on the FIFO. m_axis_tdata[63:32] is north of the middle and
-m_axis_tdata[31:0] south of it, with m_axis_tvalid, m_axis_tready, acq_clk and
-acq_rst_n between the two halves.
+East pins are split by the FIFO. m_axis_tdata[31:0], m_axis_tvalid, m_axis_tready,
+acq_clk and acq_rst_n run from south to north between the south band tables and the
+FIFO, and m_axis_tdata[63:32] between the FIFO and the north band tables.
 
-South pins are ordered from west to east as scan_in[7:0], scan_out[7:0], scan_mode,
-core_rst_n, core_clk, scan_clk, ctl_clk, ctl_rst_n, scan_en, scan_in[15:8] and
-scan_out[15:8]. scan_clk lies between the two clocks that it replaces in shift mode,
-and the core and ctl clock muxes are placed at these pins.
+South pins run from west to east as core_rst_n, ctl_rst_n, scan_mode, scan_en,
+scan_in[15:0], then ctl_clk, core_clk and scan_clk side by side at the middle of the
+edge, then scan_out[15:0]. scan_clk lies beside the two clocks that it replaces in
+shift mode.
+
+Every digital port meets a buffer first. The flow buffers all ports after the scan
+chains are stitched, including the ports that case analysis holds in the functional
+constraints (scan_mode, and scan_out behind its scan_mode gate). The clock ports meet
+the root buffers of their trees.
+
+Clock muxes
+-----------
+
+Each clock mux stands at the pin of the clock that it passes in functional mode: the
+core and ctl muxes in the first row at x 60.8 and 58.7 (die), beside the core_clk
+and ctl_clk pins, and the acq mux at the east edge beside the acq_clk pin. A tree
+therefore starts at the same point in both modes, and scan_clk reaches the core and
+ctl muxes over 2 to 4 um. Only its branch to the acq mux crosses the block, about
+60 um across and 77 um up. The muxes are fixed after legalization and kept from
+repair, which would otherwise size or copy them.
 
 Power grid
 ----------
@@ -307,68 +309,63 @@ The block has one supply pair, VDD and VSS. The grid is built as follows.
      - macro grid, joined by V4 to all M4 supply stripes of the macro
    * - M8
      - horizontal
-     - 0.48
-     - 10.8, VDD and VSS 5.4 apart
-     - joins the M9 straps and lands the macro grids
+     - 0.5
+     - 4.32, over macros only
+     - joins the macro grid to the M9 straps
    * - M9
      - vertical
-     - 0.48
-     - 21.6, VDD and VSS 10.8 apart
+     - 1.0
+     - 8.0, VDD and VSS 4.0 apart
      - block supply pins, and via stacks down to the rails
 
 The rails reach M9 through a via stack wherever an M9 strap crosses a rail of its
-net. The M5 macro straps reach M8 through stacks at each crossing. Each M9 strap is a
+net. A stack is at most two cuts wide and one cut high, so it blocks few of the M3,
+M5 and M7 tracks beneath the strap. Over each SRAM and its 1.08 um keep-out, the M5
+straps reach M8 through stacks at each crossing, and M8 reaches M9. Each M9 strap is a
 block supply pin along its whole length, so the chip can connect anywhere above the
 block.
 
-The M8 pitch puts at least two straps of each net across each macro, the shortest
-being 21.6 um high. The M9 pitch is set by routing rather than by drop. Each via
-stack to the rails blocks the vertical tracks of M3, M5 and M7 beneath the strap, and
-one strap every 10.8 um costs about 4% of those tracks.
+The cuts of every stack through V6 stand at a pitch of 78 nm, since V6 cuts need
+45 nm of spacing and the grid generator's default arrays put them 34 nm apart. The
+cuts between M8 and M9 over the SRAMs stand at 114 nm for the same reason. The V8 cuts
+of the rail stacks keep the rule's own pitch of 98 nm.
 
 Static drop
 -----------
 
 The limit is 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V,
 counted from the block's M9 pins. The estimate below uses the specification's 3 mW
-per SRAM macro and an estimated 20 mW for the standard cells.
+per SRAM macro and an estimated 20 mW for the standard cells. The measured figures
+come from the sign-off run on the workload's power.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
-     - Measured
    * - Macro power, 8 x 3 mW (mW)
      - 24
-     - taken as given
    * - Standard-cell power (mW)
      - about 20
-     - *not yet measured (workload run)*
    * - Current on each rail at 0.7 V (mA)
      - about 63
-     - *not yet measured*
-   * - Drop along a rail between stacks, 21.6 um apart (mV)
-     - 0.5
-     - *not yet measured*
+   * - Drop along a rail between stacks, 8 um apart (mV)
+     - under 0.1
    * - Drop in a via stack from M9 to a rail (mV)
      - 1.0
-     - *not yet measured*
    * - Drop from M9 to an LO table's supply pins (mV)
      - about 5
-     - *not yet measured*
    * - Worst drop, limit 21 mV (mV)
      - about 6
-     - *not yet measured*
 
-A rail carries 0.55 uA per um of its length (the cell current spread over 51,900 um
-of rail of each net) and has 15 ohm per um with M1 and M2 in parallel. An LO table
-draws 4.3 mA, which flows through about 60 stacks from its M5 straps to four M8 straps
-and then along M8 to the nearest M9 strap. Drop inside the macro is not modelled.
+A rail carries 0.55 uA per um of its length (the cell current spread over about
+51,900 um of rail of each net) and has 15 ohm per um with M1 and M2 in parallel. An LO
+table draws 4.3 mA, which flows through about 60 stacks from its M5 straps to its M8
+straps and then through the M8 to M9 vias. Drop inside the macro is not modelled.
 
 Routing layers
 --------------
 
-Signals are routed on M2 to M7, and M1 is used only inside the cells. M8 and M9 carry
-only the supply grid. Over a macro, whose obstructions cover M1 to M4, signals may
-cross on M5 to M7 between the macro grid straps.
+Signals are routed on M2 to M7, and M1 is used only inside the cells. Clock nets use
+M4 to M7. M8 and M9 carry only the supply grid. Over a macro, whose obstructions cover
+M1 to M4, signals may cross on M5 to M7 between the macro grid straps.

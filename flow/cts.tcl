@@ -7,9 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # SRAM clock pins
-# The tree builder would put the SRAMs on a tree of their own, balanced to
-# their internal latency and far ahead of the registers. Their clock pins
-# come off the net now and are hung on the register tree once it stands.
+# Left on the register tree, the SRAMs would land anywhere from 40 ps before
+# the registers to 10 ps after them. Their clock pins come off the net now
+# and get a tree of their own once the register tree stands.
 set macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -27,90 +27,142 @@ hook cts
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_options
+set ::clock_tree_built 1
+estimate_parasitics -placement
 
-# leaves of the tree below a root net, found through the tree's own buffers
-proc tree_leaves {root} {
-  global cts_buffers
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set below {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set cell [$iterm getInst]
-      if {[[$cell getMaster] getName] in $cts_buffers} {
-        lappend below [[$cell findITerm Y] getNet]
-      }
-    }
-    if {[llength $below]} {
-      lappend nets {*}$below
-    } else {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# distance from a pin to the nearest register pin on a net
-proc distance_to_sinks {net x y} {
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lassign [$iterm getAvgXY] found sx sy
-    if {!$found} continue
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  return $nearest
-}
-
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that drives the nearest leaf buffer, so that it is clocked at about the time
-# of the registers around it and adds no load to their leaf.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-foreach {iterm root} $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf [tree_leaves $root] {
-    set distance [distance_to_sinks $leaf $x $y]
-    if {$distance eq ""} continue
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set feed $best
-  foreach leaf_iterm [$best getITerms] {
-    if {[$leaf_iterm getIoType] eq "OUTPUT"} {
-      set feed [[[$leaf_iterm getInst] findITerm A] getNet]
-    }
-  }
+set db [ord::get_db]
 
-  set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
-  regsub -all {[^A-Za-z0-9_]} $name _ name
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# arrival of the rising clock edge at a pin, midway between early and late
+proc clock_arrival {iterm corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 [get_pins [pin_name $iterm]]
+  }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [pin_name $iterm]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# A buffer of the given cell in front of a pin, kept as it is by repair. No
+# buffer can be put in front of a cell that is kept, so the mark is lifted
+# for the moment.
+proc buffer_before {iterm master name} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [pin_name $iterm]] \
+    -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  set_dont_touch $buffer
+  $inst setDoNotTouch $kept
+  estimate_parasitics -placement
+}
+
+# SRAM branches
+# The SRAM pins of each clock get a tree of their own, from a buffer beside
+# the clock mux. The tree builder balances them to one another well ahead of
+# the registers. Delay buffers in front of the buffer that drives each pin
+# then bring it to its scheduled offset; in front of the pin itself a small
+# buffer would drive the pin's 25 fF far too slowly.
+set branches {}
+foreach {iterm root} $macro_clocks {
+  dict lappend branches $root $iterm
+}
+set buffer_master [$db findMaster $macro_clock_buffer]
+set branch_nets {}
+dict for {root pins} $branches {
+  set clock [net_clock_port $root]
+  set buffer [odb::dbInst_create $block $buffer_master sram_root_$clock]
+  set net [odb::dbNet_create $block sram_$clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [[[driver_of $root] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$feed getName], beside the leaf [$best getName]"
+  lappend branch_nets [$net getName]
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $branch_nets {*}$cts_options
+estimate_parasitics -placement
+
+# ctl_clk against core_clk
+# Both trees start at the south pins, but the ctl tree is built apart and
+# reaches its registers earlier. Buffers on the functional input of the ctl
+# mux delay the ctl tree to its scheduled offset from the core registers,
+# and leave the shift tree as it is.
+set clock_muxes [clock_muxes]
+foreach candidate [dict keys $clock_muxes] {
+  if {[dict get $clock_muxes $candidate] ne "ctl_clk"} continue
+  foreach iterm [$candidate getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [source_port [$iterm getNet]] eq "ctl_clk"} {
+      set ctl_input $iterm
+    }
+  }
+}
+set core_mean [mean_clock_arrival core_clk slow]
+set ctl_mean [mean_clock_arrival ctl_clk slow]
+set step 15.0
+for {set count 0} {$count < 8} {incr count} {
+  set gap [expr {$core_mean + $ctl_clock_offset - $ctl_mean}]
+  if {$gap < $step / 2} break
+  buffer_before $ctl_input $clock_delay_buffer ctl_clk_delay
+  set earlier $ctl_mean
+  set ctl_mean [mean_clock_arrival ctl_clk slow]
+  set step [expr {max($ctl_mean - $earlier, 1.0)}]
+}
+puts [format "cts: ctl registers at %+.1f ps from the core registers, after %d delay buffers" \
+  [expr {$ctl_mean - $core_mean}] $count]
+
+# SRAM pins to their offsets
+proc scheduled_offset {iterm} {
+  global macro_clock_schedule
+  foreach {pattern pin offset} $macro_clock_schedule {
+    if {[string match $pattern [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq $pin} {
+      return $offset
+    }
+  }
+  error "cts: [pin_name $iterm] has no offset in the skew schedule"
+}
+
+set register_means {}
+foreach {iterm root} $macro_clocks {
+  set clock [net_clock_port $root]
+  if {![dict exists $register_means $clock]} {
+    dict set register_means $clock [mean_clock_arrival $clock slow]
+  }
+  set offset [scheduled_offset $iterm]
+  set target [expr {[dict get $register_means $clock] + $offset}]
+  set arrival [clock_arrival $iterm slow]
+  set driver_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  set step 15.0
+  set count 0
+  while {$target - $arrival > $step / 2 && $count < 8} {
+    regsub -all {[^A-Za-z0-9_]} [pin_name $iterm] _ name
+    buffer_before $driver_input $clock_delay_buffer clock_delay_$name
+    set earlier $arrival
+    set arrival [clock_arrival $iterm slow]
+    set step [expr {max($arrival - $earlier, 1.0)}]
+    incr count
+  }
+  puts [format "cts: %s at %+.1f ps from the %s registers (scheduled %+d), after %d delay buffers" \
+    [pin_name $iterm] [expr {$arrival - $target + $offset}] $clock $offset $count]
 }
 detailed_placement
 global_connect
 
 # timing repair behind the tree, with the port budgets counted from the
-# registers' mean clock arrival
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# registers' mean clock arrival, and hold in both modes
+read_sdc -mode func constraints/func.sdc
+add_shift_mode
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

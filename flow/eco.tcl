@@ -9,11 +9,10 @@ set name [file rootname [file tail $edits]]
 load_design $build_dir/6_final.odb
 set ::clock_tree_built 1
 load_constraints
+add_shift_mode
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+read_parasitics $build_dir/6_final.spef
 
 set block [ord::get_db_block]
 set standing {}

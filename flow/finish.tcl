@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design $build_dir/5_route.odb
 set ::clock_tree_built 1
 load_constraints
+add_shift_mode
 
 # fill
 filler_placement $fill_cells
@@ -18,9 +19,7 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+read_parasitics $build_dir/6_final.spef
 foreach corner [dict keys $corners] {
   report_clock_latency -corner $corner
   report_clock_skew -corner $corner

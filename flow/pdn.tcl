@@ -9,7 +9,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -max_rows 1
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -max_rows 1 -cut_pitch $stack_cut_pitch
 
 # macro grid
 define_pdn_grid -name sram -macro -cells {fakeram7_.* fakeregfile_.*} -voltage_domains CORE \
@@ -17,7 +17,7 @@ define_pdn_grid -name sram -macro -cells {fakeram7_.* fakeregfile_.*} -voltage_d
 add_pdn_stripe -grid sram -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset 1.0
 add_pdn_stripe -grid sram -layer M8 -width $macro_m8_width -pitch $macro_m8_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
 # cuts at the rule's own spacing; the tool's default stands too close
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 

@@ -7,17 +7,78 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
+set clock_muxes [clock_muxes]
 hook place
 global_placement -timing_driven -density $place_density
 
 # the pin-side keep-outs only steer global placement; hold buffers use the room later
-foreach blockage [[ord::get_db_block] getBlockages] {
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
+}
+
+# Each clock mux stands at the pin of the clock that it passes in functional
+# mode, so that a tree starts at the same point in both modes.
+set core [$block getCoreArea]
+dict for {mux port} $clock_muxes {
+  set pin [[$block findBTerm $port] getBBox]
+  set master [$mux getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $mux setLocation $x $y
+  puts "place: clock mux [$mux getName] at the $port pin"
 }
 
 # scan chains, stitched by where the registers landed
 stitch_scan_chains
 global_connect
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports passes by the ports that case analysis holds in the functional
+# constraints (scan_mode and the gated scan_out), so any port that still meets
+# other cells gets a buffer here; tied outputs never switch, and the clock
+# ports get the tree's root buffers instead
+set clock_ports [concat {*}[lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {![llength $cells] || [lsearch -glob $cells TIE*] >= 0} continue
+  if {[llength [lsearch -all -glob -not $cells BUF*]] == 0} continue
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name port_$name -net_name port_${name}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  set_dont_touch $buffer
+}
+
+# The clock muxes and the buffer of scan_clk are on the clock trees, so they
+# take the tree's cells: the low threshold flavour, and a root buffer for
+# scan_clk, which drives all three muxes.
+dict for {mux port} $clock_muxes {
+  regsub {_[A-Z]+$} [[$mux getMaster] getName] _L flavour
+  $mux swapMaster [$db findMaster $flavour]
+}
+foreach iterm [[port_net scan_clk] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    set buffer [$iterm getInst]
+    $buffer swapMaster [$db findMaster $cts_root_buffer]
+    $buffer setDoNotTouch 1
+  }
+}
+
+# Repair must neither size nor copy a clock mux, or copies would take scan_clk
+# from different nets and skew the shift tree. The mark comes after the port
+# buffers, which cannot be put in front of a marked cell.
+dict for {mux port} $clock_muxes {
+  $mux setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # electrical repair, which also builds the scan_en tree
@@ -27,6 +88,9 @@ repair_timing -setup -setup_margin $setup_margin
 # legal placement
 detailed_placement
 optimize_mirroring
+foreach mux [dict keys $clock_muxes] {
+  $mux setPlacementStatus FIRM
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -52,7 +52,10 @@ proc driver_of {net} {
 # inverters, clock gates and the clock mux; the mux is followed on its
 # functional input, so the answer is the register's clock in functional mode.
 proc clock_port_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
+  net_clock_port [[$inst findITerm CLK] getNet]
+}
+
+proc net_clock_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
@@ -77,6 +80,50 @@ proc clock_port_of {inst} {
     set net [$input getNet]
   }
   return ""
+}
+
+# the port behind a net, traced back through buffers
+proc source_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# The clock muxes are the cells that scan_clk reaches through buffers and
+# inverters. Each comes with the clock port that it passes in functional mode,
+# found on its other inputs.
+proc clock_muxes {} {
+  set muxes {}
+  set nets [list [port_net scan_clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"} continue
+        set port [source_port [$input getNet]]
+        if {$port ni {"" scan_clk scan_mode}} {
+          dict set muxes $inst $port
+        }
+      }
+    }
+  }
+  return $muxes
 }
 
 proc inst_centre {inst} {

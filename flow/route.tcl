@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design $build_dir/4_cts.odb
 set ::clock_tree_built 1
 load_constraints
+add_shift_mode
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -20,6 +21,8 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# the hold buffers of the last round can leave a slow edge at their inputs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_connect
 global_route -end_incremental

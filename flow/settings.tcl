@@ -58,9 +58,13 @@ set macro_m5_pitch 2.16
 set macro_m8_width 0.5
 set macro_m8_pitch 4.32
 set supply_pin_layer M9
+# V6 cuts must stand 45 nm apart, and the grid's default via arrays put them
+# 34 nm apart, so every stack through V6 takes cuts at this pitch
+set stack_cut_pitch 0.078
 
 # placement
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
 
@@ -78,6 +82,20 @@ set cts_wire_layer M5
 set cts_max_skew 60
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+
+# skew schedule, in ps from the mean arrival of the registers of the same
+# clock at the slow corner, as the clocking document gives it
+set ctl_clock_offset 0
+set macro_clock_schedule {
+  *u_lo_table_*    clk  -40
+  *u_history_*     clk  -40
+  *u_taps_*        clk  -40
+  *u_nco_table*    clk  -40
+  *u_out_fifo_ram* wclk 0
+  *u_out_fifo_ram* rclk 0
+}
+set schedule_tolerance 8
+set clock_delay_buffer BUFx2_ASAP7_75t_L
 
 # timing repair
 set setup_margin 10

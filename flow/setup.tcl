@@ -17,8 +17,25 @@ proc hook {name} {
   }
 }
 
+# Liberty files of one corner, standard cells first
+proc corner_libraries {corner} {
+  global corners vt_tags lib_groups lib_dir macro_masters
+  set suffix [dict get $corners $corner]
+  set files {}
+  foreach {flavour tag} $vt_tags {
+    foreach {group date} $lib_groups {
+      set name asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_${date}.lib
+      lappend files [lindex [glob -nocomplain $lib_dir/$name $lib_dir/$name.gz] 0]
+    }
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
 proc load_libraries {} {
-  global tech_lef lef_dir lib_dir vt_tags lib_groups corners macro_masters
+  global tech_lef lef_dir vt_tags corners macro_masters
 
   read_lef $tech_lef
   foreach {flavour tag} $vt_tags {
@@ -29,16 +46,9 @@ proc load_libraries {} {
   }
 
   define_corners {*}[dict keys $corners]
-  dict for {corner suffix} $corners {
-    foreach {flavour tag} $vt_tags {
-      foreach {group date} $lib_groups {
-        set name asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_${date}.lib
-        set file [lindex [glob -nocomplain $lib_dir/$name $lib_dir/$name.gz] 0]
-        read_liberty -corner $corner $file
-      }
-    }
-    foreach master $macro_masters {
-      read_liberty -corner $corner $lib_dir/$master.lib
+  foreach corner [dict keys $corners] {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
     }
   }
 }
@@ -55,14 +65,33 @@ proc load_design {input} {
 }
 
 # wire estimates and the functional constraints
-# scan_en stays free in the layout, so that the scan paths get their hold
-# buffers and the enable its buffer tree
+# scan_en stays free in the layout, so that the enable gets its buffer tree
 proc load_constraints {} {
   global platform_dir cts_wire_layer
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $cts_wire_layer
   set ::scan_en_free 1
-  read_sdc constraints/func.sdc
+  read_sdc -mode func constraints/func.sdc
+}
+
+# The shift mode joins the functional one at every corner, so that hold repair
+# also sees the scan paths on scan_clk through the clock muxes. Its port
+# budgets count from the tree, so it comes in once the tree stands.
+proc add_shift_mode {} {
+  global corners
+  set_mode shift
+  foreach corner [dict keys $corners] {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  read_sdc -mode shift constraints/shift.sdc
+  set_mode func
+}
+
+# extracted parasitics for every scene of both modes
+proc read_parasitics {file} {
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $file
+  }
 }
 
 proc report_stage {stage} {

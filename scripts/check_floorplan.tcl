@@ -203,6 +203,23 @@ if {$spread > 4 * $clock_pin_pitch || abs($centre - $middle) > 0.1 * $width} {
   pass "clock pins within [format %.1f $spread] um at the middle of the south edge"
 }
 
+# clock muxes at the pins of the clocks that they pass in functional mode
+set mux_reach 10.0
+set muxes [clock_muxes]
+if {[dict size $muxes] != 3} {
+  fail "[dict size $muxes] clock muxes found behind scan_clk, not one for each of the three functional clocks"
+}
+dict for {mux port} $muxes {
+  lassign [inst_centre $mux] x y
+  set pin [[$block findBTerm $port] getBBox]
+  set distance [expr {[um [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]]}]
+  if {$distance > $mux_reach} {
+    fail "clock mux [$mux getName] stands [format %.1f $distance] um from the $port pin"
+  } else {
+    pass "clock mux [$mux getName] within [format %.1f $distance] um of the $port pin"
+  }
+}
+
 # scan chains
 set scan_flops {}
 set plain_flops {}
@@ -242,6 +259,27 @@ proc loads_on {net pin} {
   return $found
 }
 
+# the port that a net reaches through buffers
+proc port_ahead {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
 set lengths {}
 for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
   set clock [lindex $scan_chain_clocks $index]
@@ -274,13 +312,13 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
       set output [$gate findITerm Y]
       if {$output eq "NULL"} continue
       set y [$output getNet]
-      if {$y ne "NULL" && [llength [$y getBTerms]] && [[lindex [$y getBTerms] 0] getName] eq "scan_out\[$index\]"} {
+      if {$y ne "NULL" && [port_ahead $y] eq "scan_out\[$index\]"} {
         set out $gate
       }
     }
     if {$out eq ""} {
       set problem "does not reach scan_out\[$index\]"
-    } elseif {[[[$out findITerm B] getNet] getName] ne [[[$block findBTerm scan_mode] getNet] getName]} {
+    } elseif {[source_port [[$out findITerm B] getNet]] ne "scan_mode"} {
       set problem "reaches scan_out\[$index\] without the scan_mode gate"
     }
   }

@@ -57,5 +57,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the core clock mux moved to the middle of the die
+dict for {mux port} [clock_muxes] {
+  if {$port eq "core_clk"} {
+    set die [$block getDieArea]
+    $mux setPlacementStatus PLACED
+    $mux setLocation [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
+  }
+}
+
 # the floorplan check must refuse this placement
 write_def $::env(FLOW_BUILD)/floorplan_faults.def
