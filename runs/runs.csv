@@ -2,3 +2,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 flow,53bb46d,final,+20.7,0,+7.7,0,not run,7103,flow's own timing at SS; MAC_UNITS 2; 47924 cells
 flow_mac3,8937df4,place,+36.0,0,-9.1,not run,not run,7304,MAC_UNITS 3 record run; placement only
 full1,8937df4,final,+26.6,0,-45.6,0,2616,7103,sign-off: func met at SS TT FF; shift hold fails; bench bug voided function checks
+flow2,none,final,+23.8,0,+10.1,0,not run,not kept,"RTL of 6fe25bf with flow scripts between commits, not kept; flow's own timing, both modes; V6 cut pitch, port buffers, hold repair in both modes, kept clock muxes; SRAM clocks hung on register tree nets ended up to 121 ps off the schedule"
+flow3,none,final,not kept,not kept,not kept,not kept,not run,not kept,"RTL of 6fe25bf with flow scripts between commits, not kept; SRAM pins on a tree of their own; delay buffers in front of the pins overshot (one moved a pin 65 ps), the tables ended 16 to 19 ps after the registers instead of 40 ps before"
+flow4,none,final,+21.5,0,+8.5,0,not run,6985,"RTL of 6fe25bf with flow scripts between commits, not kept; delay buffers moved ahead of the driving tree buffer; all own targets pass; 2924 hold buffers (3.5%)"
+quick4,none,final,+29.4,0,+8.2,0,not run,6985,"RTL of 6fe25bf with flow scripts between commits, not kept; sign-off slack, electrical and clocks on flow4: shift hold met; 16 scan_out ports without a buffer"
+flow5,6b37b82,final,+26.7,0,+9.7,0,not run,6979,"flow run from the working tree before commit 6b37b82 took it in; every port buffered, LVT clock muxes, scan_clk root buffer; scan_clk core branch 310.1 ps; early macro clock -40 ps"
+quick5,6b37b82,final,+30.3,0,+9.4,0,not run,6979,"flow run from the working tree before commit 6b37b82 took it in; sign-off slack, electrical and clocks on flow5: all items pass but four pending rows under which nothing fails"
+dr11zero,6b37b82,final,+21.0,0,+9.6,0,not run,7093,"flow run from the working tree before commit 6b37b82 took it in; flow5's placement with the macro clocks at offset 0 for DR-11: 4087 hold buffers (4.9%), NCO address setup slack 48.9 ps"
