@@ -9,3 +9,6 @@ quick4,none,final,+29.4,0,+8.2,0,not run,6985,"RTL of 6fe25bf with flow scripts 
 flow5,6b37b82,final,+26.7,0,+9.7,0,not run,6979,"flow run from the working tree before commit 6b37b82 took it in; every port buffered, LVT clock muxes, scan_clk root buffer; scan_clk core branch 310.1 ps; early macro clock -40 ps"
 quick5,6b37b82,final,+30.3,0,+9.4,0,not run,6979,"flow run from the working tree before commit 6b37b82 took it in; sign-off slack, electrical and clocks on flow5: all items pass but four pending rows under which nothing fails"
 dr11zero,6b37b82,final,+21.0,0,+9.6,0,not run,7093,"flow run from the working tree before commit 6b37b82 took it in; flow5's placement with the macro clocks at offset 0 for DR-11: 4087 hold buffers (4.9%), NCO address setup slack 48.9 ps"
+flow6,6b37b82,final,+26.7,0,+9.7,0,not run,6979,"flow5 rebuilt from a clean build directory with the committed flow; every figure equal to flow5's"
+full2,6b37b82,final,+30.3,0,+9.4,0,0,6979,"sign-off on flow6: every layout and function check passes; stale pending rows, mutants 25 of 30 and the record open; IR fed along whole M9 pins 1.08%"
+ir1,6b37b82,final,+30.3,0,+9.4,0,not run,6979,"power and IR of full2's layout fed from bumps at 50 um: 41.2% VDD, 47.6% VSS; the grid had no horizontal layer above M2 outside the macros"
