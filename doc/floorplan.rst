@@ -309,34 +309,43 @@ The block has one supply pair, VDD and VSS. The grid is built as follows.
      - macro grid, joined by V4 to all M4 supply stripes of the macro
    * - M8
      - horizontal
-     - 0.5
-     - 4.32, over macros only
-     - joins the macro grid to the M9 straps
+     - 0.4
+     - 1.62, each strap centred on a rail of its net, VDD and VSS 0.81 apart
+     - spreads the current across the block and over the macros
    * - M9
      - vertical
-     - 1.0
+     - 3.0
      - 8.0, VDD and VSS 4.0 apart
      - block supply pins, and via stacks down to the rails
 
 The rails reach M9 through a via stack wherever an M9 strap crosses a rail of its
 net. A stack is at most two cuts wide and one cut high, so it blocks few of the M3,
-M5 and M7 tracks beneath the strap. Over each SRAM and its 1.08 um keep-out, the M5
-straps reach M8 through stacks at each crossing, and M8 reaches M9. Each M9 strap is a
-block supply pin along its whole length, so the chip can connect anywhere above the
-block.
+M5 and M7 tracks beneath the strap. The M8 straps join M9 at every crossing of their
+net. Each lies over a rail of its own net and is narrow enough to keep the rule's
+spacing to the stacks of the other net on the rails beside it (0.05 um against
+0.04 um), so no stack has to give way to it. Where a stack meets an M8 strap of its
+own net, it ends on the strap. Over each SRAM and its 1.08 um keep-out, the M5
+straps reach the M8 straps through stacks at each crossing. Each M9 strap is a block
+supply pin along its whole length.
 
 The cuts of every stack through V6 stand at a pitch of 78 nm, since V6 cuts need
 45 nm of spacing and the grid generator's default arrays put them 34 nm apart. The
-cuts between M8 and M9 over the SRAMs stand at 114 nm for the same reason. The V8 cuts
-of the rail stacks keep the rule's own pitch of 98 nm.
+cuts between M8 and M9 stand at 114 nm for the same reason. The V8 cuts of the rail
+stacks keep the rule's own pitch of 98 nm.
 
 Static drop
 -----------
 
 The limit is 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V,
-counted from the block's M9 pins. The estimate below uses the specification's 3 mW
-per SRAM macro and an estimated 20 mW for the standard cells. The measured figures
-come from the sign-off run on the workload's power.
+with the specification's 3 mW for each SRAM macro. The drop is counted from the
+chip's bumps, not from the whole length of the M9 pins, because M8 and M9 have
+0.4 ohm per square and a feed along every pin hides the drop in the grid. The chip
+is taken to feed each rail from bumps on a square lattice of 50 um pitch, the VSS
+lattice offset from the VDD lattice by half a pitch in both directions, with 16 um
+pads. The VDD lattice is centred on the block, which puts nine VDD and eight VSS bumps
+over it. Each pad feeds the M9 straps of its net under it, at points 2 um apart
+along the pad. The sign-off configuration holds these points, written by the
+project's bump script from the routed layout (``make power-sources``).
 
 .. list-table::
    :header-rows: 1
@@ -349,19 +358,23 @@ come from the sign-off run on the workload's power.
      - about 20
    * - Current on each rail at 0.7 V (mA)
      - about 63
-   * - Drop along a rail between stacks, 8 um apart (mV)
-     - under 0.1
-   * - Drop in a via stack from M9 to a rail (mV)
-     - 1.0
-   * - Drop from M9 to an LO table's supply pins (mV)
-     - about 5
+   * - Current from one bump (mA)
+     - about 8
+   * - Sheet resistance of the M8 and M9 mesh, each direction (ohm per square)
+     - 1.6 (M8), 1.1 (M9)
+   * - Spreading drop from a pad to half-way to the next bump (mV)
+     - about 3
+   * - Drop along 20 um of M8 and M9 from a bump to a macro column (mV)
+     - about 4
+   * - Drop in a via stack from M9 to a rail, and along the rail (mV)
+     - about 1.5
    * - Worst drop, limit 21 mV (mV)
-     - about 6
+     - about 9
 
-A rail carries 0.55 uA per um of its length (the cell current spread over about
-51,900 um of rail of each net) and has 15 ohm per um with M1 and M2 in parallel. An LO
-table draws 4.3 mA, which flows through about 60 stacks from its M5 straps to its M8
-straps and then through the M8 to M9 vias. Drop inside the macro is not modelled.
+The estimate takes the sheet resistance of each strap layer as 0.4 ohm per square
+times its pitch over its width, and a rail as 28 ohm per um with M1 and M2 in
+parallel. Drop inside a macro is not modelled. The measured drop is given in the
+README with the sign-off run that gave it.
 
 Routing layers
 --------------

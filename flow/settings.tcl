@@ -46,17 +46,20 @@ set clock_pin_pitch 2.0
 
 # power grid
 # M9 straps over the M1 and M2 rails, joined by narrow via stacks that leave
-# M3 to M7 open for signals; M8 straps lie only over the SRAMs, where they join
-# the M5 straps of each macro to M9
+# M3 to M7 open for signals. M8 straps run across the whole block, each centred
+# on a rail of its own net and narrow enough to clear the stacks of the other
+# net on the rails beside it, and join M9 and the macros' M5 straps.
 set rail_width 0.018
-set m9_strap_width 1.0
+set m9_strap_width 3.0
 set m9_strap_pitch 8.0
 set m9_strap_offset 1.5
 set stack_columns 2
+set m8_strap_width 0.4
+set m8_strap_pitch 1.62
+set m8_strap_offset 0.27
+set m8_strap_spacing 0.41
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
-set macro_m8_width 0.5
-set macro_m8_pitch 4.32
 set supply_pin_layer M9
 # V6 cuts must stand 45 nm apart, and the grid's default via arrays put them
 # 34 nm apart, so every stack through V6 takes cuts at this pitch
