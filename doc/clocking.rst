@@ -227,7 +227,7 @@ buffers in front of the buffer that drives each pin then set its scheduled offse
 
 The figures below are the insertion of each tree (latest arrival at any of its clock
 pins, late derate included), as the project's target check reads it on the routed
-layout with extracted parasitics. The skew within each tree and the core-to-ctl
+layout of run flow7 (commit efb7af3) with extracted parasitics. The skew within each tree and the core-to-ctl
 offset are given with the skew schedule.
 
 .. list-table::
@@ -239,28 +239,28 @@ offset are given with the skew schedule.
      - Insertion at FF (ps)
    * - core_clk
      - func
-     - 302.2
-     - 181.1
+     - 301.3
+     - 177.9
    * - ctl_clk
      - func
-     - 299.1
-     - 176.1
+     - 291.5
+     - 175.4
    * - acq_clk
      - func
-     - 160.4
-     - 94.0
+     - 162.5
+     - 95.3
    * - scan_clk, core branch
      - shift
-     - 310.1
-     - 183.1
+     - 310.6
+     - 180.6
    * - scan_clk, ctl branch
      - shift
-     - 269.0
-     - 156.9
+     - 281.9
+     - 167.5
    * - scan_clk, acq branch
      - shift
-     - 222.3
-     - 125.8
+     - 229.0
+     - 129.8
 
 Skew schedule
 -------------
@@ -289,81 +289,83 @@ under Early macro clock.
      - all registers on core_clk, the band port registers included
      - 0
      - reference of the core tree, and the band budgets count from the mean arrival
-     - skew 21.7
-     - skew 16.1
+     - skew 23.9
+     - skew 14.6
    * - ctl registers
      - ctl_clk
      - all registers on ctl_clk
      - 0
      - paths to and from core_clk are timed both ways without exception
-     - 0.6
-     - 0.2
+     - -3.6
+     - -1.4
    * - acq registers
      - acq_clk
      - FIFO read side and stream port registers
      - 0
      - the stream budget counts from the mean arrival
-     - skew 3.9
-     - skew 6.5
+     - skew 4.0
+     - skew 6.6
    * - LO tables
      - core_clk
      - clock pins of ``u_lo_table_0`` and ``u_lo_table_1``
      - -40
      - hold relief on 264 inputs each, the write bus from ctl_clk among them, for
        20 ps of setup on the address and enables
-     - -40.8
-     - -21.1
+     - -45.7
+     - -24.2
    * - history and tap tables
      - core_clk
      - clock pins of ``u_history_0``, ``u_history_1``, ``u_taps_0``, ``u_taps_1``
      - -40
      - hold relief on 73 inputs each, at no loss of setup on them
-     - -40.9
-     - -21.7
+     - -45.7
+     - -25.0
    * - NCO table
      - core_clk
      - clock pin of ``u_nco_table``
      - -40
      - hold relief on 42 inputs, whose address setup slack grows from 49 to 136 ps
-     - -38.9
-     - -22.6
+     - -43.8
+     - -25.9
    * - FIFO write side
      - core_clk
      - write clock pin of ``u_out_fifo_ram``
      - 0
      - 72 switching inputs, padded rather than skewed
-     - -3.9
-     - -3.0
+     - -7.1
+     - -5.5
    * - FIFO read side
      - acq_clk
      - read clock pin of ``u_out_fifo_ram``
      - 0
      - part of the acq group
-     - -4.2
-     - -4.4
+     - -6.6
+     - -5.6
    * - shift
      - scan_clk
      - all registers
      - 0
      - chains stay within one tree
-     - skew 21.7, 11.9, 3.9
-     - skew 16.1, 8.3, 6.5
+     - skew 23.9, 12.2, 4.0
+     - skew 14.6, 9.5, 6.6
 
 Offsets are measured from the mean clock arrival of the core registers, for ctl_clk
 as well because its edges are aligned with those of core_clk, and from that of the acq
 registers on acq_clk. In shift each tree is measured from its own registers, and the
 row gives the skew of the core, ctl and acq branches. A reference group reads 0 by
-definition, so its row reports the skew within the group instead. Each measured
+definition, so its row reports the skew within the group instead. The figures come
+from the project's target check on run flow7 (commit efb7af3). Each measured
 offset must be within 20 ps of intent at SS. The offsets are set at SS, and the
 delays shrink at FF, so the early groups read about half their offset there.
 
 Early macro clock
 -----------------
 
-The clock tree was built both ways on the same placement, once with the LO, history,
-tap and NCO tables at offset 0 and once at -40 ps, and each layout was routed and
-extracted. The setup slack is the worst over the bus at SS, the hold buffers are those
-that stand in front of the macro inputs.
+The clock tree was built both ways on the same placement (runs dr11zero and flow5,
+before the power grid of flow7), once with the LO, history, tap and NCO tables at
+offset 0 and once at -40 ps, and each layout was routed and extracted. The setup
+slack is the worst over the bus at SS, the hold buffers are those that stand in
+front of the macro inputs.
 
 .. list-table::
    :header-rows: 1

@@ -112,8 +112,9 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - ctl_clk and ctl_rst_n moved to the south edge beside core_clk and scan_clk,
        with the core and ctl clock muxes at the pins. The scan_clk branch to the acq
        mux on the east edge is held to 350 ps.
-     - first clock-tree run, insertion and skew of each clock in both modes and the
-       offset between core_clk and ctl_clk
+     - the project's target check on the routed layout (runs flow5 to flow7):
+       insertion, skew and the core-to-ctl offset in both modes at SS and FF, with
+       the offset 0.6 ps at SS and scan_clk 310.1 ps on its core branch (flow6)
    * - DR-11
      - Each macro input needs 50 ps of hold. An early macro clock relieves that hold
        and costs setup on the macro inputs, the 256-bit LO write bus from ctl_clk
@@ -123,8 +124,9 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - The skew schedule gives input-hold relief as the reason, checks the setup cost
        on the write buses, and marks the read-side hold margin as an estimate on the
        typical-only macro model.
-     - first clock-tree runs with and without the offset, comparing hold buffers and
-       the setup slack of the macro input buses
+     - runs dr11zero (offset 0) and flow5 (offset -40 ps) on the same placement:
+       4,087 against 2,918 hold buffers, and the setup slack of each macro input
+       bus, given in Alkes-DDC clocking, section Early macro clock
    * - DR-12
      - A retune swapped the band pair but left LANE_ROTATE as it was, so after a live
        retune the new bands ran with the old rotation and were misphased.

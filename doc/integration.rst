@@ -113,9 +113,12 @@ Supply
 The block has one supply pair, VDD and VSS at 0.7 V nominal, whose pins are the M9
 straps (see Alkes-DDC floorplan, section Power grid). Static drops add in a
 hierarchy, so the chip limit is shared out between the levels. The block's share is
-3% of the supply on each rail (21 mV), measured from its M9 pins with 3 mW taken for
-each SRAM macro. The chip's grid, from its supply to the block's M9 pins, must
-therefore stay within the chip's total limit minus 3%.
+3% of the supply on each rail (21 mV), with 3 mW taken for each SRAM macro, counted
+from the chip's bumps over the block. The block is signed off with each rail fed from
+bumps on a 50 um square lattice, the VSS lattice offset from the VDD lattice by half
+a pitch both ways, and 16 um pads on its M9 straps (see Alkes-DDC floorplan, section
+Static drop). The chip must feed the block at least that densely. Its own drop, from
+its supply to those bumps, must stay within the chip's limit minus the block's share.
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +126,15 @@ therefore stay within the chip's total limit minus 3%.
    * - Figure
      - Estimate
      - Measured
-   * - Power of one block (mW)
+   * - Power of one block on the workload, typical corner (mW)
      - about 44, of which 24 in the macros
-     - *not yet measured (workload run)*
-   * - Worst static drop in the block (mV)
-     - about 6
-     - *not yet measured*
+     - 69.5, of which 53.3 in the macros
+   * - Worst static drop in the block, VDD / VSS (mV)
+     - about 9
+     - 11.1 / 11.2 (1.58% / 1.60%)
+
+The measured figures come from the sign-off run full3. The macros' power is their
+Liberty view's plus the specification's 3 mW each, so both figures are estimates.
 
 Start-up
 --------

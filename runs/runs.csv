@@ -12,3 +12,10 @@ dr11zero,6b37b82,final,+21.0,0,+9.6,0,not run,7093,"flow run from the working tr
 flow6,6b37b82,final,+26.7,0,+9.7,0,not run,6979,"flow5 rebuilt from a clean build directory with the committed flow; every figure equal to flow5's"
 full2,6b37b82,final,+30.3,0,+9.4,0,0,6979,"sign-off on flow6: every layout and function check passes; stale pending rows, mutants 25 of 30 and the record open; IR fed along whole M9 pins 1.08%"
 ir1,6b37b82,final,+30.3,0,+9.4,0,not run,6979,"power and IR of full2's layout fed from bumps at 50 um: 41.2% VDD, 47.6% VSS; the grid had no horizontal layer above M2 outside the macros"
+gridC,none,final,+21.5,0,+10.0,0,not run,not kept,"trial in a copy: M9 2.0 um, M8 2.0 um at 8 um with the other net's stacks removed; bump checkerboard drop 40.7% VDD, 30.2% VSS"
+gridE,none,final,+30.2,0,+11.5,0,not run,not kept,"trial in a copy: M9 2.0 um, M8 0.4 um at 2.7 um on rails of its net; drop 2.2% VDD, 10.4% VSS with the 50 um lattice"
+gridF,none,final,+26.9,0,+10.4,0,not run,not kept,"trial in a copy: gridE with M9 3.0 um; VSS drop 8.0%"
+gridG,none,final,+24.1,0,+10.1,0,2773,not kept,"trial in a copy: M8 0.4 um at 1.62 um, also over the macros; drop 1.58% VDD, 1.60% VSS; 2764 V8 width markers"
+gridG3,none,final,+24.7,0,+10.1,0,0,not kept,"trial in a copy: gridG with the stacks' own V8 cuts removed under same-net M8; drc, routing, lvs, grid pass"
+flow7,efb7af3,final,+24.7,0,+10.1,0,not run,see full3,"the committed grid; equal to gridG3"
+full3,efb7af3,final,+32.5,0,+8.8,0,0,6938.7,"sign-off on flow7, recorded: SIGNOFF OPEN, 27 checks pass, mutants 25 of 30 open; IR from bumps 1.58% VDD, 1.60% VSS; power 69.5 mW"

@@ -13,57 +13,67 @@ and eight SRAM macros.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The layout meets setup at every corner and hold
-in the functional mode, and the open items are listed below and in
-`signoff/pending`.
+The block is **not signed off**. The whole sign-off run `full3` ends SIGNOFF OPEN:
+every check passes except the mutant bar, where the testbench catches 25 of 30
+mutants and 26 are needed. That miss stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the first full sign-off run `full1` (layout of commit 53bb46d,
-configuration of commit 8937df4), the function run `function1` (commit 79cf2f2)
-and the project's own target check on the same layout. The run records are in
-`runs/`.
+Figures from the sign-off run `full3` on the layout of run `flow7` (commit efb7af3,
+MAC_UNITS = 2), and from the project's own target, scan and four-state checks on
+the same layout. The run records are in `runs/`, and `runs/signoff.csv` holds the
+figure record that `full3` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +26.6 ps (TT +131.9, FF +168.2) | full1 |
-| Hold, func, SS / FF | ≥ 0 | +25.5 / +10.8 ps | full1 |
-| Hold, shift, SS / FF | ≥ 0 | **−45.6 / −30.6 ps** | full1 |
-| Clocks per output at the widest span | ≤ 16 | 16 | function1 |
-| Input samples per clock | ≥ 8 | 8 | function1 |
-| Band pin to mixer product register | ≤ 5 cycles | 5 register stages | RTL, specification |
-| Placed cells (no taps, fill or macros) | about 50,000 with taps | 47,924 (+2,742 taps) | full1 |
-| Starting utilization | 52% | 52.0% | own check on full1's layout |
-| SLVT share of cells | ≤ 32% | 10.6% | own check |
-| Hold-buffer area | < 8% of cell area | 5.7% | own check |
-| Insertion delay core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 319.9 / 232.2 / 172.3 ps | own check |
-| Skew within each register group, SS | ≤ 80 ps | 44.4 / 12.4 / 16.0 ps | own check |
-| Group offsets against the schedule, SS | within 20 ps of intent | **core to ctl −40.3 ps; macro groups +10 to +33 ps against −40** | own check |
-| scan_clk insertion, shift | ≤ 350 ps | **362.8 ps** | own check |
-| Static IR drop per rail | ≤ 3% | not measured (power did not run) | full1 |
-| Router violations | 0 | 0 | full1 |
-| DRC beyond a stock block | 0 | **2,616 (V6 spacing in the grid)** | full1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | **25 of 30**, control passed | function1 |
-| Coverage of lines and branches | 90% | passed | function1 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +32.5 ps (TT +129.7, FF +163.3) | full3 |
+| Hold, func and shift, SS / TT / FF | ≥ 0 | +30.4 / +18.4 / +8.8 ps | full3 |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.227 of 0.32 ns | full3 |
+| Clocks per output at the widest span | ≤ 16 | 16 | full3 (bench) |
+| Input samples per clock | ≥ 8 | 8 | full3 (bench) |
+| Band pin to mixer product register | 5 cycles | 5 register stages | RTL, specification |
+| Placed cells (no fill or macros) | about 50,000 | 45,920 + 2,742 taps = 48,662 | flow7 |
+| Starting utilization | 52% | 52.0% | own check, flow7 |
+| SLVT share of cells | ≤ 32% | 9.6% | own check, flow7 |
+| Hold-buffer area | < 8% of cell area | 3.0% (2,501 cells) | own check, flow7 |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 301.3 / 291.5 / 162.5 ps | own check, flow7 |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 310.6 / 281.9 / 229.0 ps | own check, flow7 |
+| Skew within each group, SS | ≤ 80 ps | at most 23.9 ps | own check, flow7 |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −3.6 ps; tables −45.7 / −45.7 / −43.8 ps against −40 | own check, flow7 |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.58% VDD, 1.60% VSS | full3 |
+| Power on the workload, typical corner | none | 69.5 mW (an estimate: macro models) | full3 |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | full3 |
+| Gate-level runs, synthesized and final netlists | all pass | 22 of 22 | full3 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | full3 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | **25 of 30** / 18 of 20 | full3 |
+| Scan shift through every chain | all 16 | 16 chains pass | own check, flow7 |
+
+The block is one flat level, so there is no flat timing across a hierarchy to run.
 
 ## What is closed and what is open
 
 The RTL is frozen at commit cb48b81. After it, an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and coverage runs in the
-landing checks.
+landing checks. No RTL change has been made since.
 
 Closed: the specification and interface, the reference model and the testbench
 (eleven runs, all passing), the RTL at full size, constraints for both modes, the
-flow from synthesis to GDS with scan chains and clock gates, equivalence of the
-placed and final netlists with the RTL, routing with no violation, LVS, clocks,
-constraint and exception checks.
+flow from synthesis to GDS with scan chains, clock gates and the skew schedule
+(early macro clock of −40 ps), and every sign-off check but one: timing in both modes
+at SS, TT and FF, electrical limits, clocks, constraints and exceptions, crossings,
+equivalence, gate-level simulation, power, static drop from the chip's bumps,
+routing, DRC, LVS and the goals.
 
-Open, each with its figure in `signoff/pending`: hold in shift mode, port buffers
-and one slew, V6 spacing in the power grid, the skew schedule (the early macro
-offset is not built yet, and the core-to-ctl offset is 40 ps at SS), scan_clk
-insertion in shift mode, power and IR drop (they run on the workload, which had a
-bench fault in full1), gate-level simulation (same cause), one mutant short of the
-bar, and the figure record (`runs/signoff.csv`).
+Open: the mutant bar (25 of 30, 26 needed). Survivors 8, 14 and 19 change only
+behaviour that the interface leaves free, and 15 and 16 showed no difference at the
+ports but were not proved equivalent (see the run record of the mutant survivors).
+
+What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
+rules that stock blocks also break are not judged. The final netlist is proved equal
+to the RTL with scan_en and scan_mode at 0, and 826 of 24,312 compare points rest on
+random simulation. The SRAM models have a typical view only, so power, drop and the
+macros' hold margins are estimates. The static drop assumes the bump lattice of the
+floorplan document, which the integration notes ask the chip to meet.
 
 The coarse LO lies on an 18.75 MHz grid, so at R = 16 and above some window
 centres cannot pass the comb and the integrator-comb. The reachable offset for
