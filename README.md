@@ -72,7 +72,10 @@ What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and 
 rules that stock blocks also break are not judged. The final netlist is proved equal
 to the RTL with scan_en and scan_mode at 0, and 826 of 24,312 compare points rest on
 random simulation. The SRAM models have a typical view only, so power, drop and the
-macros' hold margins are estimates. The static drop assumes the bump lattice of the
+macros' hold margins are estimates. The sign-off adds the specification's 3 mW for
+each SRAM macro to the power that its Liberty view already gives (29.3 mW for the
+eight), so the macros count for 53.3 of the 69.5 mW and the drop is read at about
+twice the macro power that the specification takes. The static drop assumes the bump lattice of the
 floorplan document, which the integration notes ask the chip to meet.
 
 The coarse LO lies on an 18.75 MHz grid, so at R = 16 and above some window
