@@ -348,7 +348,9 @@ lattice offset from the VDD lattice by half a pitch in both directions, with 16 
 pads. The VDD lattice is centred on the block, which puts nine VDD and eight VSS bumps
 over it. Each pad feeds the M9 straps of its net under it, at points 2 um apart
 along the pad. The sign-off configuration holds these points, written by the
-project's bump script from the routed layout (``make power-sources``).
+project's bump script from the routed layout (``make power-sources``). The block's
+place under the lattice is not known: moved by 25 um east or north, the same layout
+read at most 2.16% (runs phaseA and phaseB).
 
 .. list-table::
    :header-rows: 1

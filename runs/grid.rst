@@ -78,3 +78,30 @@ The flow's own slack at the end moved little: setup +26.7 ps and hold +9.7 ps be
 +24.7 and +10.1 ps after (flow7, the committed grid, equal to gridG3 in every figure).
 The drc check of gridG3 lists 17 rules that stock blocks also break (14 in full2),
 which the command does not judge and which were not examined here.
+
+Position under the bumps
+------------------------
+
+The block's place under the chip's bump lattice is not known. Runs phaseA and
+phaseB read gridG3's layout (equal to flow7's) with both lattices moved by 25 um
+east and by 25 um north (``scripts/bump_sources.py DEF 25 0`` and ``0 25``), which
+puts the other rail's bumps over the east macro column or shifts every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lattice shift (um)
+     - Drop VDD / VSS
+   * - full3
+     - 0, 0
+     - 1.58% / 1.60%
+   * - phaseA
+     - 25, 0
+     - 2.14% / 1.01%
+   * - phaseB
+     - 0, 25
+     - 1.04% / 2.16%
+
+The worst of the three is 2.16% (15.1 mV, VSS at ``u_taps_0``), within the 3%
+limit. Other shifts were not run.

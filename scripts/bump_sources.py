@@ -7,7 +7,10 @@ VDD lattice is centred on the block, and every bump whose centre lies over the
 block counts. Each bump pad (16 um square) joins the M9 straps of its net that
 run under it, and each such strap gets a feed point every 2 um along the pad.
 
-usage: bump_sources.py DEF > fragment.toml
+usage: bump_sources.py DEF [SHIFT_X SHIFT_Y] > fragment.toml
+
+SHIFT_X and SHIFT_Y move both lattices (um), to try other positions of the block
+under the chip's bumps.
 """
 
 import re
@@ -54,10 +57,10 @@ def read_def(path):
     return die, straps
 
 
-def bump_sites(die):
+def bump_sites(die, shift_x, shift_y):
     x0, y0, x1, y1 = die
-    centre_x = (x0 + x1) / 2
-    centre_y = (y0 + y1) / 2
+    centre_x = (x0 + x1) / 2 + shift_x
+    centre_y = (y0 + y1) / 2 + shift_y
     for net, shift in (("VDD", 0.0), ("VSS", BUMP_PITCH / 2)):
         first_x = centre_x + shift - BUMP_PITCH * ((centre_x + shift - x0) // BUMP_PITCH)
         first_y = centre_y + shift - BUMP_PITCH * ((centre_y + shift - y0) // BUMP_PITCH)
@@ -71,11 +74,12 @@ def bump_sites(die):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 4):
         sys.exit(__doc__)
+    shift_x, shift_y = (float(value) for value in sys.argv[2:4]) if len(sys.argv) == 4 else (0.0, 0.0)
     die, straps = read_def(sys.argv[1])
     points = {"VDD": [], "VSS": []}
-    for net, x, y in bump_sites(die):
+    for net, x, y in bump_sites(die, shift_x, shift_y):
         under = [strap for strap in straps[net] if abs(strap[0] - x) <= PAD_SIZE / 2]
         if not under:
             sys.exit(f"no {net} strap under the bump at ({x:.2f}, {y:.2f})")
