@@ -40,13 +40,14 @@ figure record that `full3` wrote.
 | scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 310.6 / 281.9 / 229.0 ps | own check, flow7 |
 | Skew within each group, SS | ≤ 80 ps | at most 23.9 ps | own check, flow7 |
 | Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −3.6 ps; tables −45.7 / −45.7 / −43.8 ps against −40 | own check, flow7 |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.58% VDD, 1.60% VSS | full3 |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.58% VDD, 1.60% VSS; at most 2.16% with the bumps moved 25 um | full3; phaseA, phaseB |
 | Power on the workload, typical corner | none | 69.5 mW (an estimate: macro models) | full3 |
 | DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | full3 |
 | Gate-level runs, synthesized and final netlists | all pass | 22 of 22 | full3 |
 | Coverage of lines and branches | 90% | 99.8% / 98.4% | full3 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | **25 of 30** / 18 of 20 | full3 |
 | Scan shift through every chain | all 16 | 16 chains pass | own check, flow7 |
+| Control outputs after reset, four-state simulation | none unknown | none unknown | own check, commit 83bfa4d |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 
