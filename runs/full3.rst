@@ -58,7 +58,13 @@ Not checked
 -----------
 
 The DRC deck ran on 52 of the die's 260 windows, as the command draws them, and
-17 rules that stock blocks also break were not judged (14 in full2). The
+17 rules that stock blocks also break were not judged (14 in full2). The three new
+ones were read from the deck's markers: M8.S.6 (1,384 markers, 120 nm beside an M8
+edge of 120 to 500 nm) and M8.S.8 (227, 1 um beside an M8 edge of 1 um or more) lie
+between the new M8 straps and the M8 pads of the rail stacks or the strap of the
+other net, which keep the LEF's spacing of 40 nm and 0.41 um; M4.S.4 (8) is a tip
+spacing of signal wires. The grid therefore breaks two spacing rules of the kit's
+deck that the sign-off does not judge. The
 equivalence of the final netlist with the RTL holds with scan_en and scan_mode at
 0, and 826 of 24,312 compare points rest on 20,000 random cycles rather than a
 proof. The macros' power is Liberty's plus the specification's 3 mW each, so power

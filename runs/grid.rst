@@ -77,7 +77,11 @@ rails beside it (the rule asks 0.04 um), which limits it to one strap of each ne
 The flow's own slack at the end moved little: setup +26.7 ps and hold +9.7 ps before,
 +24.7 and +10.1 ps after (flow7, the committed grid, equal to gridG3 in every figure).
 The drc check of gridG3 lists 17 rules that stock blocks also break (14 in full2),
-which the command does not judge and which were not examined here.
+which the command does not judge. Read afterwards in full3, two of the new ones come
+from this grid: M8.S.6 and M8.S.8 ask 120 nm and 1 um beside long M8 edges, and the
+straps keep only the LEF's 40 nm to the stack pads and 0.41 um to each other. A grid
+that met them would need 1 um of clear M8 on each side of every strap, which the
+stacks of the rails beside it do not leave. It is listed as open in the README.
 
 Position under the bumps
 ------------------------

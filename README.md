@@ -70,7 +70,12 @@ behaviour that the interface leaves free, and 15 and 16 showed no difference at 
 ports but were not proved equivalent (see the run record of the mutant survivors).
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
-rules that stock blocks also break are not judged. The final netlist is proved equal
+rules that stock blocks also break are not judged. Among those, the M8 straps of the
+grid add markers of two M8 spacing rules of the kit's deck (M8.S.6, 1,384, and
+M8.S.8, 227, in the windows read in full3): the straps keep the spacing of the LEF's
+rules (0.04 um beside a strap under 0.5 um wide), while the deck asks 1 um beside an
+M8 edge of 1 um or longer. This is listed as a weakness of the grid; it is not
+judged by the sign-off and was not resolved. The final netlist is proved equal
 to the RTL with scan_en and scan_mode at 0, and 826 of 24,312 compare points rest on
 random simulation. The SRAM models have a typical view only, so power, drop and the
 macros' hold margins are estimates. The sign-off adds the specification's 3 mW for
