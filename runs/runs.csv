@@ -21,3 +21,4 @@ flow7,efb7af3,final,+24.7,0,+10.1,0,not run,see full3,"the committed grid; equal
 full3,efb7af3,final,+32.5,0,+8.8,0,0,6938.7,"sign-off on flow7, recorded: SIGNOFF OPEN, 27 checks pass, mutants 25 of 30 open; IR from bumps 1.58% VDD, 1.60% VSS; power 69.5 mW"
 phaseA,none,final,+24.7,0,+10.1,0,not run,not kept,"gridG3's layout, bump lattices moved 25 um east: drop 2.14% VDD, 1.01% VSS"
 phaseB,none,final,+24.7,0,+10.1,0,not run,not kept,"gridG3's layout, bump lattices moved 25 um north: drop 1.04% VDD, 2.16% VSS"
+release1,cdcb885,final,+32.5,0,+8.8,0,0,6938.7,"make signoff from a clean checkout with an empty HOME: layout to GDS and views, sign-off SIGNOFF OPEN (28 pass, the figure record within its bounds, mutants open), every own check passes; figures equal to full3"

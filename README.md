@@ -51,6 +51,11 @@ figure record that `full3` wrote.
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 
+`make signoff` from a clean checkout of commit cdcb885 (run `release1`) rebuilt
+the layout to GDS and its views, gave SIGNOFF OPEN with the same figures as `full3`
+(28 checks passed, the figure record among them, and the mutant bar open), and
+passed every one of the project's own checks.
+
 ## What is closed and what is open
 
 The RTL is frozen at commit cb48b81. After it, an RTL change needs a reason from a
