@@ -94,3 +94,11 @@ max = 16.0
 [[goal]]
 figure = "bench_input_samples_per_clock"
 min = 8.0
+
+# Outline at RTL freeze: cells and taps of the first synthesis with scan flops
+# (6,446 um2) and the eight SRAMs (5,188.8 um2) at 52% starting utilization give a
+# core of about 22,375 um2 at 1.6:1, 22,561 um2 on whole rows and sites, and a die of
+# 23,232.6 um2 with the pin margin; the bound leaves only rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 23300.0
