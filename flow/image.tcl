@@ -11,6 +11,22 @@ foreach master $macro_masters {
 }
 read_def $build_dir/6_final.def
 
-# layout picture without the M9 straps, which would cover the rest; the
-# picture takes one display option outside the GUI
-save_image -width 1000 -display_option {Layers/M9 false} $build_dir/6_final.png
+# supply grid, with the signal and clock nets hidden
+save_image -width 1000 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  $build_dir/6_final_grid.png
+
+# macros, pins and placement: the session drops the signal wires and the
+# filler cells, and hides the supply nets, so that the cell density shows
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/6_final.png
