@@ -109,13 +109,29 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) openroad -no_splash -exit flow/image.tcl > $(BUILD)/logs/6_final_image.log 2>&1
 
-# hand-off views, one session a corner
+# hand-off views: a timing model for each mode and corner, each in a session of
+# its own, and the constraints of each mode; the functional session of each
+# corner extracts its SPEF, and the slow one also writes the LEF and netlist
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+views: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	FLOW_CORNER=$* $(call lay_out,flow/views.tcl) > $(BUILD)/logs/views_$*.log 2>&1
+lay_out_view = mkdir -p $(VIEWS) && FLOW_VIEW=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) \
+  $(call lay_out,flow/views.tcl) > $(BUILD)/logs/views_$(1)_$(2)_$(3).log 2>&1
+
+$(VIEWS)/$(DESIGN)_func_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call lay_out_view,model,func,$*)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_func_%.lib
+	$(call lay_out_view,model,shift,$*)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_func_slow.lib
+	$(call lay_out_view,constraints,$*,slow)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_func_slow.lib
+	@test -f $@
 
 # feed points of the sign-off's IR-drop analysis under the chip's bumps, written
 # at the end of the sign-off configuration
