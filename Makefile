@@ -40,7 +40,7 @@ define content_sum
 @cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-.PHONY: power-sources check-mac-units signoff all synth floorplan place cts route final views eco equivalence ci-flow early test check-floorplan check-floorplan-fault clean FORCE
+.PHONY: power-sources check-mac-units signoff all synth floorplan place cts route final views refresh-views eco equivalence ci-flow early test check-floorplan check-floorplan-fault clean FORCE
 FORCE:
 
 all: final views
@@ -133,6 +133,13 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_func_slow.lib
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_func_slow.lib
 	@test -f $@
 
+# committed copies of the LEF and the timing models, which the sign-off holds
+# to each rebuild
+COMMITTED_VIEWS := $(DESIGN).lef $(notdir $(VIEW_MODELS))
+refresh-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
 # feed points of the sign-off's IR-drop analysis under the chip's bumps, written
 # at the end of the sign-off configuration
 power-sources: $(BUILD)/6_final.odb scripts/bump_sources.py
@@ -178,7 +185,7 @@ check-floorplan-fault: $(BUILD)/3_place.odb
 CHECKS := build/checks
 TARGET_SESSIONS := floorplan layout func:slow func:fast shift:slow shift:fast
 
-.PHONY: check-targets check-targets-fault check-scan check-scan-fault check-xprop check-xprop-fault
+.PHONY: check-targets check-targets-fault check-scan check-scan-fault check-xprop check-xprop-fault check-model check-model-fault
 
 # targets that sign-off does not measure, one session for each mode and corner
 check-targets: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
@@ -216,6 +223,29 @@ check-scan-fault: $(BUILD)/6_final.v
 	  scripts/scan_shift.sh $(CHECKS)/cases/scan_swap.v $(BUILD)/logs/3_place.log
 	grep -q "^SCAN SHIFT FAIL" $(CHECKS)/cases/scan_swap/simulation.log
 
+# The port arcs of every timing model against the port budgets of its mode.
+# Arcs are read at this transition on clock and data pins, a little over the
+# 13 ps that the constraints' input driver gives at SS.
+MODEL_TRANSITION := 15
+check-model: views
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  $(PYTHON_EXE) scripts/check_model.py $(VIEWS)/$(DESIGN)_$$mode.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$${mode}_$(corner).lib) \
+	    --transition $(MODEL_TRANSITION) --report $(CHECKS)/model_$$mode.rpt || status=1; \
+	done; \
+	exit $$status
+
+# the check must refuse a model with one setup arc out of its budget
+check-model-fault: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func.sdc
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/model_arc_fault.py $(VIEWS)/$(DESIGN)_func_slow.lib \
+	  $(CHECKS)/cases/$(DESIGN)_func_slow.lib 'band_data[0]' 300
+	! $(PYTHON_EXE) scripts/check_model.py $(VIEWS)/$(DESIGN)_func.sdc $(CHECKS)/cases/$(DESIGN)_func_slow.lib \
+	  --transition $(MODEL_TRANSITION) > $(CHECKS)/cases/model_fault.log
+	grep -q "^FAIL .*band_data\[0\] setup arc" $(CHECKS)/cases/model_fault.log
+
 check-xprop:
 	scripts/xprop.sh
 
@@ -233,7 +263,7 @@ check-mac-units:
 # sign-off command, then the project's own checks
 signoff: final views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(MAKE) check-floorplan check-targets check-scan check-xprop check-mac-units
+	$(MAKE) check-floorplan check-targets check-scan check-xprop check-mac-units check-model
 
 clean:
 	rm -rf $(BUILD)
