@@ -58,6 +58,21 @@ foreach clock [all_clocks] {
 }
 close $channel
 
+# worst paths between core_clk and ctl_clk, whose slack bounds the skew that
+# the chip may leave between the two clock pins
+if {$mode eq "func"} {
+  set channel [open $build_dir/reports/views_crossing_$corner.rpt w]
+  foreach {from to} {core_clk ctl_clk ctl_clk core_clk} {
+    foreach delay {max min} {
+      with_output_to_variable text {
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -format end
+      }
+      puts $channel "$from to $to, $delay\n$text"
+    }
+  }
+  close $channel
+}
+
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef $views/$design.lef
   mark_generated $views/$design.lef
