@@ -233,7 +233,7 @@ check-model: views
 	for mode in $(VIEW_MODES); do \
 	  $(PYTHON_EXE) scripts/check_model.py $(VIEWS)/$(DESIGN)_$$mode.sdc \
 	    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$${mode}_$(corner).lib) \
-	    --transition $(MODEL_TRANSITION) --report $(CHECKS)/model_$$mode.rpt || status=1; \
+	    --transition $(MODEL_TRANSITION) --report $(CHECKS)/model_$$mode.rpt --table $(CHECKS)/model_$$mode.rst || status=1; \
 	done; \
 	exit $$status
 

@@ -304,12 +304,40 @@ def check_model(model, clocks, uncertainty, budgets, loads, transition, mode):
     return results, failures, notes, present
 
 
+def budget_table(worst):
+    corners = [corner for corner in ('slow', 'fast') if any(key[1] == corner for key in worst)]
+    groups = sorted({(key[2], key[3], key[4]) for key in worst}, key=lambda group: (group[0], group[1] != 'input', group[2]))
+    header = ['Ports', 'Clock', 'Budget, max and min (ps)']
+    header += [f'{kind.capitalize()} arc and limit, {dict(slow="SS", fast="FF")[corner]} (ps)' for kind in ('setup', 'hold') for corner in corners]
+    lines = ['.. list-table::', '   :header-rows: 1', '']
+    rows = [header]
+    for family_name, direction, clock in groups:
+        row = [f'{family_name} {direction}s', clock, '']
+        for kind in ('setup', 'hold'):
+            for corner in corners:
+                entry = next((value for key, value in worst.items() if key[1:] == (corner, family_name, direction, clock, kind)), None)
+                if entry is None:
+                    row.append('')
+                    continue
+                relation = '≤' if entry['bound'] == 'max' else '≥'
+                row.append(f'{entry["arc"]:.1f} {relation} {entry["limit"]:.1f}')
+        setup = next(value for key, value in worst.items() if key[2:5] == (family_name, direction, clock) and key[5] == 'setup')
+        hold = next(value for key, value in worst.items() if key[2:5] == (family_name, direction, clock) and key[5] == 'hold')
+        row[2] = f'{setup["budget"]:g}, {hold["budget"]:g}'
+        rows.append(row)
+    for row in rows:
+        lines.append(f'   * - {row[0]}')
+        lines += [f'     - {cell}' for cell in row[1:]]
+    return '\n'.join(lines) + '\n'
+
+
 def main():
     parser = argparse.ArgumentParser(description='Hold the timing model\'s port arcs to the port budgets of the constraints.')
     parser.add_argument('sdc', help='constraints of the mode, as the views write them')
     parser.add_argument('models', nargs='+', help='timing models of that mode, each beside its .arrival file')
     parser.add_argument('--transition', type=float, required=True, help='clock and data transition at the pins (ps)')
     parser.add_argument('--report', help='file for the table of arcs and limits')
+    parser.add_argument('--table', help='file for the same at SS and FF as a reStructuredText list table')
     arguments = parser.parse_args()
 
     mode = Path(arguments.sdc).stem.rsplit('_', 1)[-1]
@@ -356,6 +384,10 @@ def main():
     if arguments.report:
         Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.report).write_text(text + ''.join(f'FAIL {failure}\n' for failure in failures))
+
+    if arguments.table:
+        Path(arguments.table).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.table).write_text(budget_table(worst))
 
     for failure in failures:
         print(f'FAIL {failure}')
