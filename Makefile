@@ -224,8 +224,8 @@ check-scan-fault: $(BUILD)/6_final.v
 	grep -q "^SCAN SHIFT FAIL" $(CHECKS)/cases/scan_swap/simulation.log
 
 # The port arcs of every timing model against the port budgets of its mode.
-# Arcs are read at this transition on clock and data pins, a little over the
-# 13 ps that the constraints' input driver gives at SS.
+# Arcs are read at this transition on clock and data pins, a little over what
+# the constraints' input driver gives at SS.
 MODEL_TRANSITION := 15
 check-model: views
 	@mkdir -p $(CHECKS)

@@ -4,36 +4,126 @@ Alkes-DDC integration notes
 ``alkes_ddc`` is handed to the chip as a flat hard block, placed twice, once for each
 channel of the oscilloscope. Each copy takes the four converter bands on its west
 edge, is programmed over AXI4-Lite on its north edge, and streams 64-bit words with
-acq_clk on its east edge. core_clk, ctl_clk, scan_clk, their resets and the scan pins
-enter on the south edge (see Alkes-DDC floorplan, section Pins).
+acq_clk on its east edge. core_clk, ctl_clk, scan_clk, the core and ctl resets and
+the scan pins enter on the south edge (see Alkes-DDC floorplan, section Pins).
+
+Figures below name the run or make target that gave them. The layout is that of run
+flow7 (commit efb7af3), and the sign-off figures come from run full3 on it.
+
+Pins
+----
+
+The block is 120.852 um wide and 192.24 um high. Signal pins sit in the 1.08 um
+margin around the core. Their positions and order are given in Alkes-DDC floorplan,
+section Pins, and their shapes in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - West
+     - band_data[159:0], band_valid[3:0], band_enable[3:0]
+     - M4
+   * - North
+     - s_axil_* (all five AXI4-Lite channels)
+     - M5
+   * - East
+     - m_axis_tdata[63:0], m_axis_tvalid, m_axis_tready, acq_clk, acq_rst_n
+     - M4
+   * - South
+     - core_clk, ctl_clk, scan_clk, core_rst_n, ctl_rst_n, scan_mode, scan_en,
+       scan_in[15:0], scan_out[15:0]
+     - M5
+   * - Whole block
+     - VDD, VSS (the M9 straps, see Supply)
+     - M9
+
+The LEF obstructs M1 to M8 over the whole block, and M9 holds the supply straps, so
+chip signals are routed around the block.
 
 Hand-off views
 --------------
+
+``make final views`` builds every view from the final database. The timing models
+are written in one session for each mode and corner, with only that corner loaded,
+because with several corners loaded the fast model takes the slow delays and hides
+hold misses at the chip. They are written without the input drivers of the
+constraints, which the model would otherwise count into every arc through the
+driver of the clock port. Each arc therefore refers to the block's pin, at the
+transition that the chip delivers there. The SDC files keep the drivers and loads.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File
+     - Corner
+     - Mode
+     - Make target
    * - GDS
-     - the routed block with the standard-cell layouts merged. The kit has no
-       layouts for its SRAM macros, which the GDS holds by reference to their names
+     - ``build/flow/6_final.gds``
+     - 
+     - 
+     - ``final``
    * - LEF
-     - outline, signal pins, routing obstructions on M1 to M8, and the M9 supply
-       straps, which are the supply pins
+     - ``views/alkes_ddc.lef`` (committed), ``build/flow/views/alkes_ddc.lef``
+     - 
+     - 
+     - ``views``, ``refresh-views``
    * - Liberty
-     - a timing model at each sign-off corner (SS at 0.63 V and 100 C, and FF), with
-       the port budgets as arcs and checks at the pins
+     - ``views/alkes_ddc_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
+       (committed, and in ``build/flow/views``)
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - func
+     - ``views``, ``refresh-views``
+   * - Liberty
+     - ``views/alkes_ddc_shift_slow.lib``, ``_typical.lib``, ``_fast.lib``
+       (committed, and in ``build/flow/views``)
+     - SS, TT, FF
+     - shift
+     - ``views``, ``refresh-views``
    * - Verilog netlist
-     - the routed netlist with scan chains, for simulation and equivalence at chip
-       level
+     - ``build/flow/views/alkes_ddc.v``
+     - 
+     - both
+     - ``views``
    * - SPEF
-     - the extracted parasitics of the routed block (the kit has one RC set)
+     - ``build/flow/views/alkes_ddc_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - SS, TT, FF (the kit has one RC set)
+     - 
+     - ``views``
    * - SDC
-     - the block's constraints for modes func and shift
+     - ``build/flow/views/alkes_ddc_func.sdc``
+     - reference registers chosen at SS
+     - func
+     - ``views``
+   * - SDC
+     - ``build/flow/views/alkes_ddc_shift.sdc``
+     - reference registers chosen at SS
+     - shift
+     - ``views``
    * - Skew schedule
-     - the intended and measured clock offsets, in Alkes-DDC clocking, section Skew
-       schedule
+     - Alkes-DDC clocking, section Skew schedule
+     - SS, FF
+     - func, shift
+     - ``check-targets``
+
+The GDS holds the SRAM macros by reference to their names, because the kit has no
+layouts for them. The netlist is the routed netlist with scan chains, without tap and
+fill cells. The SDC files are the block's constraints as the timer reads them, with
+each port budget on a reference register near the mean clock arrival.
+
+The LEF and the six timing models are committed in ``views/``. ``make refresh-views``
+copies them from the build, and the sign-off's rebuilt check holds the committed
+copies to each rebuild (Liberty figures within 1% or 0.5 ps). The GDS, netlist and
+SPEF are never committed. Each model session also leaves the mean clock arrival of
+its clocks beside the model (``.arrival``), which the model check reads.
+
+The models leave out path exceptions that name inner pins with -through or -to. In
+this block these are the bounds on the FIFO synchronizers, which are internal
+paths, so the models may only be tighter than the block.
 
 Port budgets
 ------------
@@ -42,7 +132,7 @@ Each budget is the time spent outside the block, counted from the mean clock arr
 at the block's registers on that port. The Liberty model refers these to the clock
 pins, so the block's insertion delay appears in its arcs. The chip's clock to the
 converter interface, the register master and the acquisition memory controller must
-be balanced against it.
+be balanced against the mean arrivals given under Clock unit.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +153,8 @@ be balanced against it.
      - acq_clk
      - 0, 563
      - 0, 563
-   * - scan_* in func
-     - where timed
+   * - scan_in, scan_out in func
+     - clock of the chain
      - 0, 50% of the period
      - 0, 50% of the period
    * - all ports in shift
@@ -76,65 +166,429 @@ The band inputs are held for 40 ps after the edge, and the converter interface n
 band_enable held for 40 ps after the edge in the same way. Inputs are modelled as
 driven by a BUFx4_ASAP7_75t_L, and each output drives 5 fF.
 
-Clocks
-------
+Timing model against the budgets
+--------------------------------
 
-* core_clk is the 1.2 GHz clock from the chip clock unit.
-* ctl_clk is core_clk divided by 2 in the chip clock unit. Its rising edges must
-  coincide with rising edges of core_clk at the block's pins. The block times the
-  paths between the two domains as synchronous with no offset between the pins, so
-  any skew between the two pins at chip level comes out of the slack of those paths
-  (worst slack *not yet measured*).
-* The register port belongs to ctl_clk. The chip must launch and capture s_axil_* on
-  ctl_clk as it arrives at the boundary, or on its phase there, not on core_clk.
-* acq_clk runs at 800 MHz and is asynchronous to the other two. It may stop. The FIFO
-  then fills, and later words are dropped and set STATUS.OVERFLOW.
-* scan_clk runs at 100 MHz in shift mode only. scan_mode is static in each mode.
+``make check-model`` holds every port arc of the six models to these budgets, and
+runs in ``make signoff``. It reads the budgets, periods, uncertainties and loads
+from the SDC of the mode, and the mean arrival ``L`` of the port's clock beside each
+model. With period ``T``, setup uncertainty 25 ps and hold uncertainty 8 ps, the
+limits are:
 
-Resets
-------
+* an input's setup arc at most ``T - 25 - max - L``, and its hold arc at most
+  ``L + min - 8``;
+* an output's late clock-to-output time at most ``T - 25 - max + L``, and its early
+  clock-to-output time at least ``L - min + 8``.
 
-Each domain has an active-low reset pin (core_rst_n, ctl_rst_n, acq_rst_n), which may
-be asserted and released at any time and in any order. The block synchronizes each
-reset in its domain, so a reset takes effect on a clock edge a few cycles after
-the pin changes, and only while that clock runs. To be sure of a reset, the chip
-holds the pin low for at least four cycles of the domain's clock with the clock
-running. A shorter pulse either resets the domain or is ignored.
+Arcs are read at 15 ps of transition on the clock and data pins, a little over what
+the constraints' driver gives at SS, and at the constraints' 5 fF load. The tables give
+the worst port of each group, from ``make check-model`` on layout flow7. Every one of
+the 4,440 port arcs is within its limit at SS, TT and FF. ``make check-model-fault``
+shows the check refusing a model whose band_data[0] setup arc was moved 300 ps
+later.
 
-While the ctl domain is in reset, AWREADY, WREADY and ARREADY stay low, so an access
-presented then waits. After a core reset software waits for STATUS.CORE_RESET to read
-0 before any table access, because a table access during a core reset ends with
-SLVERR. The effect of each reset at the ports is given in the interface document,
-section Resets.
-
-Supply
-------
-
-The block has one supply pair, VDD and VSS at 0.7 V nominal, whose pins are the M9
-straps (see Alkes-DDC floorplan, section Power grid). Static drops add in a
-hierarchy, so the chip limit is shared out between the levels. The block's share is
-3% of the supply on each rail (21 mV), with 3 mW taken for each SRAM macro, counted
-from the chip's bumps over the block. The block is signed off with each rail fed from
-bumps on a 50 um square lattice, the VSS lattice offset from the VDD lattice by half
-a pitch both ways, and 16 um pads on its M9 straps (see Alkes-DDC floorplan, section
-Static drop). The chip must feed the block at least that densely. Its own drop, from
-its supply to those bumps, must stay within the chip's limit minus the block's share.
+Functional mode:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Estimate
-     - Measured
-   * - Power of one block on the workload, typical corner (mW)
-     - about 44, of which 24 in the macros
-     - 69.5, of which 53.3 in the macros
-   * - Worst static drop in the block, VDD / VSS (mV)
-     - about 9
-     - 11.1 / 11.2 (1.58% / 1.60%)
+   * - Ports
+     - Clock
+     - Budget, max and min (ps)
+     - Setup arc and limit, SS (ps)
+     - Setup arc and limit, FF (ps)
+     - Hold arc and limit, SS (ps)
+     - Hold arc and limit, FF (ps)
+   * - band_* inputs
+     - core_clk
+     - 542, 40
+     - -80.1 ≤ 2.1
+     - -66.9 ≤ 109.3
+     - 190.8 ≤ 296.3
+     - 128.1 ≤ 189.0
+   * - band_* outputs
+     - core_clk
+     - 542, -40
+     - 482.8 ≤ 530.6
+     - 267.5 ≤ 423.3
+     - 435.4 ≥ 312.3
+     - 244.3 ≥ 205.0
+   * - s_axil_* inputs
+     - ctl_clk
+     - 833, 0
+     - 79.1 ≤ 547.9
+     - 18.7 ≤ 653.0
+     - 193.2 ≤ 252.7
+     - 122.9 ≤ 147.7
+   * - s_axil_* outputs
+     - ctl_clk
+     - 833, 0
+     - 471.9 ≤ 1069.4
+     - 254.0 ≤ 964.3
+     - 398.5 ≥ 268.7
+     - 220.1 ≥ 163.7
+   * - m_axis_* inputs
+     - acq_clk
+     - 563, 0
+     - 150.7 ≤ 519.0
+     - 93.6 ≤ 579.4
+     - 60.7 ≤ 135.0
+     - 51.1 ≤ 74.6
+   * - m_axis_* outputs
+     - acq_clk
+     - 563, 0
+     - 431.2 ≤ 805.0
+     - 215.4 ≤ 744.6
+     - 370.1 ≥ 151.0
+     - 192.5 ≥ 90.6
+   * - scan_in[12:0]
+     - core_clk
+     - 416.67, 0
+     - -52.1 ≤ 127.4
+     - -47.4 ≤ 234.7
+     - 196.1 ≤ 256.3
+     - 123.4 ≤ 149.0
+   * - scan_in[14:13]
+     - ctl_clk
+     - 833.34, 0
+     - -67.0 ≤ 547.6
+     - -57.5 ≤ 652.7
+     - 176.1 ≤ 252.7
+     - 110.1 ≤ 147.7
+   * - scan_in[15]
+     - acq_clk
+     - 625, 0
+     - 0.2 ≤ 457.0
+     - -7.5 ≤ 517.4
+     - 79.0 ≤ 135.0
+     - 46.2 ≤ 74.6
 
-The measured figures come from the sign-off run full3. The macros' power is their
-Liberty view's plus the specification's 3 mW each, so both figures are estimates.
+Shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, max and min (ps)
+     - Setup arc and limit, SS (ps)
+     - Setup arc and limit, FF (ps)
+     - Hold arc and limit, SS (ps)
+     - Hold arc and limit, FF (ps)
+   * - scan_in
+     - scan_clk
+     - 5000, 0
+     - -56.7 ≤ 4704.9
+     - -37.6 ≤ 4816.8
+     - 205.4 ≤ 262.1
+     - 126.1 ≤ 150.2
+   * - scan_out
+     - scan_clk
+     - 5000, 0
+     - 650.0 ≤ 5245.1
+     - 349.2 ≤ 5133.2
+     - 459.6 ≥ 278.1
+     - 238.3 ≥ 166.2
+   * - band_* inputs
+     - scan_clk
+     - 5000, 0
+     - -88.1 ≤ 4704.9
+     - -69.9 ≤ 4816.8
+     - 200.1 ≤ 262.1
+     - 130.9 ≤ 150.2
+   * - band_* outputs
+     - scan_clk
+     - 5000, 0
+     - 491.7 ≤ 5245.1
+     - 270.1 ≤ 5133.2
+     - 443.8 ≥ 278.1
+     - 247.5 ≥ 166.2
+   * - s_axil_* inputs
+     - scan_clk
+     - 5000, 0
+     - 86.3 ≤ 4704.9
+     - 24.6 ≤ 4816.8
+     - 183.7 ≤ 262.1
+     - 115.0 ≤ 150.2
+   * - s_axil_* outputs
+     - scan_clk
+     - 5000, 0
+     - 462.8 ≤ 5245.1
+     - 246.5 ≤ 5133.2
+     - 389.1 ≥ 278.1
+     - 213.3 ≥ 166.2
+   * - m_axis_* inputs
+     - scan_clk
+     - 5000, 0
+     - 93.8 ≤ 4704.9
+     - 63.5 ≤ 4816.8
+     - 127.5 ≤ 262.1
+     - 85.7 ≤ 150.2
+   * - m_axis_* outputs
+     - scan_clk
+     - 5000, 0
+     - 494.8 ≤ 5245.1
+     - 248.3 ≤ 5133.2
+     - 429.9 ≥ 278.1
+     - 224.1 ≥ 166.2
+
+In functional mode scan_out is held at 0 and has no arc, and s_axil_bresp[0] and
+s_axil_rresp[0] are constant 0 in both modes. The reset pins have no port budget.
+Their arcs in the model come from the 833 ps bound on each reset path. The block's
+own sign-off counts each budget from one register near the mean, with that
+register's late arrival for setup and its early arrival for hold, which is stricter
+than the mean.
+
+Clock unit
+----------
+
+The block needs from the chip clock unit:
+
+* core_clk at 1.2 GHz.
+* ctl_clk, core_clk divided by 2, with its rising edges aligned to rising edges of
+  core_clk at the block's pins. The block times the paths between the two domains as
+  synchronous with no offset between the pins, so a skew between the pins comes out
+  of the slack of those paths. On layout flow7 (``make views``, worst of SS, TT and
+  FF) ctl_clk may arrive at most 26.8 ps before core_clk (hold of a ctl_clk register
+  to an LO table input at FF) or 46.0 ps after it (hold of a core_clk register to a
+  register of the AXI4-Lite slave at FF).
+* The register port belongs to ctl_clk. The chip must launch and capture s_axil_* on
+  ctl_clk as it arrives at the boundary, or on its phase there, not on core_clk.
+* acq_clk at 800 MHz from the acquisition memory controller, asynchronous to the
+  other two. It may stop. The FIFO then fills, and later words are dropped and set
+  STATUS.OVERFLOW.
+* scan_clk at 100 MHz from the tester, in shift mode only.
+
+The block's own trees add the delays below. The mean arrival is what the port budgets
+count from and what the chip balances its port clocks against. It comes from ``make
+views`` on layout flow7, without a driver at the clock pin. The latest arrival and
+the skew within each group come from the project's target check on flow7 (see
+Alkes-DDC clocking, sections Insertion and skew, and Skew schedule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, SS / TT / FF (ps)
+     - Latest arrival, SS / FF (ps)
+     - Skew within the group, SS / FF (ps)
+   * - core_clk
+     - 264.3 / 196.0 / 157.0
+     - 301.3 / 177.9
+     - 23.9 / 14.6
+   * - ctl_clk
+     - 260.7 / 194.1 / 155.7
+     - 291.5 / 175.4
+     - 12.2 / 9.5
+   * - acq_clk
+     - 143.0 / 104.4 / 82.6
+     - 162.5 / 95.3
+     - 4.0 / 6.6
+   * - scan_clk (shift)
+     - 270.1 / 199.1 / 158.2
+     - 310.6 / 180.6 (core branch)
+     - 23.9 / 14.6 (core branch)
+
+Skew schedule
+-------------
+
+Registers sit at offset 0 of their clocks. The clock pins of the LO, history, tap and
+NCO tables are clocked 40 ps early to relieve hold on their inputs. These offsets
+stay inside the block, because the macros are driven from the block's own trees and
+no macro pin is a port. The chip sees them only through the port arcs and needs no
+clock of its own for them. The reasons for each group are given in Alkes-DDC
+clocking, section Skew schedule. The figures are offsets from the mean arrival of the
+core registers, measured by the project's target check on layout flow7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Intended offset (ps)
+     - Measured at SS (ps)
+     - Measured at FF (ps)
+   * - core registers
+     - core_clk
+     - 0
+     - reference (skew 23.9)
+     - reference (skew 14.6)
+   * - ctl registers
+     - ctl_clk
+     - 0
+     - -3.6
+     - -1.4
+   * - acq registers
+     - acq_clk
+     - 0
+     - reference (skew 4.0)
+     - reference (skew 6.6)
+   * - LO tables
+     - core_clk
+     - -40
+     - -45.7
+     - -24.2
+   * - history and tap tables
+     - core_clk
+     - -40
+     - -45.7
+     - -25.0
+   * - NCO table
+     - core_clk
+     - -40
+     - -43.8
+     - -25.9
+   * - FIFO write and read sides
+     - core_clk, acq_clk
+     - 0
+     - -7.1, -6.6
+     - -5.5, -5.6
+
+Resets
+------
+
+Each domain has an active-low reset pin, which may be asserted and released at any
+time and in any order, with or without its clock running. The pin clears the
+domain's two-stage synchronizer asynchronously, so a low pulse of any width that
+reaches it is caught. The reset reaches the domain's registers through a register on
+their clock, so they are reset on the second rising edge of that clock after the pin
+falls, and a domain whose clock is stopped is reset once the clock runs again. After
+the pin rises the registers leave reset on the third rising edge and run from the
+fourth. Table contents survive every reset.
+
+The kit gives the synchronizer's clear pin no minimum pulse width, and the pulse
+passes a port buffer and a gate before it. The chip should therefore hold a reset
+low for at least one period of the domain's clock. The testbench's core reset run
+also applies a pulse shorter than one core_clk period, which is caught. A reset pin
+needs no timing relation to any clock. Its path to the synchronizer is bounded to
+833 ps inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Band ports
+     - Register port
+     - Stream port
+   * - ctl_rst_n alone
+     - south
+     - ENABLE is cleared, so band_enable falls and the data path stops
+     - AWREADY, WREADY and ARREADY stay 0 and no response is given, so an access
+       presented meanwhile waits
+     - words already in the FIFO still stream out
+   * - core_rst_n alone
+     - south
+     - band_enable is 0
+     - served, but table accesses end with SLVERR and STATUS.CORE_RESET reads 1.
+       Software waits for it to read 0 before any table access
+     - a presented beat stays until accepted, then m_axis_tvalid stays 0 until a
+       new word is formed
+   * - acq_rst_n alone
+     - east
+     - unchanged
+     - unchanged, but STATUS.OVERFLOW is set by the words dropped meanwhile
+     - m_axis_tvalid is 0, a presented beat is dropped and the FIFO is cleared
+
+The full effect of each reset, including the FIFO clear handshake, is given in the
+interface document, section Resets.
+
+Scan
+----
+
+The block has 16 scan chains, each from scan_in[i] to scan_out[i]. A chain holds the
+registers of one clock domain only, and all chains shift on scan_clk. The lengths
+come from the placement log of layout flow7, and ``make check-scan`` shifts through
+every chain of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Scan flops in each chain
+   * - 0 to 12
+     - core_clk
+     - 534 (chains 3, 6, 9 and 12: 533)
+   * - 13, 14
+     - ctl_clk
+     - 334
+   * - 15
+     - acq_clk
+     - 117
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+     - Use
+   * - scan_mode
+     - 0
+     - 1
+     - selects scan_clk in all three clock muxes, keeps the reset synchronizers out of
+       reset, and lets the last flop of each chain drive scan_out (0 while scan_mode
+       is 0)
+   * - scan_en
+     - 0
+     - 1
+     - selects the scan input of every scan flop and opens every clock gate
+
+scan_mode and scan_en are static in each mode. Only shift is timed, at 100 MHz with
+half the scan_clk period outside the block on every port. A capture cycle (scan_en
+low with scan_mode high) is not timed by the block.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS at 0.7 V nominal. Its supply pins are the
+M9 straps, which run the full height of the block (see Alkes-DDC floorplan, section
+Power grid). Static drops add in a hierarchy, so the chip limit is shared out between
+the levels. The block's share is 3% of the supply on each rail (21 mV), counted from
+the chip's bumps over the block. The chip must feed the block at least as densely as
+the lattice below, and its own drop, from its supply to those bumps, must stay within
+the chip's limit minus the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Supply pins
+     - VDD and VSS straps on M9, 3.0 um wide, 8.0 um pitch, VDD and VSS 4.0 um apart
+     - LEF
+   * - Bump lattice that the static drop assumes
+     - each rail on a 50 um square lattice, the VSS lattice offset from the VDD
+       lattice by half a pitch both ways, 16 um pads on the M9 straps, the VDD
+       lattice centred on the block (nine VDD and eight VSS bumps)
+     - Alkes-DDC floorplan, section Static drop
+   * - Power of one block on the workload, typical corner
+     - 69.5 mW
+     - full3
+   * - Macro power counted in it
+     - 53.3 mW, the Liberty views' 29.3 mW plus 3 mW for each of the eight macros
+     - full3
+   * - Static drop, VDD / VSS
+     - 11.1 / 11.2 mV (1.58% / 1.60%)
+     - full3
+   * - Static drop with the lattice moved 25 um east or north
+     - at most 2.16%
+     - phaseA, phaseB
+
+The SRAM models have a typical view only, so the power and the drop are estimates.
+
+Register file view
+------------------
+
+The kit's LEF view of fakeregfile_128x64 starts its M4 supply stripes at 0.048 um,
+which leaves 24 nm between the stripes and the signal pins, so no wire can reach
+those pins within the spacing rule. The flow reads a run-time copy with the stripes
+moved to start at 0.096 um, as in the SRAMs (``KIT_COPIES`` in the Makefile, built as
+``build/flow/kit/fakeregfile_128x64.lef``), and the sign-off reads the same copy. The
+chip does not need the macro's LEF to place the block. Any chip step that does read
+it, such as a GDS merge or a check on abstract views, must read the same copy.
 
 Start-up
 --------
