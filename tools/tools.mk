@@ -19,6 +19,13 @@ FLOW_BUILD=$(BUILD) FLOW_HOOKS=tools/hooks.tcl \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
 endef
 
+# a check of the project's on a layout, in a session of its own, with the
+# layout tool's commands for checks
+define check_layout
+FLOW_BUILD=$(BUILD) FLOW_HOOKS=tools/checks.tcl \
+  $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
+endef
+
 # messages by which the layout tool tells that a constraint names nothing
 UNMATCHED_MESSAGES := STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0473|STA-9736
 
