@@ -212,6 +212,44 @@ check-targets-fault: $(BUILD)/6_final.odb
 	  $(call lay_out,scripts/check_targets.tcl) > $(CHECKS)/cases/targets_spef.log 2>&1
 	grep -q "^FAIL missing input $(CHECKS)/cases/missing.spef" $(CHECKS)/cases/targets_func_fast.rpt
 
+.PHONY: check-paths check-paths-fault check-regfile-view check-regfile-view-fault
+
+# worst setup path of each group at SS and worst hold path at FF, one session
+# for each corner, and the reset settling time at SS
+check-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner $(call lay_out,scripts/check_paths.tcl) > $(CHECKS)/paths_$$corner.log 2>&1 || status=1; \
+	  sed "/^paths $$corner: /q" $(CHECKS)/paths_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# the check must refuse a group pattern that names nothing and a group without a path
+check-paths-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)/cases
+	! CHECK_CORNER=slow CHECK_GROUPS=tests/cases/path_groups_faults.tcl CHECK_OUTPUT=$(CHECKS)/cases \
+	  $(call lay_out,scripts/check_paths.tcl) > $(CHECKS)/cases/paths_groups.log 2>&1
+	grep -q "^FAIL group mixer products: cells u_mixer.product_\* matches nothing" $(CHECKS)/cases/paths_slow.rpt
+	grep -q "^FAIL group stream registers to band pins: no timed path between its points" $(CHECKS)/cases/paths_slow.rpt
+
+# the router's check of the routed layout with the kit's view of the register
+# file, and with the flow's copy, which must be clean
+check-regfile-view: $(BUILD)/6_final.odb $(KIT_COPIES)
+	@mkdir -p $(CHECKS)
+	CHECK_VIEW=kit CHECK_LEF=$(PLATFORM)/lef/fakeregfile_128x64.lef \
+	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_kit.log 2>&1
+	CHECK_VIEW=copy CHECK_LEF=$(KIT_COPIES) CHECK_ALLOWED=0 \
+	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_copy.log 2>&1
+	@cat $(CHECKS)/regfile_view_kit.rpt $(CHECKS)/regfile_view_copy.rpt
+
+# the check must refuse the kit's view where the flow's copy must be clean
+check-regfile-view-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)/cases
+	! CHECK_VIEW=kit CHECK_LEF=$(PLATFORM)/lef/fakeregfile_128x64.lef CHECK_ALLOWED=0 CHECK_OUTPUT=$(CHECKS)/cases \
+	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/cases/regfile_view_kit.log 2>&1
+	grep -q "^FAIL regfile view kit: [1-9][0-9]* markers, at most 0 allowed" $(CHECKS)/cases/regfile_view_kit.rpt
+
 check-scan: $(BUILD)/6_final.v
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/logs/3_place.log
 
