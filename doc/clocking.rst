@@ -95,12 +95,15 @@ the three trees matters. Chains do not end on the first stage of a synchronizer.
 Resets and crossings
 --------------------
 
-Each domain has an active-low reset pin, sampled by a two-stage synchronizer
-(``ddc_sync``) in that domain. The other registers of the domain use the
-synchronizer's output as a synchronous reset or have no reset. Assertion and release
-both reach the registers on a clock edge, so a macro write is
-either complete or not started when the reset takes effect. A domain therefore enters
-reset only while its clock runs.
+Each domain has an active-low reset pin and a reset synchronizer
+(``ddc_reset_sync``) in that domain. The pin clears the synchronizer's two stages
+(``stage1``, ``stage2``) asynchronously, and a plain register (``rst_hold``) behind
+them drives the domain's reset. The other registers of the domain use that reset as
+a synchronous reset or have no reset. Assertion and release both reach the registers
+on a clock edge, so a macro write is either complete or not started when the reset
+takes effect. A domain therefore enters reset only while its clock runs. In scan mode
+the clear is held off and the reset output is held low, so the three registers shift
+like any other.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +120,67 @@ reset only while its clock runs.
    * - acq_rst_n
      - acq_clk
      - east
+
+The release and the assertion are resolved differently. The pin rises at any time
+against the clock, so ``stage1`` can go metastable when it loads its first 1, and the
+release passes ``stage1`` and ``stage2``, two resolving registers, before it reaches
+``rst_hold``. The assertion clears ``stage2`` at once, so the input of ``rst_hold``
+changes at the pin's own time and ``rst_hold`` is the only register in which the
+assertion can resolve. Its settling time is the setup slack of
+its worst path at SS: one clock period less the clock-to-output delay, the reset's
+fan-out to the farthest register, that register's setup time, the 25 ps uncertainty
+and the skew between the two clock pins. The stage1 to stage2 slack is given beside
+it, as the time that a second resolving register would have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Period (ps)
+     - Worst end from ``rst_hold``
+     - Settling at SS (ps)
+     - Stage1 to stage2 at SS (ps)
+   * - ``u_core_rst_sync``
+     - 833.3
+     - ``u_out_fifo.u_read_sync.stage1[8]``
+     - 222.7
+     - 663.5
+   * - ``u_ctl_rst_sync``
+     - 1666.7
+     - ``u_axil_slave.s_axil_rdata[21]``
+     - 936.0
+     - 1507.7
+   * - ``u_acq_rst_sync``
+     - 1250.0
+     - ``u_out_fifo.read_ptr[3]``
+     - 752.6
+     - 1089.9
+
+The figures are read by ``make check-paths`` on the routed layout of run flow7
+(commit efb7af3) with its extracted parasitics. The core path spends 98 ps in the
+clock-to-output delay, 226 ps in the buffers of the reset's fan-out and 175 ps in hold
+buffers in front of the first stage of the FIFO's read pointer synchronizer. The
+worst register on core_clk outside a synchronizer
+(``u_band_filter.u_sequencer.fill[1]``) has 255.2 ps.
+
+The core figure is the smallest, and it is enough for a reset for three reasons.
+
+* A late resolution affects the first edge only. The input of ``rst_hold`` stays at 1
+  while the pin is low and for two more edges after it rises, so ``rst_hold`` holds a
+  settled 1 from its second edge on, and every register of the domain is in reset one
+  edge after that. At worst, part of the domain enters reset one cycle after the rest,
+  and a register that takes an undefined value at that edge is reset at the next.
+* The event occurs once for each reset, not once for each transfer as in a data
+  synchronizer.
+* The kit gives no resolution time constant for its registers. Taking it as at most
+  half the FO4 inverter delay at SS (29.3 ps for INVx1 in the RVT Liberty tables, so
+  at most 14.7 ps), 222.7 ps is at least 15 time constants. Taking the window in which the
+  assertion can catch ``rst_hold`` as its setup plus hold time (about 30 ps), at most
+  9 x 10\ :sup:`-9` of the assertions leave the first edge unresolved, which is once
+  in about 200 years at one reset a minute.
+
+A second resolving register would have 663.5 ps, about three times as many time
+constants, at the cost of one more cycle before the assertion takes effect.
 
 The FIFO is cleared by a request and acknowledge handshake between its two sides,
 so neither pointer moves while the other side uses it. What each reset does at the
