@@ -301,7 +301,7 @@ check-mac-units:
 # sign-off command, then the project's own checks
 signoff: final views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(MAKE) check-floorplan check-targets check-scan check-xprop check-mac-units check-model
+	$(MAKE) check-floorplan check-targets check-paths check-regfile-view check-scan check-xprop check-mac-units check-model
 
 clean:
 	rm -rf $(BUILD)
