@@ -220,6 +220,7 @@ check-paths: $(BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in slow fast; do \
+	  rm -f $(CHECKS)/paths_$$corner.rpt; \
 	  CHECK_CORNER=$$corner $(call lay_out,scripts/check_paths.tcl) > $(CHECKS)/paths_$$corner.log 2>&1 || status=1; \
 	  sed "/^paths $$corner: /q" $(CHECKS)/paths_$$corner.rpt || status=1; \
 	done; \
@@ -237,6 +238,7 @@ check-paths-fault: $(BUILD)/6_final.odb
 # file, and with the flow's copy, which must be clean
 check-regfile-view: $(BUILD)/6_final.odb $(KIT_COPIES)
 	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/regfile_view_kit.rpt $(CHECKS)/regfile_view_copy.rpt
 	CHECK_VIEW=kit CHECK_LEF=$(PLATFORM)/lef/fakeregfile_128x64.lef \
 	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_kit.log 2>&1
 	CHECK_VIEW=copy CHECK_LEF=$(KIT_COPIES) CHECK_ALLOWED=0 \
