@@ -309,3 +309,80 @@ withdraws the request, and the other side resumes. Pushes and pops are held from
 request until the handshake is complete. With acq_clk stopped, the write side holds
 and drops every word, setting STATUS.OVERFLOW, until acq_clk runs again and the
 handshake completes.
+
+Clear after an acq reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each step of the clear that an acq reset requests, as an edge of one
+clock counted from an earlier event. Edge 1 is the first edge after the event. Where
+the event is a pin or an edge of the other clock, it may be taken one edge later,
+because it passes a synchronizer that can resolve either way, so each crossing adds
+an uncertainty of one cycle of the receiving clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Edge
+   * - The acq domain enters reset
+     - acq_clk
+     - 1 after acq_rst_n falls
+   * - The read side requests the clear
+     - acq_clk
+     - 2 after acq_rst_n falls
+   * - The write side drops every word that arrives
+     - core_clk
+     - from 3 after the request
+   * - The write side clears its pointer
+     - core_clk
+     - 3 after the request
+   * - The write side acknowledges
+     - core_clk
+     - 8 after the request
+   * - The acq domain leaves reset
+     - acq_clk
+     - 3 after acq_rst_n rises
+   * - The read side sees the acknowledge
+     - acq_clk
+     - 2 after the acknowledge, and not before 5 after acq_rst_n rises
+   * - The read side clears its pointer and withdraws the request
+     - acq_clk
+     - 4 after it sees the acknowledge
+   * - The write side writes words again
+     - core_clk
+     - from 4 after the withdrawal
+
+When acq_rst_n stays low for at least 16 acq_clk cycles, the acknowledge is seen at
+acq_clk edge 5 after acq_rst_n rises, and the request is withdrawn at edge 9. A word
+is written into the FIFO at the core_clk edge 2R + 32 cycles after the pin edge of its
+last input word, one edge after it reaches the FIFO (see the Alkes-DDC
+specification, section Throughput and latency). Every word that was written before
+the drops start and not yet accepted on the stream is lost with the clear, and so is
+every word that arrives while the drops last. The first word kept is the first one
+written at or after the edge from which the write side writes again.
+
+Only a word dropped at the write side sets STATUS.OVERFLOW, in the same way as a word
+dropped on a full FIFO. The flag is set at the next ctl_clk edge, one or two core_clk
+cycles after the edge at which the word would have been written. A read returns the
+flag as it stood before the ctl_clk edge at which RVALID rises. A read whose RVALID
+rises 4 or more core_clk cycles after the dropping edge therefore shows the drop, and
+one whose RVALID rises 2 or fewer cycles after it does not.
+
+Scan mode
+---------
+
+scan_mode selects scan_clk for every register of the three domains, and scan_en
+selects the shift path of the scan chains, which are stitched after placement. While
+scan_mode is 1 the reset pins have no effect. Automatic test pattern generation
+relies on this: every register is out of reset from the first scan_clk edge after
+scan_mode rises, whatever the reset pins do, so each capture edge acts on the state
+that was shifted in. This holds also for a reset pin that was asserted while its
+functional clock was stopped and that has therefore not acted yet.
+
+With scan_en at 0 each domain runs its functional logic on scan_clk from the first
+edge. A stream beat presented at entry stays until m_axis_tready accepts it, and the
+queued words follow in order. band_enable keeps its value, and the register port
+serves accesses with the register contents held. A reset pin that is low when
+scan_mode falls acts at the first edges of its functional clock, as the section
+Resets describes.
