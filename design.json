@@ -45,7 +45,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -90,7 +90,8 @@
    "+test=acq_reset",
    "+test=regs",
    "+test=backpressure",
-   "+test=offset_limit"
+   "+test=offset_limit",
+   "+test=scan"
   ]
  },
  "spec": "doc/specification.rst",

@@ -77,9 +77,12 @@ module alkes_ddc_tb;
   real      period_ns;
   real      acq_phase_ns;
 
-  // ctl_clk is core_clk divided by 2 with rising edges aligned
+  // ctl_clk is core_clk divided by 2 with rising edges aligned, and both stop
+  // low while core_running is 0
   task automatic run_core_clock();
     forever begin
+      if (!bus.core_running)
+        wait (bus.core_running);
       bus.edge_count++;
       bus.edge_time = $realtime;
       bus.core_clk = 1;
@@ -133,6 +136,7 @@ module alkes_ddc_tb;
     acq_phase_ns = 0.05 + 0.01 * (seed * 37 % 120);
     bus.edge_count = 0;
     bus.edge_time = 0;
+    bus.core_running = 1;
     bus.acq_running = 1;
     bus.check_unknown = 0;
     bus.core_clk = 0;

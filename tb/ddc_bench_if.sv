@@ -43,6 +43,7 @@ interface ddc_bench_if;
   // index and time of the last rising core_clk edge
   longint       edge_count;
   realtime      edge_time;
+  bit           core_running;
   bit           acq_running;
   logic         check_unknown;
 

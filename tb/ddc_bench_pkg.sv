@@ -8,6 +8,10 @@ package ddc_bench_pkg;
   localparam int LOG_SIZE = 1024;
   localparam int AXI_TIMEOUT = 4000;
   localparam int NEVER = 1 << 30;
+  localparam real ACQ_PERIOD_NS = 1.25;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int SCAN_EDGES = 24;
+  localparam int SCAN_HOLD_EDGES = 4;
   localparam real PI = 3.14159265358979323846;
 
   typedef enum int {GEN_RANDOM, GEN_TONES, GEN_ZERO} gen_t;
@@ -75,6 +79,11 @@ package ddc_bench_pkg;
     bit [159:0]    data_log [LOG_SIZE];
     bit [3:0]      valid_log [LOG_SIZE];
 
+    // clock edges that time the FIFO clear
+    realtime       acq_edge_time;
+    realtime       last_edge_time;
+    real           core_period;
+
     // stream sink
     bit            tready_random;
     realtime       seen_time [$];
@@ -99,6 +108,9 @@ package ddc_bench_pkg;
       enable_expected = 0;
       enable_change_edge = 0;
       enable_quiet_until = NEVER;
+      acq_edge_time = 0;
+      last_edge_time = 0;
+      core_period = period_ns;
       valid_always = 0;
       drop_period = 0;
       tready_random = 0;
@@ -118,6 +130,9 @@ package ddc_bench_pkg;
 
     // called on every falling core_clk edge
     function void core_negedge();
+      if (vif.edge_time > last_edge_time && vif.edge_time - last_edge_time < 1.5 * period_ns)
+        core_period = vif.edge_time - last_edge_time;
+      last_edge_time = vif.edge_time;
       if (vif.s_axil_bvalid === 1'b1 && !b_seen)
         b_rise_edge = vif.edge_count;
       b_seen = vif.s_axil_bvalid === 1'b1;
@@ -131,6 +146,7 @@ package ddc_bench_pkg;
 
     // stream sink, on every rising acq_clk edge
     function void acq_posedge();
+      acq_edge_time = $realtime;
       if (vif.acq_rst_n === 1'b1 && vif.m_axis_tvalid === 1'b1 && vif.m_axis_tready === 1'b1) begin
         seen_index.push_back(board.observe(vif.m_axis_tdata, vif.edge_count));
         seen_time.push_back($realtime);
@@ -165,6 +181,7 @@ package ddc_bench_pkg;
         "regs": test_regs();
         "backpressure": test_backpressure();
         "offset_limit": test_offset_limit();
+        "scan": test_scan();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_cycles(200);
@@ -666,6 +683,129 @@ package ddc_bench_pkg;
       tready_random = 0;
       @(negedge vif.acq_clk);
       vif.m_axis_tready = value;
+    endtask
+
+    // FIFO clear after an acq reset
+
+    // the k-th rising acq_clk edge after a time
+    function realtime acq_edge_after(realtime moment, int k);
+      return acq_edge_time + ACQ_PERIOD_NS * ($floor((moment - acq_edge_time) / ACQ_PERIOD_NS + 1.0e-6) + k);
+    endfunction
+
+    // the first rising core_clk edge at or after a time
+    function longint core_edge_from(realtime moment);
+      return vif.edge_count + longint'($ceil((moment - vif.edge_time) / core_period - 1.0e-6));
+    endfunction
+
+    function longint entry_edge(int index);
+      return model.fifo_entry_edge(board.edges[index]);
+    endfunction
+
+    // the first word of the run that enters the FIFO at or after an edge, or -1
+    function int first_entry_from(longint core_edge);
+      int found;
+      found = -1;
+      for (int k = board.words.size() - 1; k >= 0 && board.runs[k] == model.run_number; k--) begin
+        if (entry_edge(k) < core_edge)
+          break;
+        found = k;
+      end
+      return found;
+    endfunction
+
+    // Changes acq_rst_n at the first falling acq_clk edge at which the change puts a
+    // word's FIFO entry at the given offset from the end of the clear that it decides.
+    task acq_pin_timed(input bit level, input int offset, input ddc_fifo_clear clear, output realtime pin_time);
+      longint decided;
+      int index;
+      for (int tries = 0; tries < 400; tries++) begin
+        @(negedge vif.acq_clk);
+        if (level) begin
+          clear.withdraw(core_edge_from(acq_edge_after($realtime, CLEAR_WITHDRAW_ACQ_EDGE)));
+          decided = clear.write_from;
+        end else begin
+          clear.request(core_edge_from(acq_edge_after($realtime, CLEAR_REQUEST_ACQ_EDGE)));
+          decided = clear.drop_from;
+        end
+        index = first_entry_from(decided + offset);
+        if (index >= 0 && entry_edge(index) == decided + offset) begin
+          vif.acq_rst_n = level;
+          pin_time = $realtime;
+          return;
+        end
+      end
+      fail($sformatf("no acq_clk edge puts a FIFO entry at offset %0d from edge %0d", offset, decided));
+      vif.acq_rst_n = level;
+      pin_time = $realtime;
+    endtask
+
+    // An acq reset whose fall puts a word at start_offset from the first dropped entry
+    // and whose rise puts one at end_offset from the first written entry after it.
+    task acq_reset_window(input int start_offset, input int end_offset);
+      ddc_fifo_clear clear;
+      realtime fall_time;
+      realtime rise_time;
+      longint fall_edge;
+      longint response_edges [$];
+      bit overflow_values [$];
+      bit [31:0] status;
+      bit value;
+      int seen_before;
+      int first_drop;
+      longint drop_early;
+      longint drop_late;
+      int first_kept;
+      int seen_first;
+      longint rise_seen;
+
+      clear = new();
+      reg_write(ADDR_STATUS, 32'h8);
+      expect_value(ADDR_STATUS, 32'h0, 32'h8);
+      board.gap_credit = 1;
+      acq_pin_timed(0, start_offset, clear, fall_time);
+      fall_edge = vif.edge_count;
+      seen_before = seen_index.size();
+
+      // OVERFLOW polled from the fall on
+      while (vif.edge_count < fall_edge + 100) begin
+        reg_read(ADDR_STATUS, status);
+        response_edges.push_back(read_response_edge);
+        overflow_values.push_back(status[3]);
+      end
+      acq_pin_timed(1, end_offset, clear, rise_time);
+      if (rise_time - fall_time < CLEAR_LONG_ACQ_CYCLES * ACQ_PERIOD_NS)
+        fail("acq reset shorter than the clear bound assumes");
+      wait_cycles(300);
+
+      // the first dropped word sets OVERFLOW
+      first_drop = first_entry_from(clear.drop_from);
+      if (first_drop < 0) begin
+        fail("no word entered the FIFO during the acq reset");
+        return;
+      end
+      drop_early = entry_edge(first_drop);
+      drop_late = clear.entry(drop_early) == ENTRY_EITHER ? entry_edge(first_drop + 1) : drop_early;
+      rise_seen = -1;
+      foreach (response_edges[k]) begin
+        if (rise_seen < 0 && overflow_values[k])
+          rise_seen = response_edges[k];
+        if (clear.overflow_read(drop_early, drop_late, response_edges[k], value) && overflow_values[k] != value)
+          fail($sformatf("STATUS.OVERFLOW %0d in the read answered at edge %0d, first drop at edge %0d",
+                         overflow_values[k], response_edges[k], drop_late));
+      end
+
+      // words entering from the end of the clear on are delivered, all before them are lost
+      first_kept = first_entry_from(clear.write_from);
+      seen_first = seen_index.size() > seen_before ? seen_index[seen_before] : -1;
+      $display("acq reset: entries dropped from edge %0d to %0d, word %0d entered at %0d and set OVERFLOW, first read as 1 at edge %0d",
+               clear.drop_from, clear.write_from, first_drop, drop_early, rise_seen);
+      $display("acq reset: words %0d to %0d lost, word %0d entered at edge %0d and was the first delivered",
+               seen_before > 0 ? seen_index[seen_before - 1] + 1 : 0, seen_first - 1, seen_first,
+               seen_first >= 0 ? entry_edge(seen_first) : -1);
+      if (first_kept < 0 || !(seen_first == first_kept ||
+          (clear.entry(entry_edge(first_kept)) == ENTRY_EITHER && seen_first == first_kept + 1)))
+        fail($sformatf("first word after the acq reset is %0d, expected %0d (entering at edge %0d)", seen_first,
+                       first_kept, first_kept >= 0 ? entry_edge(first_kept) : -1));
     endtask
 
     // table and register loading
@@ -1242,6 +1382,11 @@ package ddc_bench_pkg;
       check_delivered();
       if (!presented)
         fail("no beat was presented at the acq reset");
+
+      // both ends of the clear, each met by a word entering the FIFO
+      acq_reset_window(1, -1);
+      acq_reset_window(-1, 1);
+      check_delivered();
       disable_run();
       $display("acq_reset: %0d stream words checked, %0d gap", board.accepted, board.gaps);
     endtask
@@ -1521,6 +1666,137 @@ package ddc_bench_pkg;
       check_delivered();
       disable_run();
       $display("offset_limit: %0d stream words checked", board.accepted);
+    endtask
+
+    // scan mode
+
+    task stop_clocks();
+      // stop with ctl_clk low, so that no clock mux output rises when scan_mode changes
+      do
+        @(negedge vif.core_clk);
+      while (vif.ctl_clk !== 1'b0);
+      vif.core_running = 0;
+      vif.acq_running = 0;
+      #(2.0 * period_ns);
+    endtask
+
+    // Enters scan mode with the functional clocks stopped and some reset pins asserted
+    // (core, ctl, acq from bit 0), so that no reset has acted when scan_mode rises.
+    task scan_entry(input bit [2:0] pins);
+      bit [63:0] held;
+      bit [3:0] enables;
+      bit [31:0] control;
+      bit [1:0] resp;
+      int queued;
+      int accept_edge;
+      int response_edge;
+      int beats;
+
+      set_tready(0);
+      while (vif.m_axis_tvalid !== 1'b1)
+        wait_cycles(1);
+      wait_cycles(100);
+      stop_clocks();
+      queued = first_entry_from(vif.edge_count + 1);
+      held = vif.m_axis_tdata;
+      enables = vif.band_enable;
+      if (enables == 0 || queued < 0)
+        fail("no bands enabled or no words queued before scan mode");
+      vif.core_rst_n = !pins[0];
+      vif.ctl_rst_n = !pins[1];
+      vif.acq_rst_n = !pins[2];
+      #(SCAN_PERIOD_NS / 2.0);
+      vif.scan_mode = 1;
+      vif.s_axil_araddr = ADDR_CONTROL;
+      vif.s_axil_arvalid = 1;
+      board.gap_credit = 0;
+      accept_edge = 0;
+      response_edge = 0;
+      beats = 0;
+      for (int k = 1; k <= SCAN_EDGES; k++) begin
+        #(SCAN_PERIOD_NS / 2.0);
+
+        // outputs before edge k
+        if (vif.band_enable !== enables)
+          fail($sformatf("band_enable %b before scan_clk edge %0d, %b at entry", vif.band_enable, k, enables));
+        if (k <= SCAN_HOLD_EDGES + 1 && (vif.m_axis_tvalid !== 1'b1 || vif.m_axis_tdata !== held))
+          fail($sformatf("stream beat %016h not held before scan_clk edge %0d", held, k));
+        if (vif.m_axis_tvalid === 1'b1 && vif.m_axis_tready === 1'b1) begin
+          void'(board.observe(vif.m_axis_tdata, vif.edge_count));
+          beats++;
+        end
+        if (vif.s_axil_arvalid === 1'b1 && vif.s_axil_arready === 1'b1)
+          accept_edge = k;
+        if (vif.s_axil_rvalid === 1'b1 && response_edge == 0) begin
+          response_edge = k;
+          control = vif.s_axil_rdata;
+          resp = vif.s_axil_rresp;
+        end
+
+        vif.scan_clk = 1;
+        #(SCAN_PERIOD_NS / 2.0);
+        vif.scan_clk = 0;
+        if (accept_edge > 0)
+          vif.s_axil_arvalid = 0;
+        vif.m_axis_tready = k >= SCAN_HOLD_EDGES;
+      end
+      $display("scan mode with reset pins %b asserted: CONTROL read accepted at scan_clk edge %0d, answered at %0d, %0d stream beats",
+               pins, accept_edge, response_edge, beats);
+      if (accept_edge == 0 || response_edge == 0)
+        fail("CONTROL read not served in scan mode");
+      else if (resp !== RESP_OKAY || control[0] !== 1'b1)
+        fail($sformatf("CONTROL reads %08h with response %0d in scan mode, ENABLE expected 1", control, resp));
+      if (board.next < queued)
+        fail($sformatf("words %0d to %0d were queued at scan entry and not delivered", board.next, queued - 1));
+
+      // back to functional mode through a reset of every domain
+      vif.s_axil_arvalid = 0;
+      vif.core_rst_n = 0;
+      vif.ctl_rst_n = 0;
+      vif.acq_rst_n = 0;
+      stop_runs(vif.edge_count);
+      board.close_run(model.run_number, 0);
+      model.ctl_reset();
+      core_fall_edge = vif.edge_count;
+      core_rise_edge = NEVER;
+      enable_quiet_until = vif.edge_count + 12;
+      #(SCAN_PERIOD_NS / 2.0);
+      vif.scan_mode = 0;
+      vif.core_running = 1;
+      vif.acq_running = 1;
+      wait_cycles(10);
+      vif.ctl_rst_n = 1;
+      vif.core_rst_n = 1;
+      core_rise_edge = vif.edge_count + 1;
+      @(negedge vif.acq_clk);
+      vif.acq_rst_n = 1;
+      wait_cycles(12);
+
+      // the tables survive, so the loaded copy is made active again
+      write_shadow(4'h4, 4'h0, 32'h0200_0000, 32'h0, 32'h0, 32'h0);
+      reg_write(ADDR_CONTROL, 32'h2);
+      set_tready(1);
+      enable_run();
+      wait_cycles(600);
+      check_delivered();
+    endtask
+
+    task test_scan();
+      load_nco_table();
+      setup_tune(40.0 / 256.0, 216.0 / 256.0, TAPS_LOWPASS, even_taps(), 4'h4, 4'h0,
+                 32'h0200_0000, 32'h0, 32'h0, 32'h0);
+      for (int b = 0; b < 4; b++)
+        gen_mode[b] = GEN_RANDOM;
+      set_tready(1);
+      enable_run();
+      wait_cycles(600);
+      check_delivered();
+      scan_entry(3'b100);
+      scan_entry(3'b001);
+      scan_entry(3'b010);
+      scan_entry(3'b111);
+      disable_run();
+      $display("scan: %0d stream words checked", board.accepted);
     endtask
 
   endclass

@@ -183,6 +183,11 @@ package ddc_model_pkg;
       return 1 << decimation;
     endfunction
 
+    // core edge at which a word formed at this edge is written into the FIFO
+    function longint fifo_entry_edge(longint formed_edge);
+      return formed_edge + 2 * rate() + 32;
+    endfunction
+
     function int boundary_period();
       return (2 * rate() > 64) ? 2 * rate() : 64;
     endfunction
@@ -728,6 +733,46 @@ package ddc_model_pkg;
       endcase
       yr = sat(rshift(a * nc - b * ns, 15), 18);
       yi = sat(rshift(a * ns + b * nc, 15), 18);
+    endfunction
+
+  endclass
+
+  // FIFO clear after an acq reset
+  localparam int CLEAR_REQUEST_ACQ_EDGE = 2;
+  localparam int CLEAR_WITHDRAW_ACQ_EDGE = 9;
+  localparam int CLEAR_LONG_ACQ_CYCLES = 16;
+  localparam int OVERFLOW_CLEAR_CYCLES = 2;
+  localparam int OVERFLOW_SET_CYCLES = 4;
+
+  typedef enum int {ENTRY_WRITTEN, ENTRY_DROPPED, ENTRY_EITHER} entry_t;
+
+  // Each edge given is the first core edge after an acq_clk edge of the handshake,
+  // and the synchronizer may take it one edge later.
+  class ddc_fifo_clear;
+
+    longint drop_from;
+    longint write_from;
+
+    function void request(longint core_edge);
+      drop_from = core_edge + 2;
+    endfunction
+
+    function void withdraw(longint core_edge);
+      write_from = core_edge + 3;
+    endfunction
+
+    function entry_t entry(longint core_edge);
+      if (core_edge < drop_from || core_edge > write_from)
+        return ENTRY_WRITTEN;
+      if (core_edge == drop_from || core_edge == write_from)
+        return ENTRY_EITHER;
+      return ENTRY_DROPPED;
+    endfunction
+
+    // STATUS.OVERFLOW in a read answered at this edge, the first drop being at one of two edges
+    function bit overflow_read(longint drop_early, longint drop_late, longint response_edge, output bit value);
+      value = response_edge >= drop_late + OVERFLOW_SET_CYCLES;
+      return response_edge <= drop_early + OVERFLOW_CLEAR_CYCLES || value;
     endfunction
 
   endclass
