@@ -3,10 +3,77 @@ Mutant survivors
 
 The function runs function1 (commit 79cf2f2), bench2-1 and bench3-1 (commit after
 the table-read check) drew the same 30 mutants over all modules and 20 in control
-logic. The bench catches 25 of the 30 (26 needed) and 18 of the 20 (14 needed).
-Each survivor was built in a scratch copy of the RTL and run beside the original
-under the whole bench, with every output port compared twice per core and acq
-cycle, and with extra stress stimulus.
+logic, and so did full2 and full3. The bench caught 25 of the 30 (26 needed) and 18
+of the 20 (14 needed). Each survivor was built in a scratch copy of the RTL and run
+beside the original under the whole bench, with every output port compared twice
+per core and acq cycle, and with extra stress stimulus.
+
+Survivors 14 and 19 changed what the ports show in some cycle, in behaviour that
+the interface did not yet specify. The interface now gives both rules (Alkes-DDC
+interface, sections Clear after an acq reset and Scan mode), the reference model
+holds the edges of the FIFO clear, and the bench checks them in two runs:
+
+* scan enters scan mode four times with the functional clocks stopped, with
+  acq_rst_n, core_rst_n, ctl_rst_n and then all three asserted, and checks over 24
+  scan_clk edges that the presented stream beat is held, that the queued words
+  follow in order, that band_enable keeps its value and that a read of CONTROL still
+  returns ENABLE.
+* acq_reset ends with two more acq resets of about 100 core cycles, each timed so
+  that one word is written one core cycle inside or outside each end of the clear.
+  It checks the first word delivered after the reset and every STATUS read polled
+  while the pin is low.
+
+Run m1 (``signoff run signoff/alkes_ddc.toml -j 4 --only
+design,bench,coverage,mutants``) on the same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full3
+     - m1
+   * - Mutants caught, all modules (26 needed)
+     - 25 of 30
+     - 27 of 30
+   * - Mutants caught, control (14 needed)
+     - 18 of 20
+     - 18 of 20
+   * - Lines / branches covered
+     - 99.787% / 98.418%
+     - 99.787% / 98.418%
+   * - Bench runs, all passing
+     - 11
+     - 12
+
+.. code-block:: none
+
+   PASS  mutants
+         all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   14,all,caught,test=scan,"rtl/ddc_reset_sync.sv:32: '!scan_mode' stuck at 1 ..."
+   19,all,caught,test=acq_reset,"rtl/ddc_sync.sv:14: bit 9 of a constant inverted ..."
+
+The same mutants, built by hand in a scratch copy of the RTL and run in the bench as
+the sign-off command builds it, fail these lines while the design passes every run:
+
+.. code-block:: none
+
+   mutant 14, test=scan:
+   ERROR: at edge 8540: stream beat ffc9fe93fdb5fef5 not held before scan_clk edge 3
+   ERROR: at edge 8540: words 16 to 19 were queued at scan entry and not delivered
+   mutant 19, test=acq_reset:
+   acq reset: entries dropped from edge 9967 to 10097, word 64 entered at 9968 and set OVERFLOW, first read as 1 at edge 9977
+   acq reset: words 64 to 67 lost, word 68 entered at edge 10096 and was the first delivered
+   ERROR: at edge 10380: first word after the acq reset is 68, expected 69 (entering at edge 10128)
+
+Under mutant 19 the read side clears as soon as it leaves reset, so it withdraws
+its request two acq_clk cycles early and the write side writes again three core
+cycles sooner. Two more scratch changes show that the other ends are checked too: a
+write side that drops from the unsynchronized request fails the OVERFLOW reads of
+the second reset, and a read side that settles one cycle longer loses the word that
+must be kept. A scratch copy in which the core and ctl reset synchronizers ignore
+scan_mode fails the scan run on band_enable and on the queued words. The new runs
+were also run on the synthesized and final netlists of full3, from three random
+starts and from all ones, and passed.
 
 .. list-table::
    :header-rows: 1
@@ -14,41 +81,49 @@ cycle, and with extra stress stimulus.
    * - Mutant
      - Change
      - Effect at the ports
+     - Now
    * - 8
      - the NCO table read of channel 1 moves from slot 9 to slot 11
      - only the cycle in which some NCO table responses arrive, which the interface
        bounds at 2R + 16 cycles and does not fix
+     - survives
    * - 14
      - scan_mode no longer holds the FIFO write side's reset off
-     - none in functional mode; in scan mode an acq reset already asserted lasts up
-       to three scan_clk edges longer, which the interface does not specify
+     - in scan mode an acq reset asserted before entry acts at the second and third
+       scan_clk edges, dropping the presented beat and the queued words
+     - caught by scan
    * - 15
      - the NCO angle register loads every cycle
      - none seen: its inputs change only in slots 0 and 1 and the table is read in
        slot 8 or 9
+     - survives
    * - 16
      - the band-select first tag loses its reset
      - none seen over 24 core resets at every phase of a run start, because the
        mixer's own tag register is reset
+     - survives
    * - 19
      - one bit of the acq-side copy of the write request resets to 1
-     - the FIFO clear after an acq reset ends about three acq cycles sooner and
-       drops fewer words; no stale, repeated or reordered word over six seeds, and
-       the interface does not give the length of the clear
+     - the FIFO clear after an acq reset ends three core cycles sooner and keeps a
+       word that must be dropped
+     - caught by acq_reset
    * - 91 (control)
      - the sequencer's output enable is held at 1 in the first frame
      - none: the run's first output always starts a word
+     - survives
    * - 103 (control)
      - the LO table snoop ignores the write flag
      - unreachable: a write can meet a data-path read of the same table only within
        four cycles of ENABLE falling with a retune pending, and a write needs six
+     - survives
 
 Mutant 110 (control), which picked the copy of a table read at the wrong time,
-survived bench2-1 and is caught in bench3-1 by the retune run, after the
+survived bench2-1 and is caught since bench3-1 by the retune run, after the
 interface stated which copy such a read returns.
 
 Survivors 15, 16 and 91 were not proved equivalent: the sign-off command's proof
 did not finish on a design of this size, and the side-by-side runs show only that
-no difference was seen. No test was added for 8, 14 and 19, because any check that
-caught them would test behaviour that the specification leaves free. The bar for
-all modules stays missed by one mutant and is listed as open.
+no difference was seen. Survivor 8 is left free, because the interface bounds the
+table response and no exact slot follows from it. Both bars are met, and the row of
+the mutant bar was removed from the pending list. Run m1 left out every other
+check, gatesim among them, so the figure for a whole run is still to come.

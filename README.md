@@ -14,8 +14,10 @@ and eight SRAM macros.
 ![layout](runs/layout.png)
 
 The block is **not signed off**. The whole sign-off run `full3` ends SIGNOFF OPEN:
-every check passes except the mutant bar, where the testbench catches 25 of 30
-mutants and 26 are needed. That miss stands in `signoff/pending`.
+every check passes except the mutant bar, where the testbench caught 25 of 30
+mutants and 26 are needed. The testbench has since gained a scan run and a timed
+check of the FIFO clear, and run `m1` (design, bench, coverage and mutants only)
+catches 27 of 30. A whole sign-off run on this testbench has not been made yet.
 
 ## Targets and results
 
@@ -45,7 +47,7 @@ figure record that `full3` wrote.
 | DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | full3 |
 | Gate-level runs, synthesized and final netlists | all pass | 22 of 22 | full3 |
 | Coverage of lines and branches | 90% | 99.8% / 98.4% | full3 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | **25 of 30** / 18 of 20 | full3 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (full3: **25 of 30**) | m1 |
 | Scan shift through every chain | all 16 | 16 chains pass | own check, flow7 |
 | Control outputs after reset, four-state simulation | none unknown | none unknown | own check, commit 83bfa4d |
 
@@ -63,16 +65,19 @@ sign-off report, a review finding or a failing test, and coverage runs in the
 landing checks. No RTL change has been made since.
 
 Closed: the specification and interface, the reference model and the testbench
-(eleven runs, all passing), the RTL at full size, constraints for both modes, the
+(twelve runs, all passing), the RTL at full size, constraints for both modes, the
 flow from synthesis to GDS with scan chains, clock gates and the skew schedule
 (early macro clock of −40 ps), and every sign-off check but one: timing in both modes
 at SS, TT and FF, electrical limits, clocks, constraints and exceptions, crossings,
 equivalence, gate-level simulation, power, static drop from the chip's bumps,
 routing, DRC, LVS and the goals.
 
-Open: the mutant bar (25 of 30, 26 needed). Survivors 8, 14 and 19 change only
-behaviour that the interface leaves free, and 15 and 16 showed no difference at the
-ports but were not proved equivalent (see the run record of the mutant survivors).
+Open: a whole sign-off run on the current testbench. The mutant bar, missed in
+full3 with 25 of 30, is met in run m1 with 27 of 30, after the interface specified
+the FIFO clear after an acq reset and scan mode's hold on every reset, and the bench
+checked both. Survivor 8 changes only behaviour that the interface leaves free, and
+15 and 16 showed no difference at the ports but were not proved equivalent (see the
+run record of the mutant survivors).
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
 rules that stock blocks also break are not judged. Among those, the M8 straps of the
