@@ -22,3 +22,4 @@ full3,efb7af3,final,+32.5,0,+8.8,0,0,6938.7,"sign-off on flow7, recorded: SIGNOF
 phaseA,none,final,+24.7,0,+10.1,0,not run,not kept,"gridG3's layout, bump lattices moved 25 um east: drop 2.14% VDD, 1.01% VSS"
 phaseB,none,final,+24.7,0,+10.1,0,not run,not kept,"gridG3's layout, bump lattices moved 25 um north: drop 1.04% VDD, 2.16% VSS"
 release1,cdcb885,final,+32.5,0,+8.8,0,0,6938.7,"make signoff from a clean checkout with an empty HOME: layout to GDS and views, sign-off SIGNOFF OPEN (28 pass, the figure record within its bounds, mutants open), every own check passes; figures equal to full3"
+full4,464e1d3,final,+32.5,0,+8.8,0,0,6938.7,"sign-off on flow7 with the new bench runs and views: SIGNOFF PASS, 29 checks pass; mutants 27 of 30 and 18 of 20; figure record unchanged"
