@@ -45,25 +45,28 @@ set west_corner_clearance 8.0
 set clock_pin_pitch 2.0
 
 # power grid
-# M9 straps over the M1 and M2 rails, joined by narrow via stacks that leave
-# M3 to M7 open for signals. M8 straps run across the whole block, each centred
-# on a rail of its own net and narrow enough to clear the stacks of the other
-# net on the rails beside it, and join M9 and the macros' M5 straps.
+# The rails join M5 straps under the middle of each M9 strap. M5 and the macros'
+# M5 straps reach M8 through stacks at each crossing, and M8 joins M9. Only
+# straps and the pads inside them lie on M8, because the kit's deck asks 1 um
+# beside any M8 edge of 1 um or longer.
 set rail_width 0.018
+set m5_strap_width 0.12
 set m9_strap_width 3.0
 set m9_strap_pitch 8.0
 set m9_strap_offset 1.5
 set stack_columns 2
-set m8_strap_width 0.4
-set m8_strap_pitch 1.62
-set m8_strap_offset 0.27
-set m8_strap_spacing 0.41
+set m8_strap_width 1.6
+set m8_strap_pitch 5.4
+set m8_strap_offset 1.0
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
 set supply_pin_layer M9
 # V6 cuts must stand 45 nm apart, and the grid's default via arrays put them
 # 34 nm apart, so every stack through V6 takes cuts at this pitch
 set stack_cut_pitch 0.078
+# five rows of cuts keep the M6 pads of a stack to M8 within the 0.64 um
+# that the deck allows on M6
+set m8_stack_rows 5
 
 # placement
 set place_density 0.62
