@@ -305,33 +305,44 @@ The block has one supply pair, VDD and VSS. The grid is built as follows.
    * - M5
      - vertical
      - 0.12
+     - 8.0, under the middle of each M9 strap, cut at the macro keep-outs
+     - joins the rails of its net
+   * - M5
+     - vertical
+     - 0.12
      - 2.16, over macros only
      - macro grid, joined by V4 to all M4 supply stripes of the macro
    * - M8
      - horizontal
-     - 0.4
-     - 1.62, each strap centred on a rail of its net, VDD and VSS 0.81 apart
+     - 1.6
+     - 5.4, VDD and VSS 2.7 apart (1.1 um of space)
      - spreads the current across the block and over the macros
    * - M9
      - vertical
      - 3.0
      - 8.0, VDD and VSS 4.0 apart
-     - block supply pins, and via stacks down to the rails
+     - block supply pins
 
-The rails reach M9 through a via stack wherever an M9 strap crosses a rail of its
-net. A stack is at most two cuts wide and one cut high, so it blocks few of the M3,
-M5 and M7 tracks beneath the strap. The M8 straps join M9 at every crossing of their
-net. Each lies over a rail of its own net and is narrow enough to keep the rule's
-spacing to the stacks of the other net on the rails beside it (0.05 um against
-0.04 um), so no stack has to give way to it. Where a stack meets an M8 strap of its
-own net, it ends on the strap. Over each SRAM and its 1.08 um keep-out, the M5
-straps reach the M8 straps through stacks at each crossing. Each M9 strap is a block
-supply pin along its whole length.
+Each rail joins the M5 strap of its net wherever the two cross, through a stack two
+cuts wide and one cut high. Every M5 strap, in the core and over the macros, reaches
+each M8 strap of its net through a stack of at most five rows of cuts, and each M8
+strap joins every M9 strap of its net. The current thus flows from M9 through M8 and
+M5 to the rails. No stack passes M8 between the straps, so M8 holds only the straps
+and the pads inside them. This is needed because the kit's deck asks 1 um of space
+beside any M8 edge of 1 um or longer (M8.S.8) and 0.12 um beside an edge of 0.12 to
+0.5 um (M8.S.6). The space between the straps of the two nets is 1.1 um for the same
+reason. Each M9 strap is a block supply pin along its whole length.
+
+The M5 strap takes the tracks that the rail stacks under the M9 strap would block in
+any case, and M7 is free of supply metal except at the stacks between M5 and M8. The
+rails in the keep-out rows beside a macro have no M5 strap above them over the
+macro's width, so they are fed from the straps on either side of it.
 
 The cuts of every stack through V6 stand at a pitch of 78 nm, since V6 cuts need
 45 nm of spacing and the grid generator's default arrays put them 34 nm apart. The
-cuts between M8 and M9 stand at 114 nm for the same reason. The V8 cuts of the rail
-stacks keep the rule's own pitch of 98 nm.
+cuts between M8 and M9 stand at 114 nm for the same reason. A stack to M8 has at
+most five rows of cuts, which keeps its M6 pads within the 0.64 um that the deck
+allows on M6.
 
 Static drop
 -----------
@@ -350,7 +361,7 @@ over it. Each pad feeds the M9 straps of its net under it, at points 2 um apart
 along the pad. The sign-off configuration holds these points, written by the
 project's bump script from the routed layout (``make power-sources``). The block's
 place under the lattice is not known: moved by 25 um east or north, the same layout
-read at most 2.16% (runs phaseA and phaseB).
+read at most 2.29% (runs gphaseA and gphaseB).
 
 .. list-table::
    :header-rows: 1
@@ -366,12 +377,12 @@ read at most 2.16% (runs phaseA and phaseB).
    * - Current from one bump (mA)
      - about 8
    * - Sheet resistance of the M8 and M9 mesh, each direction (ohm per square)
-     - 1.6 (M8), 1.1 (M9)
+     - 1.35 (M8), 1.1 (M9)
    * - Spreading drop from a pad to half-way to the next bump (mV)
      - about 3
    * - Drop along 20 um of M8 and M9 from a bump to a macro column (mV)
      - about 4
-   * - Drop in a via stack from M9 to a rail, and along the rail (mV)
+   * - Drop from M8 through an M5 strap and a stack to a rail, and along the rail (mV)
      - about 1.5
    * - Worst drop, limit 21 mV (mV)
      - about 9

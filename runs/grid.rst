@@ -1,5 +1,5 @@
-Supply feed from bumps and the M8 grid (ir1, gridC to gridG, flow7)
-====================================================================
+Supply feed from bumps and the M8 grid (ir1, gridC to gridG, flow7, g1, gfinal)
+================================================================================
 
 Run full2 read a static drop of 1.08% on VDD and 1.00% on VSS, with each M9 strap
 fed along its whole length. That is the sign-off command's default for block pins,
@@ -109,3 +109,157 @@ puts the other rail's bumps over the east macro column or shifts every row.
 
 The worst of the three is 2.16% (15.1 mV, VSS at ``u_taps_0``), within the 3%
 limit. Other shifts were not run.
+
+M8 spacing markers (g1, gfinal)
+-------------------------------
+
+The windows that full3 read hold 1,384 markers of M8.S.6 and 227 of M8.S.8, all on
+the grid. The deck asks 0.12 um beside an M8 edge of 0.12 to 0.5 um (M8.S.6) and 1 um
+beside an edge of 1 um or longer (M8.S.8), whatever the nets. The markers show three
+cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Marker (um)
+     - Count in full3
+     - Shapes
+   * - M8.S.6
+     - 0.188 x 0.05
+     - 1,384
+     - M8 pad of a rail stack (0.188 x 0.04) and the strap of the other net beside
+       its rail
+   * - M8.S.8
+     - 111 to 116 x 0.41
+     - 178
+     - a VDD strap and the VSS strap beside it, over the whole block
+   * - M8.S.8
+     - 0.188 x 0.32
+     - 49
+     - M8 pad of a rail stack and the strap of its own net one rail away
+
+Every rail stack under an M9 strap passed M8 with a pad 0.188 um long, and the rails
+lie 0.27 um apart, so no strap can keep 1 um from the pads on the rails beside it. A
+narrower strap would meet M8.S.6 (0.26 um or less) but not M8.S.8, and removing the
+stacks of the rails near a strap would leave those rails without any feed, since
+the straps run across the whole block.
+
+The rails now join M5 straps of 0.12 um under the middle of each M9 strap, and each
+M5 strap reaches the M8 straps of its net through a stack at every crossing, as the
+macros' M5 straps already did. No stack passes M8 between the straps, which are
+1.6 um wide at a pitch of 5.4 um for each net, 1.1 um apart. The M8 sheet resistance
+of each net falls from 1.62 to 1.35 ohm per square. Two trials with M7 in place of M5
+were dropped: an M7 strap of 0.16 um (the narrowest wider than a cut that the layer
+allows) leaves the V6 cuts narrower than the metal (V6.M7.AUX.2, which the design did
+not break before), and straps of 0.032 um with stacks one cut wide break V3.M4.AUX.2
+on every stack. The grid alone, read by the deck over the whole die (M5 to M9),
+went from 5,071 M8.S.6, 448 M8.S.8 and 10,526 M8.W.2 markers to none.
+
+In the sign-off's windows no M8 rule has a marker any more. V4.M5.AUX.2, a rule
+that stock blocks break, rises because the two V4 cuts of a rail stack span
+0.102 um of the 0.12 um M5 strap, as over the macros. No rule outside the stock
+set gained a marker.
+
+.. code-block:: none
+
+   PASS  ir           2 of 2 items passed, 809 s
+   PASS  drc          3 of 3 items passed, 908 s
+           note: 20240 markers lie in 14 rules that stock blocks break too, and are not judged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full3
+     - g1
+   * - M8.S.6 markers
+     - 1,384
+     - 0
+   * - M8.S.8 markers
+     - 227
+     - 0
+   * - M8.W.2 markers
+     - 2,849
+     - 0
+   * - V7.M8.AUX.2 markers
+     - 4,496
+     - 1,181
+   * - V4.M5.AUX.2 markers
+     - 287
+     - 2,388
+   * - Rules with markers (all of them rules that stock blocks break)
+     - 17
+     - 14
+   * - Stock markers in all
+     - 27,433
+     - 20,240
+   * - Static drop VDD / VSS
+     - 1.58% / 1.60%
+     - 1.57% / 1.69%
+
+Runs gphaseA and gphaseB read the new layout with the bump lattices moved as in
+phaseA and phaseB. The worst drop rises from 2.16% to 2.29% (16.1 mV, VDD at
+``u_taps_1``), within the 3% limit. Over a macro the M8 straps now cross its M5
+straps every 5.4 um instead of every 1.62 um, so the macro current runs further
+along M5, which is the likely cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lattice shift (um)
+     - Before (runs)
+     - Before VDD / VSS
+     - After (runs)
+     - After VDD / VSS
+   * - 0, 0
+     - full3
+     - 1.58% / 1.60%
+     - g1
+     - 1.57% / 1.69%
+   * - 25, 0
+     - phaseA
+     - 2.14% / 1.01%
+     - gphaseA
+     - 2.29% / 1.11%
+   * - 0, 25
+     - phaseB
+     - 1.04% / 2.16%
+     - gphaseB
+     - 1.09% / 2.24%
+
+Run gfinal read the same layout with the checks of layout, placement, routing,
+parasitics, timing, grid, drop, DRC and power, and all passed. The flow's own
+slack at the end was +28.2 ps setup and +10.1 ps hold (flow7: +24.7 and +10.1).
+
+.. code-block:: none
+
+   figures: die_area_um2=23233 core_area_um2=22561 cell_area_um2=6980.1 wire_length_um=3.2998e+05
+            power_mw=69.381 period_ns=0.83333 setup_slack_ns=0.031919 hold_slack_ns=0.009858
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full3
+     - gfinal
+   * - Setup slack, SS (ps)
+     - +32.5
+     - +31.9
+   * - Hold slack, FF (ps)
+     - +8.8
+     - +9.9
+   * - Signal wire (um)
+     - 321,566
+     - 329,977
+   * - Signal wire on M5 / M7 (um)
+     - 70,480 / 47,082
+     - 71,117 / 49,175
+   * - Power (mW)
+     - 69.5
+     - 69.4
+
+The rail beside three macros (``u_history_0``, ``u_history_1`` and ``u_nco_table``)
+runs under the macro's keep-out, where the M5 straps stop, and the grid generator
+warns that one or two of them have no stack over two strap pitches. They are fed
+from the M5 straps on either side of the macro, and the grid check passes.
