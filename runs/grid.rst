@@ -263,3 +263,8 @@ The rail beside three macros (``u_history_0``, ``u_history_1`` and ``u_nco_table
 runs under the macro's keep-out, where the M5 straps stop, and the grid generator
 warns that one or two of them have no stack over two strap pitches. They are fed
 from the M5 straps on either side of the macro, and the grid check passes.
+
+Run glvs traced the GDS's metal and vias to every pin of the same layout, supplies
+included, and passed. The grid generator's stacks were not read by any other DRC
+deck than the kit's, and the bump lattice was not moved to other positions than
+those of gphaseA and gphaseB.
