@@ -265,6 +265,7 @@ warns that one or two of them have no stack over two strap pitches. They are fed
 from the M5 straps on either side of the macro, and the grid check passes.
 
 Run glvs traced the GDS's metal and vias to every pin of the same layout, supplies
-included, and passed. The grid generator's stacks were not read by any other DRC
-deck than the kit's, and the bump lattice was not moved to other positions than
-those of gphaseA and gphaseB.
+included, and passed. The sign-off's DRC read 52 of the die's 260 windows. Only the
+grid alone (M5 to M9, and M2 to M9 in one 20 um window) was read over the whole die,
+and the bump lattice was not moved to other positions than those of gphaseA and
+gphaseB.
