@@ -28,5 +28,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# the options of the first picture stay set, so the nets are shown again
 save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/6_final.png
+  -display_option {Nets/Signal true} -display_option {Nets/Clock true} $build_dir/6_final.png
