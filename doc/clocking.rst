@@ -142,26 +142,28 @@ it, as the time that a second resolving register would have.
      - Stage1 to stage2 at SS (ps)
    * - ``u_core_rst_sync``
      - 833.3
-     - ``u_out_fifo.u_read_sync.stage1[8]``
-     - 222.7
-     - 663.5
+     - ``u_core_control.swap_stage[0]``
+     - 267.1
+     - 672.3
    * - ``u_ctl_rst_sync``
      - 1666.7
      - ``u_axil_slave.s_axil_rdata[21]``
-     - 936.0
-     - 1507.7
+     - 960.4
+     - 1508.2
    * - ``u_acq_rst_sync``
      - 1250.0
-     - ``u_out_fifo.read_ptr[3]``
-     - 752.6
-     - 1089.9
+     - ``u_out_fifo.read_ptr[4]``
+     - 741.3
+     - 1087.8
 
-The figures are read by ``make check-paths`` on the routed layout of run flow7
-(commit efb7af3) with its extracted parasitics. The core path spends 98 ps in the
-clock-to-output delay, 226 ps in the buffers of the reset's fan-out and 175 ps in hold
-buffers in front of the first stage of the FIFO's read pointer synchronizer. The
-worst register on core_clk outside a synchronizer
-(``u_band_filter.u_sequencer.fill[1]``) has 255.2 ps.
+The figures are read by ``make check-paths`` on the routed layout of run flow8
+(commit eb322be) with its extracted parasitics. The core path spends 94 ps in the
+clock-to-output delay of ``rst_hold``, 120 ps in the reset's fan-out buffers and
+294 ps in the next-state logic of the retune swap stage, through which the reset
+passes. Its capture clock arrives 20 ps before the launch clock, of which 18 ps
+return as reconvergence credit, and the setup time and uncertainty take 55 ps. On
+layout flow7 the worst end was the first stage of the FIFO's read pointer
+synchronizer, with 222.7 ps.
 
 The core figure is the smallest, and it is enough for a reset for three reasons.
 
@@ -174,13 +176,13 @@ The core figure is the smallest, and it is enough for a reset for three reasons.
   synchronizer.
 * The kit gives no resolution time constant for its registers. Taking it as at most
   half the FO4 inverter delay at SS (29.3 ps for INVx1 in the RVT Liberty tables, so
-  at most 14.7 ps), 222.7 ps is at least 15 time constants. Taking the window in which the
+  at most 14.7 ps), 267.1 ps is at least 18 time constants. Taking the window in which the
   assertion can catch ``rst_hold`` as its setup plus hold time (about 30 ps), at most
-  9 x 10\ :sup:`-9` of the assertions leave the first edge unresolved, which is once
-  in about 200 years at one reset a minute.
+  5 x 10\ :sup:`-10` of the assertions leave the first edge unresolved, which is once
+  in about 4,000 years at one reset a minute.
 
-A second resolving register would have 663.5 ps, about three times as many time
-constants, at the cost of one more cycle before the assertion takes effect.
+A second resolving register would have 672.3 ps, about two and a half times as many
+time constants, at the cost of one more cycle before the assertion takes effect.
 
 The FIFO is cleared by a request and acknowledge handshake between its two sides,
 so neither pointer moves while the other side uses it. What each reset does at the
@@ -291,7 +293,7 @@ buffers in front of the buffer that drives each pin then set its scheduled offse
 
 The figures below are the insertion of each tree (latest arrival at any of its clock
 pins, late derate included), as the project's target check reads it on the routed
-layout of run flow7 (commit efb7af3) with extracted parasitics. The skew within each tree and the core-to-ctl
+layout of run flow8 (commit eb322be) with extracted parasitics. The skew within each tree and the core-to-ctl
 offset are given with the skew schedule.
 
 .. list-table::
@@ -303,28 +305,28 @@ offset are given with the skew schedule.
      - Insertion at FF (ps)
    * - core_clk
      - func
-     - 301.3
-     - 177.9
+     - 297.2
+     - 175.4
    * - ctl_clk
      - func
-     - 291.5
-     - 175.4
+     - 286.2
+     - 172.3
    * - acq_clk
      - func
-     - 162.5
-     - 95.3
+     - 163.0
+     - 95.7
    * - scan_clk, core branch
      - shift
-     - 310.6
-     - 180.6
+     - 306.3
+     - 177.7
    * - scan_clk, ctl branch
      - shift
-     - 281.9
-     - 167.5
+     - 257.3
+     - 153.5
    * - scan_clk, acq branch
      - shift
-     - 229.0
-     - 129.8
+     - 230.8
+     - 131.2
 
 Skew schedule
 -------------
@@ -353,72 +355,72 @@ under Early macro clock.
      - all registers on core_clk, the band port registers included
      - 0
      - reference of the core tree, and the band budgets count from the mean arrival
-     - skew 23.9
-     - skew 14.6
+     - skew 24.3
+     - skew 18.3
    * - ctl registers
      - ctl_clk
      - all registers on ctl_clk
      - 0
      - paths to and from core_clk are timed both ways without exception
-     - -3.6
-     - -1.4
+     - -5.3
+     - 0.5
    * - acq registers
      - acq_clk
      - FIFO read side and stream port registers
      - 0
      - the stream budget counts from the mean arrival
-     - skew 4.0
-     - skew 6.6
+     - skew 5.8
+     - skew 7.8
    * - LO tables
      - core_clk
      - clock pins of ``u_lo_table_0`` and ``u_lo_table_1``
      - -40
      - hold relief on 264 inputs each, the write bus from ctl_clk among them, for
        20 ps of setup on the address and enables
-     - -45.7
-     - -24.2
+     - -43.5
+     - -20.9
    * - history and tap tables
      - core_clk
      - clock pins of ``u_history_0``, ``u_history_1``, ``u_taps_0``, ``u_taps_1``
      - -40
      - hold relief on 73 inputs each, at no loss of setup on them
-     - -45.7
-     - -25.0
+     - -43.3
+     - -21.5
    * - NCO table
      - core_clk
      - clock pin of ``u_nco_table``
      - -40
      - hold relief on 42 inputs, whose address setup slack grows from 49 to 136 ps
-     - -43.8
-     - -25.9
+     - -41.6
+     - -22.5
    * - FIFO write side
      - core_clk
      - write clock pin of ``u_out_fifo_ram``
      - 0
      - 72 switching inputs, padded rather than skewed
-     - -7.1
-     - -5.5
+     - -4.8
+     - -2.0
    * - FIFO read side
      - acq_clk
      - read clock pin of ``u_out_fifo_ram``
      - 0
      - part of the acq group
-     - -6.6
+     - -6.3
      - -5.6
    * - shift
      - scan_clk
      - all registers
      - 0
      - chains stay within one tree
-     - skew 23.9, 12.2, 4.0
-     - skew 14.6, 9.5, 6.6
+     - skew 24.3, 8.2, 5.8
+     - skew 18.3, 7.2, 7.8
 
 Offsets are measured from the mean clock arrival of the core registers, for ctl_clk
 as well because its edges are aligned with those of core_clk, and from that of the acq
 registers on acq_clk. In shift each tree is measured from its own registers, and the
 row gives the skew of the core, ctl and acq branches. A reference group reads 0 by
 definition, so its row reports the skew within the group instead. The figures come
-from the project's target check on run flow7 (commit efb7af3). Each measured
+from the project's target check on run flow8 (commit eb322be). Each measured
 offset must be within 20 ps of intent at SS. The offsets are set at SS, and the
 delays shrink at FF, so the early groups read about half their offset there.
 

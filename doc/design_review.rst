@@ -7,10 +7,14 @@ across boundaries and corners, the clock and power plans, and the design's
 hazards. Each finding below was shown with a failing case, and each was fixed in the
 plan or the specification without easing a requirement. A second review of the fixed
 plan found six more cases, DR-12 to DR-17, which are fixed in the specification. A
-later change to the architecture is reviewed the same way and adds rows here.
+review of the routed block against its sign-off reports and documents found DR-18 to
+DR-24, which are fixed in the testbench, the interface, the flow and the documents.
+The RTL was not changed for them. A later change to the architecture is reviewed the
+same way and adds rows here.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
-violation in normal use, and medium when it costs a stated capability or a target.
+violation in normal use, medium when it costs a stated capability or a target, and
+low when it costs only a record, a document or a check of the hand-off.
 Bench runs are named by their plusarg. ``tests/run_mac_units.sh`` runs the impulse
 case at the MAC_UNITS value that the sign-off bench does not use.
 
@@ -161,9 +165,14 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - A reset asserted asynchronously into synchronous logic could cut a table write
        in flight and corrupt a macro word.
      - high
-     - Assertion and release of each reset reach all registers on a clock edge
-       through the synchronizer, so a macro write is either complete or not started.
-     - ``ctl_reset`` and ``core_reset``, with a table write in flight
+     - Each reset passes a reset synchronizer. The pin clears both of its stages at
+       once, and the assertion reaches the registers through one more register on a
+       clock edge, with 267.1 ps (core), 960.4 ps (ctl) and 741.3 ps (acq) to settle
+       at SS. The release passes both stages. A macro write is therefore complete or
+       not started, except when that register resolves late at the first edge, whose
+       chance is bounded in Alkes-DDC clocking, section Resets and crossings (DR-21).
+     - ``ctl_reset`` and ``core_reset``, with a table write in flight, and ``make
+       check-paths`` for the settling at SS
    * - DR-17
      - After a core reset or a new ENABLE, history words of the previous run entered
        the first outputs.
@@ -171,3 +180,74 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - History words not yet written in the current run read as zero at the MAC
        operand.
      - ``core_reset`` and ``spans``, each run after one with data
+   * - DR-18
+     - The outline that 52% starting utilization gives was derived in the floorplan
+       document but bound nowhere, so a larger die would have passed every check.
+     - low
+     - The die area is a goal of the sign-off, at most 23,300 um², the derived die of
+       120.85 x 192.24 um with only rounding left.
+     - sign-off goals, runs full4 and full5 (23,233 um²)
+   * - DR-19
+     - A stream consumer could not tell which words an acq reset loses. The interface
+       gave neither the length of the FIFO clear nor when STATUS.OVERFLOW shows a
+       drop, nor that scan mode holds every reset off. A synchronizer that let an acq
+       reset asserted before scan entry act at the second and third scan_clk edges
+       (mutant 14) dropped the presented beat and the queued words, and a clear that
+       ended three cycles early (mutant 19) kept a word that should be lost, and no
+       run failed.
+     - medium
+     - The interface gives each step of the clear in edges of its clock, with one
+       cycle of uncertainty for each crossing, the first word kept and when a STATUS
+       read shows the drop. A section on scan mode states that every register is out
+       of reset from the first scan_clk edge. The reference model holds the clear's
+       edges.
+     - ``acq_reset`` (two timed resets, both ends of the clear, the OVERFLOW reads)
+       and ``scan`` (four entries with reset pins asserted); mutants 27 of 30 in runs
+       full4 and full5
+   * - DR-20
+     - The M8 straps (0.4 um at 1.62 um) left 0.05 um to the other net's M8 pads on
+       the rail stacks and 0.41 um between the VDD and VSS straps. The kit's deck asks
+       0.12 um (M8.S.6) and 1 um beside an edge of 1 um or longer (M8.S.8): 1,384 and
+       227 markers in the windows of run full3. The sign-off does not judge these rules,
+       but a chip would not accept the grid.
+     - medium
+     - The rails join M5 straps under the M9 straps, which reach M8 through stacks only
+       where they cross it, so M8 holds only straps, 1.6 um wide at 5.4 um with 1.1 um
+       between the nets. Both markers fell to 0, and the drop from the bumps is at most
+       2.29% in the three bump positions.
+     - runs g1, gfinal, gphaseA, gphaseB and glvs (run record grid), and full5
+   * - DR-21
+     - The clocking document said that each reset pin is sampled by a two-stage
+       synchronizer. The assertion clears both stages at once and reaches the domain
+       through one plain register whose input changes at the pin's own time, so it has
+       one register of settling, not two.
+     - low
+     - The document describes the synchronizer as built and gives the settling time
+       of the assertion at SS in each domain, one period less the worst path from that
+       register through its fan-out. The smallest, 267.1 ps on core_clk, is judged
+       enough in the document, so the RTL stays as it is.
+     - ``make check-paths`` (reset settling) on layout flow8
+   * - DR-22
+     - The flow reads a copy of the kit's fakeregfile_128x64 LEF with its M4 supply
+       stripes moved from 0.048 to 0.096 um, and the reason, a fault of the kit's view,
+       was given only in the flow settings.
+     - low
+     - The integration notes and the README state it, and the router's check against
+       the kit's own view measures what the copy hides: one M4 spacing marker on
+       layout flow8 (two on flow7), none with the copy.
+     - ``make check-regfile-view``, run record regfile_view and run full5's own checks
+   * - DR-23
+     - No run record showed a timing path, so the limiting logic of each part of the
+       design could not be read from what landed.
+     - low
+     - A check gives the worst setup path at SS and the worst hold path at FF for each
+       group of paths, and fails on a group that matches nothing. The closure run's
+       record gives them.
+     - ``make check-paths`` and ``make check-paths-fault``, run record full5
+   * - DR-24
+     - The layout picture of the README showed mainly the M8 and M9 straps, so the
+       macros, pins and placement could not be read.
+     - low
+     - The picture leaves out the supply nets, the signal wires and the filler cells.
+       A second picture shows the supply grid alone.
+     - ``runs/layout.png`` and ``runs/layout_grid.png``, from layout flow8

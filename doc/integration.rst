@@ -8,7 +8,7 @@ acq_clk on its east edge. core_clk, ctl_clk, scan_clk, the core and ctl resets a
 the scan pins enter on the south edge (see Alkes-DDC floorplan, section Pins).
 
 Figures below name the run or make target that gave them. The layout is that of run
-flow7 (commit efb7af3), and the sign-off figures come from run full3 on it.
+flow8 (commit eb322be), and the sign-off figures come from run full5 on it.
 
 Pins
 ----
@@ -182,7 +182,7 @@ limits are:
 
 Arcs are read at 15 ps of transition on the clock and data pins, a little over what
 the constraints' driver gives at SS, and at the constraints' 5 fF load. The tables give
-the worst port of each group, from ``make check-model`` on layout flow7. Every one of
+the worst port of each group, from ``make check-model`` on layout flow8. Every one of
 the 4,440 port arcs is within its limit at SS, TT and FF. ``make check-model-fault``
 shows the check refusing a model whose band_data[0] setup arc was moved 300 ps
 later.
@@ -202,66 +202,66 @@ Functional mode:
    * - band_* inputs
      - core_clk
      - 542, 40
-     - -80.1 ≤ 2.1
-     - -66.9 ≤ 109.3
-     - 190.8 ≤ 296.3
-     - 128.1 ≤ 189.0
+     - -52.5 ≤ 4.6
+     - -52.8 ≤ 113.0
+     - 171.3 ≤ 293.7
+     - 114.4 ≤ 185.4
    * - band_* outputs
      - core_clk
      - 542, -40
-     - 482.8 ≤ 530.6
-     - 267.5 ≤ 423.3
-     - 435.4 ≥ 312.3
-     - 244.3 ≥ 205.0
-   * - s_axil_* inputs
-     - ctl_clk
-     - 833, 0
-     - 79.1 ≤ 547.9
-     - 18.7 ≤ 653.0
-     - 193.2 ≤ 252.7
-     - 122.9 ≤ 147.7
-   * - s_axil_* outputs
-     - ctl_clk
-     - 833, 0
-     - 471.9 ≤ 1069.4
-     - 254.0 ≤ 964.3
-     - 398.5 ≥ 268.7
-     - 220.1 ≥ 163.7
+     - 472.3 ≤ 528.0
+     - 259.2 ≤ 419.7
+     - 413.5 ≥ 309.7
+     - 233.5 ≥ 201.4
    * - m_axis_* inputs
      - acq_clk
      - 563, 0
-     - 150.7 ≤ 519.0
-     - 93.6 ≤ 579.4
-     - 60.7 ≤ 135.0
-     - 51.1 ≤ 74.6
+     - 141.8 ≤ 519.5
+     - 88.5 ≤ 579.6
+     - 59.8 ≤ 134.5
+     - 56.0 ≤ 74.4
    * - m_axis_* outputs
      - acq_clk
      - 563, 0
-     - 431.2 ≤ 805.0
-     - 215.4 ≤ 744.6
-     - 370.1 ≥ 151.0
-     - 192.5 ≥ 90.6
-   * - scan_in[12:0]
-     - core_clk
-     - 416.67, 0
-     - -52.1 ≤ 127.4
-     - -47.4 ≤ 234.7
-     - 196.1 ≤ 256.3
-     - 123.4 ≤ 149.0
-   * - scan_in[14:13]
+     - 413.3 ≤ 804.5
+     - 203.5 ≤ 744.4
+     - 345.5 ≥ 150.5
+     - 180.0 ≥ 90.4
+   * - s_axil_* inputs
      - ctl_clk
-     - 833.34, 0
-     - -67.0 ≤ 547.6
-     - -57.5 ≤ 652.7
-     - 176.1 ≤ 252.7
-     - 110.1 ≤ 147.7
-   * - scan_in[15]
+     - 833, 0
+     - 62.9 ≤ 552.2
+     - 1.9 ≤ 654.8
+     - 189.6 ≤ 248.4
+     - 121.9 ≤ 145.9
+   * - s_axil_* outputs
+     - ctl_clk
+     - 833, 0
+     - 467.1 ≤ 1065.1
+     - 254.1 ≤ 962.6
+     - 411.2 ≥ 264.4
+     - 228.0 ≥ 161.9
+   * - scan_* inputs
      - acq_clk
      - 625, 0
-     - 0.2 ≤ 457.0
-     - -7.5 ≤ 517.4
-     - 79.0 ≤ 135.0
-     - 46.2 ≤ 74.6
+     - 15.3 ≤ 457.5
+     - 2.9 ≤ 517.6
+     - 58.2 ≤ 134.5
+     - 36.1 ≤ 74.4
+   * - scan_* inputs
+     - core_clk
+     - 416.67, 0
+     - -32.7 ≤ 130.0
+     - -43.6 ≤ 238.3
+     - 206.7 ≤ 253.7
+     - 122.2 ≤ 145.4
+   * - scan_* inputs
+     - ctl_clk
+     - 833.34, 0
+     - -56.2 ≤ 551.9
+     - -55.0 ≤ 654.4
+     - 164.9 ≤ 248.4
+     - 106.7 ≤ 145.9
 
 Shift mode:
 
@@ -275,62 +275,62 @@ Shift mode:
      - Setup arc and limit, FF (ps)
      - Hold arc and limit, SS (ps)
      - Hold arc and limit, FF (ps)
-   * - scan_in
-     - scan_clk
-     - 5000, 0
-     - -56.7 ≤ 4704.9
-     - -37.6 ≤ 4816.8
-     - 205.4 ≤ 262.1
-     - 126.1 ≤ 150.2
-   * - scan_out
-     - scan_clk
-     - 5000, 0
-     - 650.0 ≤ 5245.1
-     - 349.2 ≤ 5133.2
-     - 459.6 ≥ 278.1
-     - 238.3 ≥ 166.2
    * - band_* inputs
      - scan_clk
      - 5000, 0
-     - -88.1 ≤ 4704.9
-     - -69.9 ≤ 4816.8
-     - 200.1 ≤ 262.1
-     - 130.9 ≤ 150.2
+     - -60.4 ≤ 4709.2
+     - -55.5 ≤ 4821.3
+     - 180.6 ≤ 257.8
+     - 116.8 ≤ 145.7
    * - band_* outputs
      - scan_clk
      - 5000, 0
-     - 491.7 ≤ 5245.1
-     - 270.1 ≤ 5133.2
-     - 443.8 ≥ 278.1
-     - 247.5 ≥ 166.2
-   * - s_axil_* inputs
-     - scan_clk
-     - 5000, 0
-     - 86.3 ≤ 4704.9
-     - 24.6 ≤ 4816.8
-     - 183.7 ≤ 262.1
-     - 115.0 ≤ 150.2
-   * - s_axil_* outputs
-     - scan_clk
-     - 5000, 0
-     - 462.8 ≤ 5245.1
-     - 246.5 ≤ 5133.2
-     - 389.1 ≥ 278.1
-     - 213.3 ≥ 166.2
+     - 480.8 ≤ 5240.8
+     - 261.5 ≤ 5128.7
+     - 421.8 ≥ 273.8
+     - 236.4 ≥ 161.7
    * - m_axis_* inputs
      - scan_clk
      - 5000, 0
-     - 93.8 ≤ 4704.9
-     - 63.5 ≤ 4816.8
-     - 127.5 ≤ 262.1
-     - 85.7 ≤ 150.2
+     - 83.7 ≤ 4709.2
+     - 57.6 ≤ 4821.3
+     - 127.9 ≤ 257.8
+     - 91.6 ≤ 145.7
    * - m_axis_* outputs
      - scan_clk
      - 5000, 0
-     - 494.8 ≤ 5245.1
-     - 248.3 ≤ 5133.2
-     - 429.9 ≥ 278.1
-     - 224.1 ≥ 166.2
+     - 478.0 ≤ 5240.8
+     - 237.5 ≤ 5128.7
+     - 406.6 ≥ 273.8
+     - 212.5 ≥ 161.7
+   * - s_axil_* inputs
+     - scan_clk
+     - 5000, 0
+     - 87.6 ≤ 4709.2
+     - 17.8 ≤ 4821.3
+     - 160.8 ≤ 257.8
+     - 103.1 ≤ 145.7
+   * - s_axil_* outputs
+     - scan_clk
+     - 5000, 0
+     - 439.6 ≤ 5240.8
+     - 236.3 ≤ 5128.7
+     - 384.1 ≥ 273.8
+     - 211.1 ≥ 161.7
+   * - scan_* inputs
+     - scan_clk
+     - 5000, 0
+     - -30.5 ≤ 4709.2
+     - -28.0 ≤ 4821.3
+     - 215.9 ≤ 257.8
+     - 124.6 ≤ 145.7
+   * - scan_* outputs
+     - scan_clk
+     - 5000, 0
+     - 639.1 ≤ 5240.8
+     - 338.1 ≤ 5128.7
+     - 415.3 ≥ 273.8
+     - 219.6 ≥ 161.7
 
 In functional mode scan_out is held at 0 and has no arc, and s_axil_bresp[0] and
 s_axil_rresp[0] are constant 0 in both modes. The reset pins have no port budget.
@@ -348,10 +348,10 @@ The block needs from the chip clock unit:
 * ctl_clk, core_clk divided by 2, with its rising edges aligned to rising edges of
   core_clk at the block's pins. The block times the paths between the two domains as
   synchronous with no offset between the pins, so a skew between the pins comes out
-  of the slack of those paths. On layout flow7 (``make views``, worst of SS, TT and
-  FF) ctl_clk may arrive at most 26.8 ps before core_clk (hold of a ctl_clk register
-  to an LO table input at FF) or 46.0 ps after it (hold of a core_clk register to a
-  register of the AXI4-Lite slave at FF).
+  of the slack of those paths. On layout flow8 (``make views``, worst of SS, TT and
+  FF) ctl_clk may arrive at most 37.1 ps before core_clk (hold of a ctl_clk register
+  to an LO table input at FF) or 34.2 ps after it (hold of a core_clk register to a
+  register of the register file at FF).
 * The register port belongs to ctl_clk. The chip must launch and capture s_axil_* on
   ctl_clk as it arrives at the boundary, or on its phase there, not on core_clk.
 * acq_clk at 800 MHz from the acquisition memory controller, asynchronous to the
@@ -361,8 +361,8 @@ The block needs from the chip clock unit:
 
 The block's own trees add the delays below. The mean arrival is what the port budgets
 count from and what the chip balances its port clocks against. It comes from ``make
-views`` on layout flow7, without a driver at the clock pin. The latest arrival and
-the skew within each group come from the project's target check on flow7 (see
+views`` on layout flow8, without a driver at the clock pin. The latest arrival and
+the skew within each group come from the project's target check on flow8 (see
 Alkes-DDC clocking, sections Insertion and skew, and Skew schedule).
 
 .. list-table::
@@ -373,21 +373,21 @@ Alkes-DDC clocking, sections Insertion and skew, and Skew schedule).
      - Latest arrival, SS / FF (ps)
      - Skew within the group, SS / FF (ps)
    * - core_clk
-     - 264.3 / 196.0 / 157.0
-     - 301.3 / 177.9
-     - 23.9 / 14.6
+     - 261.7 / 192.8 / 153.4
+     - 297.2 / 175.4
+     - 24.3 / 18.3
    * - ctl_clk
-     - 260.7 / 194.1 / 155.7
-     - 291.5 / 175.4
-     - 12.2 / 9.5
+     - 256.4 / 191.3 / 153.9
+     - 286.2 / 172.3
+     - 8.2 / 7.2
    * - acq_clk
-     - 143.0 / 104.4 / 82.6
-     - 162.5 / 95.3
-     - 4.0 / 6.6
+     - 142.5 / 104.1 / 82.4
+     - 163.0 / 95.7
+     - 5.8 / 7.8
    * - scan_clk (shift)
-     - 270.1 / 199.1 / 158.2
-     - 310.6 / 180.6 (core branch)
-     - 23.9 / 14.6 (core branch)
+     - 265.8 / 194.6 / 153.7
+     - 306.3 / 177.7 (core branch)
+     - 24.3 / 18.3 (core branch)
 
 Skew schedule
 -------------
@@ -398,7 +398,7 @@ stay inside the block, because the macros are driven from the block's own trees 
 no macro pin is a port. The chip sees them only through the port arcs and needs no
 clock of its own for them. The reasons for each group are given in Alkes-DDC
 clocking, section Skew schedule. The figures are offsets from the mean arrival of the
-core registers, measured by the project's target check on layout flow7.
+core registers, measured by the project's target check on layout flow8.
 
 .. list-table::
    :header-rows: 1
@@ -411,38 +411,38 @@ core registers, measured by the project's target check on layout flow7.
    * - core registers
      - core_clk
      - 0
-     - reference (skew 23.9)
-     - reference (skew 14.6)
+     - reference (skew 24.3)
+     - reference (skew 18.3)
    * - ctl registers
      - ctl_clk
      - 0
-     - -3.6
-     - -1.4
+     - -5.3
+     - 0.5
    * - acq registers
      - acq_clk
      - 0
-     - reference (skew 4.0)
-     - reference (skew 6.6)
+     - reference (skew 5.8)
+     - reference (skew 7.8)
    * - LO tables
      - core_clk
      - -40
-     - -45.7
-     - -24.2
+     - -43.5
+     - -20.9
    * - history and tap tables
      - core_clk
      - -40
-     - -45.7
-     - -25.0
+     - -43.3
+     - -21.5
    * - NCO table
      - core_clk
      - -40
-     - -43.8
-     - -25.9
+     - -41.6
+     - -22.5
    * - FIFO write and read sides
      - core_clk, acq_clk
      - 0
-     - -7.1, -6.6
-     - -5.5, -5.6
+     - -4.8, -6.3
+     - -2.0, -5.6
 
 Resets
 ------
@@ -498,7 +498,7 @@ Scan
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. A chain holds the
 registers of one clock domain only, and all chains shift on scan_clk. The lengths
-come from the placement log of layout flow7, and ``make check-scan`` shifts through
+come from the placement log of layout flow8, and ``make check-scan`` shifts through
 every chain of the final netlist.
 
 .. list-table::
@@ -589,6 +589,13 @@ moved to start at 0.096 um, as in the SRAMs (``KIT_COPIES`` in the Makefile, bui
 ``build/flow/kit/fakeregfile_128x64.lef``), and the sign-off reads the same copy. The
 chip does not need the macro's LEF to place the block. Any chip step that does read
 it, such as a GDS merge or a check on abstract views, must read the same copy.
+
+What the copy hides is measured by ``make check-regfile-view``, which runs the
+router's check on the routed layout once with the kit's view and once with the copy.
+On layout flow8 the kit's view gives one M4 spacing marker, between the VDD stripe
+and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's west edge, where
+65 nm stand against the 72 nm that the rule asks beside a wide stripe. The copy gives
+none. On layout flow7 the kit's view gave two (run regfile_view).
 
 Start-up
 --------
