@@ -349,7 +349,7 @@ Static drop
 
 The limit is 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V,
 with the specification's 3 mW for each SRAM macro. The sign-off adds those 3 mW to
-the power that each macro's Liberty view gives on the workload (in run full3, 3.4 mW, and 5.5 mW
+the power that each macro's Liberty view gives on the workload (in run full5, 3.4 mW, and 5.5 mW
 for the FIFO's register file), so the measured drop is read at about twice the
 macro power of the estimate. The drop is counted from the
 chip's bumps, not from the whole length of the M9 pins, because M8 and M9 have

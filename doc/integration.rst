@@ -565,17 +565,17 @@ the chip's limit minus the block's share.
        lattice centred on the block (nine VDD and eight VSS bumps)
      - Alkes-DDC floorplan, section Static drop
    * - Power of one block on the workload, typical corner
-     - 69.5 mW
-     - full3
+     - 69.4 mW
+     - full5
    * - Macro power counted in it
      - 53.3 mW, the Liberty views' 29.3 mW plus 3 mW for each of the eight macros
-     - full3
+     - full5
    * - Static drop, VDD / VSS
-     - 11.1 / 11.2 mV (1.58% / 1.60%)
-     - full3
+     - 11.0 / 11.8 mV (1.57% / 1.69%)
+     - full5
    * - Static drop with the lattice moved 25 um east or north
-     - at most 2.16%
-     - phaseA, phaseB
+     - at most 2.29%
+     - gphaseA, gphaseB
 
 The SRAM models have a typical view only, so the power and the drop are estimates.
 

@@ -13,50 +13,50 @@ and eight SRAM macros.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off run `full3` ends SIGNOFF OPEN:
-every check passes except the mutant bar, where the testbench caught 25 of 30
-mutants and 26 are needed. The testbench has since gained a scan run and a timed
-check of the FIFO clear, and run `m1` (design, bench, coverage and mutants only)
-catches 27 of 30. A whole sign-off run on this testbench has not been made yet.
+The whole sign-off run `full5` on the layout of run `flow8` (commit eb322be) ends
+**SIGNOFF PASS**, with every check passing and nothing pending, and every one of the
+project's own checks passes on the same layout.
 
 ## Targets and results
 
-Figures from the sign-off run `full3` on the layout of run `flow7` (commit efb7af3,
-MAC_UNITS = 2), and from the project's own target, scan and four-state checks on
-the same layout. The run records are in `runs/`, and `runs/signoff.csv` holds the
-figure record that `full3` wrote.
+Figures from the sign-off run `full5` on the layout of run `flow8` (commit eb322be,
+MAC_UNITS = 2), run from commit 110277d, and from the project's own checks on the
+same layout. The run records are in `runs/`, and `runs/signoff.csv` holds the figure
+record that `full5` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +32.5 ps (TT +129.7, FF +163.3) | full3 |
-| Hold, func and shift, SS / TT / FF | ≥ 0 | +30.4 / +18.4 / +8.8 ps | full3 |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.227 of 0.32 ns | full3 |
-| Clocks per output at the widest span | ≤ 16 | 16 | full3 (bench) |
-| Input samples per clock | ≥ 8 | 8 | full3 (bench) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | full5 |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | full5 |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | full5 |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | full5 |
+| Clocks per output at the widest span | ≤ 16 | 16 | full5 (bench) |
+| Input samples per clock | ≥ 8 | 8 | full5 (bench) |
 | Band pin to mixer product register | 5 cycles | 5 register stages | RTL, specification |
-| Placed cells (no fill or macros) | about 50,000 | 45,920 + 2,742 taps = 48,662 | flow7 |
-| Starting utilization | 52% | 52.0% | own check, flow7 |
-| SLVT share of cells | ≤ 32% | 9.6% | own check, flow7 |
-| Hold-buffer area | < 8% of cell area | 3.0% (2,501 cells) | own check, flow7 |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 301.3 / 291.5 / 162.5 ps | own check, flow7 |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 310.6 / 281.9 / 229.0 ps | own check, flow7 |
-| Skew within each group, SS | ≤ 80 ps | at most 23.9 ps | own check, flow7 |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −3.6 ps; tables −45.7 / −45.7 / −43.8 ps against −40 | own check, flow7 |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.58% VDD, 1.60% VSS; at most 2.16% with the bumps moved 25 um | full3; phaseA, phaseB |
-| Power on the workload, typical corner | none | 69.5 mW (an estimate: macro models) | full3 |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | full3 |
-| Gate-level runs, synthesized and final netlists | all pass | 22 of 22 | full3 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | full3 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (full3: **25 of 30**) | m1 |
-| Scan shift through every chain | all 16 | 16 chains pass | own check, flow7 |
-| Control outputs after reset, four-state simulation | none unknown | none unknown | own check, commit 83bfa4d |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | full5 |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | flow8 |
+| Starting utilization | 52% | 52.0% | own check, flow8 |
+| SLVT share of cells | ≤ 32% | 10.4% | own check, flow8 |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | own check, flow8 |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | own check, flow8 |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | own check, flow8 |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | own check, flow8 |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | own check, flow8 |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um | full5; gphaseA, gphaseB |
+| Power on the workload, typical corner | none | 69.4 mW (an estimate: macro models) | full5 |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | full5 |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before) | full5, g1 |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | full5 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | full5 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | full5 |
+| Scan shift through every chain | all 16 | 16 chains pass | own check, flow8 |
+| Control outputs after reset, four-state simulation | none unknown | none unknown | own check, flow8 |
+| Timing model port arcs against the port budgets, SS / TT / FF | all within | 4,440 of 4,440 | own check, flow8 |
+| Reset assertion settling at SS, core / ctl / acq | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | own check, flow8 |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
-
-`make signoff` from a clean checkout of commit cdcb885 (run `release1`) rebuilt
-the layout to GDS and its views, gave SIGNOFF OPEN with the same figures as `full3`
-(28 checks passed, the figure record among them, and the mutant bar open), and
-passed every one of the project's own checks.
+The worst setup path of each group of paths and the worst hold path are given in the
+run record of `full5`.
 
 ## What is closed and what is open
 
@@ -67,32 +67,35 @@ landing checks. No RTL change has been made since.
 Closed: the specification and interface, the reference model and the testbench
 (twelve runs, all passing), the RTL at full size, constraints for both modes, the
 flow from synthesis to GDS with scan chains, clock gates and the skew schedule
-(early macro clock of −40 ps), and every sign-off check but one: timing in both modes
-at SS, TT and FF, electrical limits, clocks, constraints and exceptions, crossings,
-equivalence, gate-level simulation, power, static drop from the chip's bumps,
-routing, DRC, LVS and the goals.
+(early macro clock of −40 ps), a supply grid with no M8 spacing markers, the hand-off
+views (LEF, timing models of both modes at SS, TT and FF held to the port budgets,
+netlist, SPEF, constraints of both modes), and every sign-off check.
 
-Open: a whole sign-off run on the current testbench. The mutant bar, missed in
-full3 with 25 of 30, is met in run m1 with 27 of 30, after the interface specified
-the FIFO clear after an acq reset and scan mode's hold on every reset, and the bench
-checked both. Survivor 8 changes only behaviour that the interface leaves free, and
-15 and 16 showed no difference at the ports but were not proved equivalent (see the
-run record of the mutant survivors).
+Open: nothing in the sign-off. Mutant survivors 8, 15 and 16 (all modules) and 91 and
+103 (control) remain under the bars, as described in the run record of the mutant
+survivors.
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
-rules that stock blocks also break are not judged. Among those, the M8 straps of the
-grid add markers of two M8 spacing rules of the kit's deck (M8.S.6, 1,384, and
-M8.S.8, 227, in the windows read in full3): the straps keep the spacing of the LEF's
-rules (0.04 um beside a strap under 0.5 um wide), while the deck asks 1 um beside an
-M8 edge of 1 um or longer. This is listed as a weakness of the grid; it is not
-judged by the sign-off and was not resolved. The final netlist is proved equal
-to the RTL with scan_en and scan_mode at 0, and 826 of 24,312 compare points rest on
-random simulation. The SRAM models have a typical view only, so power, drop and the
-macros' hold margins are estimates. The sign-off adds the specification's 3 mW for
-each SRAM macro to the power that its Liberty view already gives (29.3 mW for the
-eight), so the macros count for 53.3 of the 69.5 mW and the drop is read at about
-twice the macro power that the specification takes. The static drop assumes the bump lattice of the
-floorplan document, which the integration notes ask the chip to meet.
+rules that stock blocks also break are not judged (20,240 markers in 14 such rules
+in full5, none of them M8.S.6 or M8.S.8). The flow and the sign-off read a copy of the
+kit's fakeregfile_128x64 LEF with its M4 supply stripes moved from 0.048 to 0.096 um,
+because the kit's view leaves 24 nm between the stripes and the signal pins. Against
+the kit's own view the router's check finds one M4 spacing marker at the FIFO RAM's
+edge on flow8 (run record regfile_view, `make check-regfile-view`), and the macro's
+real layout is not in the kit. The final netlist is proved equal to the synthesized
+netlist, and the synthesized netlist to the RTL, with scan_en and scan_mode at 0; 826
+of the 24,312 compare points against the RTL (multiplier products) rest on 64 random
+runs of 20,000 cycles rather than a proof (full5). The
+SRAM models have a typical view only, so power, drop and the macros' hold margins
+are estimates. The sign-off adds the specification's 3 mW for each SRAM macro to the
+power that its Liberty view already gives (29.3 mW for the eight), so the macros
+count for 53.3 of the 69.4 mW and the drop is read at about twice the macro power
+that the specification takes. The static drop assumes the bump lattice of the
+floorplan document, which the integration notes ask the chip to meet. The timing
+model check reads each arc at one transition and one load against the mean clock
+arrival, and the models leave out the exceptions that name inner pins. The reset
+assertion has one resolving register, and its settling time is judged with an
+assumed time constant, since the kit gives none.
 
 The coarse LO lies on an 18.75 MHz grid, so at R = 16 and above some window
 centres cannot pass the comb and the integrator-comb. The reachable offset for
@@ -103,14 +106,19 @@ the nearest coarse LO.
 
 ```
 make test        # landing checks: function, flow through placement, equivalence, early sign-off, floorplan
-make final views # layout to GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
-make signoff     # rebuild to GDS, the sign-off command, then the project's own checks
+make final views # layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
+make refresh-views # copy the LEF and the timing models into views/ after a layout change
+make signoff     # rebuild to GDS, the sign-off command, then the project's own checks (model, paths, targets, scan, ...)
 ```
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
 scripts, and the synthesis, layout, simulation and equivalence tools named in
 `tools/`, whose README gives their versions and the step each one runs. `build/`
 is where everything is built; it is not part of the repository.
+
+The hand-off LEF and the six timing models are committed in `views/`, generated by
+`make views` and copied by `make refresh-views`; the sign-off holds them to each
+rebuild. The GDS, netlists and SPEF are built, never committed.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
 collisions and resets), the band filter, the floorplan, clocking and the skew
