@@ -30,3 +30,5 @@ gphaseA,eb322be,final,not run,not run,not run,not run,not run,not kept,"flow8, b
 gphaseB,eb322be,final,not run,not run,not run,not run,not run,not kept,"flow8, bump lattices moved 25 um north: drop 1.09% VDD, 2.24% VSS"
 regfile_view,05293bd,final,not run,not run,not run,not run,2 kit view / 0 copy,not kept,"router check of flow7's routed DEF against the kit's fakeregfile_128x64 LEF and the flow's copy; flow8 gives 1 / 0 (run full5's own checks)"
 full5,110277d,final,+31.9,0,+9.9,0,0,6980.1,"sign-off on flow8, recorded: SIGNOFF PASS, 29 checks pass; mutants 27 of 30; drop 1.57% VDD, 1.69% VSS; power 69.4 mW; own checks pass"
+release10,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: make signoff from a clean checkout with an empty HOME; layout identical to flow8; SIGNOFF PASS, 30 checks pass with the figure record; every own check passes"
+release10r,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: signoff run --release in the same checkout: SIGNOFF PASS under the release bars, 30 checks pass"

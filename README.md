@@ -13,50 +13,53 @@ and eight SRAM macros.
 
 ![layout](runs/layout.png)
 
-The whole sign-off run `full5` on the layout of run `flow8` (commit eb322be) ends
-**SIGNOFF PASS**, with every check passing and nothing pending, and every one of the
-project's own checks passes on the same layout.
+**Release 1.0 is commit 7cd12b4**, and it is signed off. Built from a clean checkout
+with `make signoff` (run `release10`), it ends **SIGNOFF PASS** with every check
+passing and nothing pending, and every one of the project's own checks passes. The
+sign-off under the release bars, `signoff run --release` on the same build (run
+`release10r`), also ends SIGNOFF PASS. The run record of release 1.0 is in `runs/`.
 
 ## Targets and results
 
-Figures from the sign-off run `full5` on the layout of run `flow8` (commit eb322be,
-MAC_UNITS = 2), run from commit 110277d, and from the project's own checks on the
-same layout. The run records are in `runs/`, and `runs/signoff.csv` holds the figure
-record that `full5` wrote.
+Figures from run `release10` at commit 7cd12b4 (MAC_UNITS = 2): the sign-off
+command and the project's own checks on the layout that `make signoff` rebuilt,
+which is bit for bit that of run `flow8` (flow of commit eb322be). Run `full5` on
+flow8 gave the same sign-off figures and wrote the figure record `runs/signoff.csv`,
+which `release10` and `release10r` matched.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | full5 |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | full5 |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | full5 |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | full5 |
-| Clocks per output at the widest span | ≤ 16 | 16 | full5 (bench) |
-| Input samples per clock | ≥ 8 | 8 | full5 (bench) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | release10 |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | release10 |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | release10 |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | release10 |
+| Clocks per output at the widest span | ≤ 16 | 16 | release10 (bench) |
+| Input samples per clock | ≥ 8 | 8 | release10 (bench) |
 | Band pin to mixer product register | 5 cycles | 5 register stages | RTL, specification |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | full5 |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | flow8 |
-| Starting utilization | 52% | 52.0% | own check, flow8 |
-| SLVT share of cells | ≤ 32% | 10.4% | own check, flow8 |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | own check, flow8 |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | own check, flow8 |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | own check, flow8 |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | own check, flow8 |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | own check, flow8 |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um | full5; gphaseA, gphaseB |
-| Power on the workload, typical corner | none | 69.4 mW (an estimate: macro models) | full5 |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | full5 |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before) | full5, g1 |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | full5 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | full5 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | full5 |
-| Scan shift through every chain | all 16 | 16 chains pass | own check, flow8 |
-| Control outputs after reset, four-state simulation | none unknown | none unknown | own check, flow8 |
-| Timing model port arcs against the port budgets, SS / TT / FF | all within | 4,440 of 4,440 | own check, flow8 |
-| Reset assertion settling at SS, core / ctl / acq | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | own check, flow8 |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | release10 |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | release10 (flow8) |
+| Starting utilization | 52% | 52.0% | own check, release10 |
+| SLVT share of cells | ≤ 32% | 10.4% | own check, release10 |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | own check, release10 |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | own check, release10 |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | own check, release10 |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | own check, release10 |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | own check, release10 |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um | release10; gphaseA, gphaseB (flow8) |
+| Power on the workload, typical corner | none | 69.4 mW (an estimate: macro models) | release10 |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | release10 |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before) | release10; g1 |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | release10 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | release10 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | release10 |
+| Scan shift through every chain | all 16 | 16 chains pass | own check, release10 |
+| Control outputs after reset, four-state simulation | none unknown | none unknown | own check, release10 |
+| Timing model port arcs against the port budgets, SS / TT / FF | all within | 4,440 of 4,440 | own check, release10 |
+| Reset assertion settling at SS, core / ctl / acq | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | own check, release10 |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
-run record of `full5`.
+run record of `full5`, whose own checks ran on the same layout.
 
 ## What is closed and what is open
 
