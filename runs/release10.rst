@@ -79,6 +79,8 @@ nothing may be pending and an extra testbench would not count. It took 18 minute
 Not run or not checked: the four checks shown N/A have nothing to judge in this
 block (no frozen layout, no antenna rules in the kit, no hardened macro, no fault
 listed). The DRC deck read 52 of the die's 260 windows. The fault cases of the
-project's own checks are separate make targets (``check-*-fault``) and were run on
-layout flow8 before the release, not in these two runs. What the checks leave out
+project's own checks are separate make targets (``check-*-fault``). They are not part
+of these two runs, and all seven (floorplan, targets, scan, four-state, model, paths
+and register file view) were run on the same layout after them, each refusing its
+bad input. What the checks leave out
 in general is listed in the README.
