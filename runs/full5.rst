@@ -184,6 +184,12 @@ input, band select and MAC product paths are the tightest, the first limited by 
 port budget and its buffers and the others by their logic depth, while the macro
 reads and the FIFO read keep hundreds of picoseconds.
 
+The band_enable output reads 33.9 ps in this check and 55.4 ps in the sign-off
+(output_setup/func/SS). On flow7 the check gave 21.6 ps with the flow's extraction
+and 24.0 ps with the sign-off's, so a few picoseconds come from the parasitics, and
+the reference register of the budget agreed within 0.3 ps. The rest of the gap was
+not explained. The check is the stricter of the two, and it is listed as a weakness.
+
 Reset assertion settling at SS: core 267.1 ps (to ``u_core_control.swap_stage[0]``),
 ctl 960.4 ps, acq 741.3 ps, against 672.3, 1,508.2 and 1,087.8 ps for a second
 resolving register (Alkes-DDC clocking, section Resets and crossings).
