@@ -96,7 +96,9 @@ count for 53.3 of the 69.4 mW and the drop is read at about twice the macro powe
 that the specification takes. The static drop assumes the bump lattice of the
 floorplan document, which the integration notes ask the chip to meet. The timing
 model check reads each arc at one transition and one load against the mean clock
-arrival, and the models leave out the exceptions that name inner pins. The reset
+arrival, and the models leave out the exceptions that name inner pins. The project's path check reads the band_enable
+output 21.5 ps tighter than the sign-off does, a gap only partly explained (run
+record full5). The reset
 assertion has one resolving register, and its settling time is judged with an
 assumed time constant, since the kit gives none.
 
