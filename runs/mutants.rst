@@ -23,7 +23,7 @@ holds the edges of the FIFO clear, and the bench checks them in two runs:
   It checks the first word delivered after the reset and every STATUS read polled
   while the pin is low.
 
-Run m1 (``signoff run signoff/alkes_ddc.toml -j 4 --only
+Run m1 (at the content of commit 464e1d3, ``signoff run signoff/alkes_ddc.toml -j 4 --only
 design,bench,coverage,mutants``) on the same draw:
 
 .. list-table::

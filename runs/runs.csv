@@ -22,13 +22,14 @@ full3,efb7af3,final,+32.5,0,+8.8,0,0,6938.7,"sign-off on flow7, recorded: SIGNOF
 phaseA,none,final,+24.7,0,+10.1,0,not run,not kept,"gridG3's layout, bump lattices moved 25 um east: drop 2.14% VDD, 1.01% VSS"
 phaseB,none,final,+24.7,0,+10.1,0,not run,not kept,"gridG3's layout, bump lattices moved 25 um north: drop 1.04% VDD, 2.16% VSS"
 release1,cdcb885,final,+32.5,0,+8.8,0,0,6938.7,"make signoff from a clean checkout with an empty HOME: layout to GDS and views, sign-off SIGNOFF OPEN (28 pass, the figure record within its bounds, mutants open), every own check passes; figures equal to full3"
+m1,464e1d3,rtl,not run,not run,not run,not run,not run,not kept,"design, bench, coverage and mutants: mutants 27 of 30 and 18 of 20 (14 and 19 caught by the scan and acq_reset runs); coverage 99.8% / 98.4%"
 full4,464e1d3,final,+32.5,0,+8.8,0,0,6938.7,"sign-off on flow7 with the new bench runs and views: SIGNOFF PASS, 29 checks pass; mutants 27 of 30 and 18 of 20; figure record unchanged"
 flow8,eb322be,final,+28.2,0,+10.1,0,not run,6980.1,"flow's own timing at SS; grid without M8 stack pads: rails to M5 straps under M9, M8 straps 1.6 um at 5.4 um"
 g1,eb322be,final,not run,not run,not run,not run,0 M8.S.6/S.8,not kept,"drc and ir on flow8: M8.S.6 and M8.S.8 0 (1,384 and 227 in full3); drop 1.57% VDD, 1.69% VSS"
 gfinal,eb322be,final,+31.9,0,+9.9,0,0,6980.1,"layout, placement, routing, parasitics, timing, grid, ir, drc and power on flow8: all pass"
 gphaseA,eb322be,final,not run,not run,not run,not run,not run,not kept,"flow8, bump lattices moved 25 um east: drop 2.29% VDD, 1.11% VSS"
 gphaseB,eb322be,final,not run,not run,not run,not run,not run,not kept,"flow8, bump lattices moved 25 um north: drop 1.09% VDD, 2.24% VSS"
-regfile_view,05293bd,final,not run,not run,not run,not run,2 kit view / 0 copy,not kept,"router check of flow7's routed DEF against the kit's fakeregfile_128x64 LEF and the flow's copy; flow8 gives 1 / 0 (run full5's own checks)"
+regfile_view,c03b542,final,not run,not run,not run,not run,2 kit view / 0 copy,not kept,"router check of flow7's routed DEF against the kit's fakeregfile_128x64 LEF and the flow's copy; flow8 gives 1 / 0 (run full5's own checks)"
 full5,110277d,final,+31.9,0,+9.9,0,0,6980.1,"sign-off on flow8, recorded: SIGNOFF PASS, 29 checks pass; mutants 27 of 30; drop 1.57% VDD, 1.69% VSS; power 69.4 mW; own checks pass"
 release10,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: make signoff from a clean checkout with an empty HOME; layout identical to flow8; SIGNOFF PASS, 30 checks pass with the figure record; every own check passes"
 release10r,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: signoff run --release in the same checkout: SIGNOFF PASS under the release bars, 30 checks pass"
