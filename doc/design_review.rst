@@ -10,7 +10,8 @@ plan found six more cases, DR-12 to DR-17, which are fixed in the specification.
 review of the routed block against its sign-off reports and documents found DR-18 to
 DR-24, which are fixed in the testbench, the interface, the flow and the documents.
 The RTL was not changed for them. A later change to the architecture is reviewed the
-same way and adds rows here.
+same way and adds rows here: the drop count of release 1.1 (STATUS.DROP_COUNT) gave
+DR-25 to DR-27, found on the specification before the RTL was patched.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
 violation in normal use, medium when it costs a stated capability or a target, and
@@ -251,3 +252,40 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - The picture leaves out the supply nets, the signal wires and the filler cells.
        A second picture shows the supply grid alone.
      - ``runs/layout.png`` and ``runs/layout_grid.png``, from layout flow8
+   * - DR-25
+     - A drop reaches the register file at the ctl_clk edge at which a write of 1 to
+       STATUS bit 3 takes effect. If the clear wins, the word is lost from the count
+       while OVERFLOW, where a new overflow wins, stays set, so the two disagree.
+     - high
+     - The count is set to the drops of that edge, 0, 1 or 2, the way OVERFLOW is set
+       by a new overflow, so no drop is lost and OVERFLOW is 1 exactly when
+       DROP_COUNT is not 0 (Alkes-DDC interface, section Drop count).
+     - bench run ``drop_clear`` (a clear placed on each core_clk phase around a drop,
+       the count and OVERFLOW checked after each); the OVERFLOW and DROP_COUNT
+       agreement is asserted on every STATUS read of every run
+   * - DR-26
+     - The count crosses from the write side on core_clk to the register read on
+       ctl_clk. A ctl_clk counter fed from the OVERFLOW pulse, which is held for two
+       core_clk cycles, counts two drops on neighbouring core_clk edges as one. Pushes
+       come far apart in every run today, but the count must not rest on that.
+     - high
+     - The count is a ctl_clk register and is read in its own domain. The write side
+       holds each drop in a pair of flag registers for two core_clk cycles, and each
+       ctl_clk edge adds the flags of the two core_clk edges before it, so every drop
+       is counted exactly once. The core_clk to ctl_clk paths are timed both ways.
+     - bench runs ``drops`` (drops under back-pressure at the narrowest and the
+       widest span, and saturation at 255) and ``drop_resets``; sign-off timing of the
+       flag registers to the count in both modes
+   * - DR-27
+     - A reset of one domain alone in mid-traffic. A ctl reset must clear the count
+       with OVERFLOW, a core reset must keep it, and the drops of an acq reset's FIFO
+       clear must be counted, while the words lost with the FIFO's contents are not
+       drops. A core reset clears the write side's flags, so a drop at one of its
+       last two edges can be lost.
+     - medium
+     - The specification gives each reset's effect on the count and states that a
+       drop at the last two core_clk edges before a core reset may go uncounted,
+       together with OVERFLOW, so that the two still agree.
+     - bench run ``drop_resets`` (each reset alone in mid-traffic with the count
+       checked after it, and a STATUS read in the first ctl_clk cycle after each
+       reset ends)

@@ -116,7 +116,9 @@ return 0.
      - 0
      - [0] CORE_RESET, the core is in reset; [1] RETUNE_PENDING; [2] ACTIVE_SET, the
        copy of the tune now active; [3] OVERFLOW, sticky, write 1 to clear;
-       [15:8] SWAP_COUNT, swaps of the tune, at a boundary or at once, modulo 256
+       [15:8] SWAP_COUNT, swaps of the tune, at a boundary or at once, modulo 256;
+       [23:16] DROP_COUNT, words dropped at the FIFO write side, saturating at 255,
+       cleared with OVERFLOW (release 1.1; 0 in release 1.0)
    * - 0x000C
      - DECIMATION
      - RW, E
@@ -257,6 +259,15 @@ otherwise transactions are served in the order in which they arrive.
      - m_axis_tvalid stays 0
    * - a new overflow in the cycle of a write of 1 to STATUS.OVERFLOW
      - OVERFLOW stays set
+   * - drops counted at the ctl_clk edge at which a write of 1 to STATUS bit 3 takes
+       effect (release 1.1)
+     - the count restarts from those drops, so DROP_COUNT reads 1 or 2 and OVERFLOW
+       stays set; drops counted at earlier edges are cleared
+   * - drops counted at the ctl_clk edge at which a STATUS read takes its data
+       (release 1.1)
+     - the read returns the count before that edge; the next read shows them
+   * - a drop while DROP_COUNT is 255 (release 1.1)
+     - DROP_COUNT stays 255 and OVERFLOW stays set
    * - a table read in flight when ACTIVE_SET toggles
      - the read returns the copy that was the shadow when the read was accepted
    * - write to ID or CONFIG
@@ -285,7 +296,8 @@ its reset is reset once the clock runs again. Table contents survive every reset
      - Effect
    * - ctl_rst_n alone
      - The register file returns to its reset values, which clears ENABLE, RETUNE,
-       ACTIVE_SET and the staging registers. The data path stops, band_enable falls
+       ACTIVE_SET, OVERFLOW, DROP_COUNT and the staging registers. Drops that reach
+       the register file while it is in reset are not counted. The data path stops, band_enable falls
        and no more words are formed; words already in the FIFO still stream out.
        While in reset the register port accepts nothing (AWREADY, WREADY and ARREADY
        are 0) and presents no response.
@@ -293,13 +305,17 @@ its reset is reset once the clock runs again. Table contents survive every reset
      - The data path and the FIFO are cleared and band_enable is 0. A beat already
        presented on the stream stays until it is accepted; m_axis_tvalid then stays
        0 until a new word is formed. Table accesses end with SLVERR, and
-       STATUS.CORE_RESET is 1. The tune, ENABLE and ACTIVE_SET are kept, so with
-       ENABLE at 1 the data path starts a new run on the same tables after the
-       reset.
+       STATUS.CORE_RESET is 1. The tune, ENABLE, ACTIVE_SET, OVERFLOW and
+       DROP_COUNT are kept, so with ENABLE at 1 the data path starts a new run on
+       the same tables after the reset. A word dropped at one of the last two
+       core_clk edges before the core domain enters reset may go uncounted, and
+       then does not set OVERFLOW either.
    * - acq_rst_n alone
      - m_axis_tvalid is 0 for the whole reset, and a presented beat is dropped. The
        FIFO is cleared. The data path runs on, and words formed while the FIFO is
-       being cleared are dropped and set STATUS.OVERFLOW.
+       being cleared are dropped, set STATUS.OVERFLOW and are counted in
+       DROP_COUNT. The count is otherwise kept. Words lost with the FIFO's
+       contents are not drops and are not counted.
 
 The FIFO is cleared by a handshake between its two sides, so that neither pointer
 changes while the other side is using it. A reset of either side makes that side
@@ -368,6 +384,36 @@ cycles after the edge at which the word would have been written. A read returns 
 flag as it stood before the ctl_clk edge at which RVALID rises. A read whose RVALID
 rises 4 or more core_clk cycles after the dropping edge therefore shows the drop, and
 one whose RVALID rises 2 or fewer cycles after it does not.
+
+Drop count
+~~~~~~~~~~
+
+From release 1.1, STATUS.DROP_COUNT gives the number of words dropped at the FIFO
+write side since the last clear, that is every event that sets OVERFLOW: a word
+that meets a full FIFO, and a word that arrives while the FIFO is being cleared
+after an acq reset. The count stops at 255 and never wraps. A write of 1 to STATUS
+bit 3 clears it together with OVERFLOW.
+
+The count is a register of the ctl_clk domain, beside OVERFLOW in the register file.
+The write side runs on core_clk and holds each drop in a pair of flag registers for
+two core_clk cycles. Because ctl_clk is core_clk divided by 2 with aligned rising
+edges, every ctl_clk edge sees the flags of exactly the two core_clk edges before
+it, and adds 0, 1 or 2 to the count. Each drop is therefore counted once, at the
+same ctl_clk edge at which it sets OVERFLOW, one or two core_clk cycles after the
+edge at which the word would have been written. OVERFLOW is 1 exactly when
+DROP_COUNT is not 0, in every read.
+
+A read returns the count as it stood before the ctl_clk edge at which RVALID rises,
+with the same window as OVERFLOW above: a drop shows in a read whose RVALID rises
+4 or more core_clk cycles after the dropping edge, and not in one whose RVALID rises
+2 or fewer cycles after it. The count and the read data register are both on
+ctl_clk, so all eight bits are taken at one edge and a read never mixes two values.
+Only the drop flags cross from core_clk to ctl_clk, and that path is timed in both
+directions, as are all paths between the two clocks.
+
+A write of 1 to STATUS bit 3 takes effect at the ctl_clk edge at which BVALID rises.
+The count is then set to the drops that reach that edge, 0, 1 or 2, so that no drop
+is lost and OVERFLOW and DROP_COUNT still agree.
 
 Scan mode
 ---------
