@@ -260,9 +260,10 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - The count is set to the drops of that edge, 0, 1 or 2, the way OVERFLOW is set
        by a new overflow, so no drop is lost and OVERFLOW is 1 exactly when
        DROP_COUNT is not 0 (Alkes-DDC interface, section Drop count).
-     - bench run ``drop_clear`` (a clear placed on each core_clk phase around a drop,
-       the count and OVERFLOW checked after each); the OVERFLOW and DROP_COUNT
-       agreement is asserted on every STATUS read of every run
+     - bench run ``backpressure`` of release 1.1 (a clear placed on each core_clk
+       phase around a drop, the count and OVERFLOW checked after each); the
+       agreement of OVERFLOW and DROP_COUNT is checked on every STATUS read of every
+       run
    * - DR-26
      - The count crosses from the write side on core_clk to the register read on
        ctl_clk. A ctl_clk counter fed from the OVERFLOW pulse, which is held for two
@@ -273,9 +274,9 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        holds each drop in a pair of flag registers for two core_clk cycles, and each
        ctl_clk edge adds the flags of the two core_clk edges before it, so every drop
        is counted exactly once. The core_clk to ctl_clk paths are timed both ways.
-     - bench runs ``drops`` (drops under back-pressure at the narrowest and the
-       widest span, and saturation at 255) and ``drop_resets``; sign-off timing of the
-       flag registers to the count in both modes
+     - bench run ``backpressure`` of release 1.1 (drops under back-pressure at the
+       narrowest and the widest span, and saturation at 255 without wrap); sign-off
+       timing of the flag registers to the count in both modes
    * - DR-27
      - A reset of one domain alone in mid-traffic. A ctl reset must clear the count
        with OVERFLOW, a core reset must keep it, and the drops of an acq reset's FIFO
@@ -286,6 +287,6 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - The specification gives each reset's effect on the count and states that a
        drop at the last two core_clk edges before a core reset may go uncounted,
        together with OVERFLOW, so that the two still agree.
-     - bench run ``drop_resets`` (each reset alone in mid-traffic with the count
-       checked after it, and a STATUS read in the first ctl_clk cycle after each
-       reset ends)
+     - bench runs ``core_reset``, ``ctl_reset`` and ``acq_reset`` of release 1.1
+       (each reset alone in mid-traffic with the count checked after it, and a STATUS
+       read in the first ctl_clk cycle after each reset ends)
