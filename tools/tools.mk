@@ -26,6 +26,17 @@ FLOW_BUILD=$(BUILD) FLOW_HOOKS=tools/checks.tcl \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
 endef
 
+# the same two on the layout in folder $(1), script $(2)
+define lay_out_in
+FLOW_BUILD=$(1) FLOW_HOOKS=tools/hooks.tcl \
+  $(LAYOUT) -threads $(THREADS) -no_splash -exit $(2)
+endef
+
+define check_layout_in
+FLOW_BUILD=$(1) FLOW_HOOKS=tools/checks.tcl \
+  $(LAYOUT) -threads $(THREADS) -no_splash -exit $(2)
+endef
+
 # messages by which the layout tool tells that a constraint names nothing
 UNMATCHED_MESSAGES := STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0473|STA-9736
 
