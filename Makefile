@@ -116,22 +116,29 @@ VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
-views: $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
+view_files = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(mode)_$(corner).lib) \
+  $(1)/views/$(DESIGN)_$(mode).sdc) $(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).v
+views: $(call view_files,$(BUILD))
 
-lay_out_view = mkdir -p $(VIEWS) && FLOW_VIEW=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) \
-  $(call lay_out,flow/views.tcl) > $(BUILD)/logs/views_$(1)_$(2)_$(3).log 2>&1
+# $(1) layout folder, $(2) view, $(3) mode, $(4) corner
+lay_out_view = mkdir -p $(1)/views $(1)/logs && FLOW_VIEW=$(2) FLOW_MODE=$(3) FLOW_CORNER=$(4) \
+  $(call lay_out_in,$(1),flow/views.tcl) > $(1)/logs/views_$(2)_$(3)_$(4).log 2>&1
 
-$(VIEWS)/$(DESIGN)_func_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS)
-	$(call lay_out_view,model,func,$*)
+# the view rules of the layout in folder $(1)
+define view_rules
+$(1)/views/$(DESIGN)_func_%.lib: $(1)/6_final.odb $(1)/kit/fakeregfile_128x64.lef flow/views.tcl $(CONSTRAINTS)
+	$$(call lay_out_view,$(1),model,func,$$*)
 
-$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_func_%.lib
-	$(call lay_out_view,model,shift,$*)
+$(1)/views/$(DESIGN)_shift_%.lib: $(1)/views/$(DESIGN)_func_%.lib
+	$$(call lay_out_view,$(1),model,shift,$$*)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_func_slow.lib
-	$(call lay_out_view,constraints,$*,slow)
+$(1)/views/$(DESIGN)_%.sdc: $(1)/views/$(DESIGN)_func_slow.lib
+	$$(call lay_out_view,$(1),constraints,$$*,slow)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_func_slow.lib
-	@test -f $@
+$(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).v: $(1)/views/$(DESIGN)_func_slow.lib
+	@test -f $$@
+endef
+$(eval $(call view_rules,$(BUILD)))
 
 # committed copies of the LEF and the timing models, which the sign-off holds
 # to each rebuild
@@ -191,6 +198,20 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sum
 	$(call synthesize,$(ECO_BUILD)/synth) > $(ECO_BUILD)/logs/1_synth.log 2>&1
 	cp $(ECO_BUILD)/synth/1_synth.v $@
 
+# sessions on the ECO's layout read the flow's copy of the register file's LEF
+$(ECO_BUILD)/kit/%.lef: $(BUILD)/kit/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# hand-off views of release 1.1, and their committed copies beside release 1.0's
+.PHONY: eco-views refresh-eco-views
+$(eval $(call view_rules,$(ECO_BUILD)))
+eco-views: $(call view_files,$(ECO_BUILD))
+
+refresh-eco-views: eco-views
+	@mkdir -p views/release-1.1
+	cp $(addprefix $(ECO_BUILD)/views/,$(COMMITTED_VIEWS)) views/release-1.1/
+
 # equivalence of the last netlist of the flow with the RTL
 EQUIVALENCE_NETLIST ?= $(BUILD)/3_place.v
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
@@ -214,27 +235,44 @@ early: $(BUILD)/3_place.odb
 test:
 	scripts/ci.sh
 
-check-floorplan: $(BUILD)/3_place.odb
-	FLOW_BUILD=$(BUILD) CHECK_DEF=$(BUILD)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+# The project's own checks read the layout in CHECK_BUILD: release 1.0's by
+# default, and release 1.1's with the settings of ECO_CHECKS below.
+CHECK_BUILD ?= $(BUILD)
+CHECK_LAYOUT ?= $(BUILD)/6_final.odb
+CHECK_KIT ?= $(KIT_COPIES)
+CHECK_PLACED ?= $(BUILD)/3_place.def
+CHECK_CHAIN_LOG ?= $(BUILD)/logs/3_place.log
+CHECK_SOURCES ?= .
+CHECK_DESIGN ?= design.json
+CHECKS ?= build/checks
+
+check-floorplan: $(BUILD)/3_place.odb $(CHECK_LAYOUT)
+	FLOW_BUILD=$(BUILD) CHECK_DEF=$(CHECK_PLACED) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # the check must refuse a placement with planted faults
-check-floorplan-fault: $(BUILD)/3_place.odb
+check-floorplan-fault: $(BUILD)/3_place.odb $(BUILD)/6_final.odb
 	FLOW_BUILD=$(BUILD) openroad -no_splash -exit tests/cases/floorplan_faults.tcl > $(BUILD)/logs/floorplan_faults.log 2>&1
 	! FLOW_BUILD=$(BUILD) CHECK_DEF=$(BUILD)/floorplan_faults.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/wire_above_m7.py $(BUILD)/6_final.def $(CHECKS)/cases/wire_above_m7.def
+	! FLOW_BUILD=$(BUILD) CHECK_DEF=$(CHECKS)/cases/wire_above_m7.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS)/cases/wire_above_m7.log 2>&1
+	grep -qE "^FAIL [0-9]+ signal wires above M7" $(CHECKS)/cases/wire_above_m7.log
 
-CHECKS := build/checks
 TARGET_SESSIONS := floorplan layout func:slow func:fast shift:slow shift:fast
 
 .PHONY: check-targets check-targets-fault check-scan check-scan-fault check-xprop check-xprop-fault check-model check-model-fault
 
 # targets that sign-off does not measure, one session for each mode and corner
-check-targets: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
+# (the floorplan session reads release 1.0's floorplan, which the ECO keeps)
+check-targets: $(BUILD)/2_floorplan.odb $(CHECK_LAYOUT) $(CHECK_KIT)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for session in $(TARGET_SESSIONS); do \
 	  part=$${session%%:*}; corner=$${session#$$part}; corner=$${corner#:}; \
 	  name=targets_$$part$${corner:+_$$corner}; \
-	  CHECK_PART=$$part CHECK_CORNER=$$corner $(call lay_out,scripts/check_targets.tcl) \
+	  folder=$(CHECK_BUILD); [ $$part = floorplan ] && folder=$(BUILD); \
+	  CHECK_PART=$$part CHECK_CORNER=$$corner CHECK_OUTPUT=$(CHECKS) $(call lay_out_in,$$folder,scripts/check_targets.tcl) \
 	    > $(CHECKS)/$$name.log 2>&1 || status=1; \
 	  cat $(CHECKS)/$$name.rpt || status=1; \
 	done; \
@@ -256,12 +294,13 @@ check-targets-fault: $(BUILD)/6_final.odb
 
 # worst setup path of each group at SS and worst hold path at FF, one session
 # for each corner, and the reset settling time at SS
-check-paths: $(BUILD)/6_final.odb
+check-paths: $(CHECK_LAYOUT) $(CHECK_KIT)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in slow fast; do \
 	  rm -f $(CHECKS)/paths_$$corner.rpt; \
-	  CHECK_CORNER=$$corner $(call lay_out,scripts/check_paths.tcl) > $(CHECKS)/paths_$$corner.log 2>&1 || status=1; \
+	  CHECK_CORNER=$$corner CHECK_OUTPUT=$(CHECKS) $(call lay_out_in,$(CHECK_BUILD),scripts/check_paths.tcl) \
+	    > $(CHECKS)/paths_$$corner.log 2>&1 || status=1; \
 	  sed "/^paths $$corner: /q" $(CHECKS)/paths_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
@@ -276,13 +315,13 @@ check-paths-fault: $(BUILD)/6_final.odb
 
 # the router's check of the routed layout with the kit's view of the register
 # file, and with the flow's copy, which must be clean
-check-regfile-view: $(BUILD)/6_final.odb $(KIT_COPIES)
+check-regfile-view: $(CHECK_LAYOUT) $(CHECK_KIT) $(KIT_COPIES)
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/regfile_view_kit.rpt $(CHECKS)/regfile_view_copy.rpt
-	CHECK_VIEW=kit CHECK_LEF=$(PLATFORM)/lef/fakeregfile_128x64.lef \
-	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_kit.log 2>&1
-	CHECK_VIEW=copy CHECK_LEF=$(KIT_COPIES) CHECK_ALLOWED=0 \
-	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_copy.log 2>&1
+	CHECK_VIEW=kit CHECK_LEF=$(PLATFORM)/lef/fakeregfile_128x64.lef CHECK_OUTPUT=$(CHECKS) \
+	  $(call check_layout_in,$(CHECK_BUILD),scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_kit.log 2>&1
+	CHECK_VIEW=copy CHECK_LEF=$(KIT_COPIES) CHECK_ALLOWED=0 CHECK_OUTPUT=$(CHECKS) \
+	  $(call check_layout_in,$(CHECK_BUILD),scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_copy.log 2>&1
 	@cat $(CHECKS)/regfile_view_kit.rpt $(CHECKS)/regfile_view_copy.rpt
 
 # the check must refuse the kit's view where the flow's copy must be clean
@@ -292,8 +331,8 @@ check-regfile-view-fault: $(BUILD)/6_final.odb
 	  $(call check_layout,scripts/check_regfile_view.tcl) > $(CHECKS)/cases/regfile_view_kit.log 2>&1
 	grep -q "^FAIL regfile view kit: [1-9][0-9]* markers, at most 0 allowed" $(CHECKS)/cases/regfile_view_kit.rpt
 
-check-scan: $(BUILD)/6_final.v
-	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/logs/3_place.log
+check-scan: $(CHECK_LAYOUT)
+	SCAN_WORK=$(CHECKS)/scan_shift scripts/scan_shift.sh $(CHECK_BUILD)/6_final.v $(CHECK_CHAIN_LOG)
 
 # the simulation must refuse a netlist with two scan inputs swapped
 check-scan-fault: $(BUILD)/6_final.v
@@ -307,12 +346,12 @@ check-scan-fault: $(BUILD)/6_final.v
 # Arcs are read at this transition on clock and data pins, a little over what
 # the constraints' input driver gives at SS.
 MODEL_TRANSITION := 15
-check-model: views
+check-model: $(call view_files,$(CHECK_BUILD))
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for mode in $(VIEW_MODES); do \
-	  $(PYTHON_EXE) scripts/check_model.py $(VIEWS)/$(DESIGN)_$$mode.sdc \
-	    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$${mode}_$(corner).lib) \
+	  $(PYTHON_EXE) scripts/check_model.py $(CHECK_BUILD)/views/$(DESIGN)_$$mode.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),$(CHECK_BUILD)/views/$(DESIGN)_$${mode}_$(corner).lib) \
 	    --transition $(MODEL_TRANSITION) --report $(CHECKS)/model_$$mode.rpt --table $(CHECKS)/model_$$mode.rst || status=1; \
 	done; \
 	exit $$status
@@ -327,7 +366,7 @@ check-model-fault: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func.sdc
 	grep -q "^FAIL .*band_data\[0\] setup arc" $(CHECKS)/cases/model_fault.log
 
 check-xprop:
-	scripts/xprop.sh
+	XPROP_WORK=$(CHECKS)/xprop scripts/xprop.sh $(CHECK_SOURCES)
 
 # the run must refuse the RTL with one control output's register left without reset
 check-xprop-fault:
@@ -337,13 +376,31 @@ check-xprop-fault:
 
 # the impulse run at the other MAC_UNITS value
 check-mac-units:
-	tests/run_mac_units.sh 3
+	MAC_UNITS_WORK=$(CHECKS)/mac_units_3 tests/run_mac_units.sh 3 $(CHECK_DESIGN)
 
 # full sign-off from a clean build: the layout to GDS and its views, the
 # sign-off command, then the project's own checks
-signoff: final views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(MAKE) check-floorplan check-targets check-paths check-regfile-view check-scan check-xprop check-mac-units check-model
+OWN_CHECKS := check-floorplan check-targets check-paths check-regfile-view check-scan check-xprop check-mac-units check-model
+ECO_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_LAYOUT=$(ECO_BUILD)/6_final.odb CHECK_KIT=$(ECO_BUILD)/kit/fakeregfile_128x64.lef CHECK_PLACED=$(ECO_BUILD)/6_final.def \
+  CHECK_CHAIN_LOG=$(ECO_BUILD)/logs/eco.log CHECK_SOURCES=$(ECO_TREE) CHECK_DESIGN=eco/design.json CHECKS=$(ECO_BUILD)/checks
+
+.PHONY: own-checks eco-own-checks
+own-checks:
+	$(MAKE) --keep-going $(OWN_CHECKS)
+
+eco-own-checks: eco-tree
+	$(MAKE) --keep-going $(ECO_CHECKS) $(OWN_CHECKS)
+
+# Full sign-off from a clean build: release 1.0 to GDS and its views, the
+# sign-off command and the own checks, then the same for release 1.1's ECO.
+# Every step runs, and the target fails if any of them did.
+signoff: final views eco-final eco-views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)-eco || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -384,9 +384,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[lsearch $layer_order [[$shape getTechLayer] getName]] > [lsearch $layer_order M7]} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [lsearch $layer_order [$layer getName]] > [lsearch $layer_order M7]} {
       incr high_wires
     }
   }

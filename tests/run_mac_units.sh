@@ -8,26 +8,29 @@ fail() {
 }
 
 units=${1:-3}
+design=${2:-design.json}
 work=${MAC_UNITS_WORK:-build/bench/mac_units_$units}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 # the make include of the tools sets SIMULATE, a command that takes -f LIST and --top NAME
 [ -n "${SIMULATE:-}" ] || fail "SIMULATE names no simulator"
-[ -r design.json ] || fail "no design.json"
+[ -r "$design" ] || fail "no design description $design"
 rm -rf "$work"
 mkdir -p "$work"
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "design.json gives no clock period"
-files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json lists no files"
-bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "design.json lists no bench files"
+period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])') \
+  || fail "$design gives no clock period"
+files=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))') \
+  || fail "$design lists no files"
+bench=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["files"]))') \
+  || fail "$design lists no bench files"
 
 # the override lives only in a copy of the top bench
+source_top=$(echo "$bench" | grep '/alkes_ddc_tb.sv$' | head -n 1)
+[ -r "$source_top" ] || fail "the bench lists no alkes_ddc_tb.sv"
 top=$work/alkes_ddc_tb.sv
-sed "s/^  alkes_ddc dut (/  alkes_ddc #(.MAC_UNITS($units)) dut (/" tb/alkes_ddc_tb.sv > "$top"
-grep -q "MAC_UNITS($units)) dut" "$top" || fail "no instance of alkes_ddc in tb/alkes_ddc_tb.sv"
+sed "s/^  alkes_ddc dut (/  alkes_ddc #(.MAC_UNITS($units)) dut (/" "$source_top" > "$top"
+grep -q "MAC_UNITS($units)) dut" "$top" || fail "no instance of alkes_ddc in $source_top"
 
 # the clock mux and clock gate wrappers hold kit cells
 cells=$work/cells.v
@@ -43,7 +46,7 @@ scripts/cell_models.sh "$stdcell" "$cells" || fail "no cell models could be made
     echo "$file"
   done
   for file in $bench; do
-    if [ "$file" = tb/alkes_ddc_tb.sv ]; then
+    if [ "$file" = "$source_top" ]; then
       echo "$top"
     else
       echo "$file"
