@@ -374,6 +374,18 @@ check-xprop-fault:
 	! XPROP_WORK=$(CHECKS)/cases/xprop scripts/xprop.sh $(CHECKS)/cases/xprop_no_reset
 	grep -q "s_axil_bvalid is unknown" $(CHECKS)/cases/xprop/simulation.log
 
+# the drop count at the register file, with two drops at one ctl_clk edge and
+# drops that reach it in a ctl reset, which the top-level testbench cannot make
+.PHONY: check-drop-count check-drop-count-fault
+check-drop-count: eco-tree
+	DROP_COUNT_WORK=$(CHECKS)/drop_count scripts/drop_count.sh $(ECO_TREE)
+
+# the bench must refuse a register file that adds one drop per ctl_clk edge
+check-drop-count-fault: eco-tree
+	tests/cases/drop_count_one_flag.sh $(ECO_TREE) $(CHECKS)/cases/drop_count_one_flag
+	! DROP_COUNT_WORK=$(CHECKS)/cases/drop_count scripts/drop_count.sh $(CHECKS)/cases/drop_count_one_flag
+	grep -q "^DROP COUNT FAIL: DROP_COUNT reads" $(CHECKS)/cases/drop_count/simulation.log
+
 # the impulse run at the other MAC_UNITS value
 check-mac-units:
 	MAC_UNITS_WORK=$(CHECKS)/mac_units_3 tests/run_mac_units.sh 3 $(CHECK_DESIGN)
@@ -389,7 +401,7 @@ own-checks:
 	$(MAKE) --keep-going $(OWN_CHECKS)
 
 eco-own-checks: eco-tree
-	$(MAKE) --keep-going $(ECO_CHECKS) $(OWN_CHECKS)
+	$(MAKE) --keep-going $(ECO_CHECKS) $(OWN_CHECKS) check-drop-count
 
 # Full sign-off from a clean build: release 1.0 to GDS and its views, the
 # sign-off command and the own checks, then the same for release 1.1's ECO.
