@@ -275,8 +275,10 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        ctl_clk edge adds the flags of the two core_clk edges before it, so every drop
        is counted exactly once. The core_clk to ctl_clk paths are timed both ways.
      - bench run ``backpressure`` of release 1.1 (drops under back-pressure at the
-       narrowest and the widest span, and saturation at 255 without wrap); sign-off
-       timing of the flag registers to the count in both modes
+       narrowest and the widest span, and saturation at 255 without wrap); two drops
+       at one ctl_clk edge cannot be reached from the ports, so the unit bench of
+       ``make check-drop-count`` drives them; sign-off timing of the flag registers to
+       the count in both modes
    * - DR-27
      - A reset of one domain alone in mid-traffic. A ctl reset must clear the count
        with OVERFLOW, a core reset must keep it, and the drops of an acq reset's FIFO
@@ -289,4 +291,5 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        together with OVERFLOW, so that the two still agree.
      - bench runs ``core_reset``, ``ctl_reset`` and ``acq_reset`` of release 1.1
        (each reset alone in mid-traffic with the count checked after it, and a STATUS
-       read in the first ctl_clk cycle after each reset ends)
+       read in the first ctl_clk cycle after each reset ends); drops reaching the
+       register file during a ctl reset in ``make check-drop-count``
