@@ -198,6 +198,23 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sum
 	$(call synthesize,$(ECO_BUILD)/synth) > $(ECO_BUILD)/logs/1_synth.log 2>&1
 	cp $(ECO_BUILD)/synth/1_synth.v $@
 
+# The edit list: the cones of the changed registers in the patched netlist,
+# set against release 1.0's final netlist. The log gives the cells and
+# registers that the patch adds, before any layout change.
+ECO_DESCRIPTION := eco/drop_count.tcl
+
+.PHONY: eco-edits
+eco-edits: $(ECO_BUILD)/edits.tcl
+
+$(ECO_BUILD)/edits.sum: FORCE | $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb
+	$(call content_sum,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.v $(ECO_DESCRIPTION) flow/eco_compare.tcl flow/settings.tcl)
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.sum
+	@mkdir -p $(ECO_BUILD)/logs
+	tclsh flow/eco_compare.tcl $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.v $(ECO_DESCRIPTION) $@ \
+	  > $(ECO_BUILD)/logs/eco_compare.log 2>&1 || { cat $(ECO_BUILD)/logs/eco_compare.log; exit 1; }
+	@cat $(ECO_BUILD)/logs/eco_compare.log
+
 # sessions on the ECO's layout read the flow's copy of the register file's LEF
 $(ECO_BUILD)/kit/%.lef: $(BUILD)/kit/%.lef
 	@mkdir -p $(@D)
