@@ -215,6 +215,26 @@ $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.sum
 	  > $(ECO_BUILD)/logs/eco_compare.log 2>&1 || { cat $(ECO_BUILD)/logs/eco_compare.log; exit 1; }
 	@cat $(ECO_BUILD)/logs/eco_compare.log
 
+# The layout stage: the edits on release 1.0's routed database, scan and clock
+# of the new flops, timing repair of the new logic, an incremental route and
+# fill, written to build/eco. The layout session reads release 1.0's build as
+# its own and writes only to ECO_BUILD.
+.PHONY: eco-final
+eco-final: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.sum: FORCE | $(ECO_BUILD)/edits.tcl $(BUILD)/6_final.odb
+	$(call content_sum,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_BUILD)/edits.tcl $(FLOW_COMMON) flow/functional_eco.tcl)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/edits.tcl \
+	  $(call lay_out,flow/functional_eco.tcl) > $(ECO_BUILD)/logs/6_final.log 2>&1
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/6_final.def $@ $(PLATFORM)/KLayout/asap7.lyt \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM)/lef/fakeram7_*.lef) $(KIT_COPIES)" \
+	  "$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" > $(ECO_BUILD)/logs/6_final_gds.log 2>&1
+
 # sessions on the ECO's layout read the flow's copy of the register file's LEF
 $(ECO_BUILD)/kit/%.lef: $(BUILD)/kit/%.lef
 	@mkdir -p $(@D)
