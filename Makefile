@@ -235,6 +235,17 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
 	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM)/lef/fakeram7_*.lef) $(KIT_COPIES)" \
 	  "$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" > $(ECO_BUILD)/logs/6_final_gds.log 2>&1
 
+# Equivalence of the ECO netlist with the patched RTL, on the netlist that
+# eco-final wrote. It names no prerequisite, because its patched sources must
+# not reach the rules of release 1.0.
+.PHONY: eco-equivalence
+eco-equivalence: SYNTH_FILES := $(ECO_SYNTH_FILES)
+eco-equivalence: EQUIVALENCE_DIR = $(shell realpath $(ECO_BUILD))/equivalence
+eco-equivalence:
+	test -f $(ECO_BUILD)/6_final.v
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call prove_equivalence,$(ECO_BUILD)/6_final.v,$(EQUIVALENCE_DIR),$(ECO_BUILD)/synth/stages)
+
 # sessions on the ECO's layout read the flow's copy of the register file's LEF
 $(ECO_BUILD)/kit/%.lef: $(BUILD)/kit/%.lef
 	@mkdir -p $(@D)
@@ -431,7 +442,7 @@ check-mac-units:
 # sign-off command, then the project's own checks
 OWN_CHECKS := check-floorplan check-targets check-paths check-regfile-view check-scan check-xprop check-mac-units check-model
 ECO_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_LAYOUT=$(ECO_BUILD)/6_final.odb CHECK_KIT=$(ECO_BUILD)/kit/fakeregfile_128x64.lef CHECK_PLACED=$(ECO_BUILD)/6_final.def \
-  CHECK_CHAIN_LOG=$(ECO_BUILD)/logs/eco.log CHECK_SOURCES=$(ECO_TREE) CHECK_DESIGN=eco/design.json CHECKS=$(ECO_BUILD)/checks
+  CHECK_CHAIN_LOG=$(ECO_BUILD)/logs/6_final.log CHECK_SOURCES=$(ECO_TREE) CHECK_DESIGN=eco/design.json CHECKS=$(ECO_BUILD)/checks
 
 .PHONY: own-checks eco-own-checks
 own-checks:

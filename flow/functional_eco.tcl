@@ -375,12 +375,33 @@ proc nearest {inst candidates} {
   return $best
 }
 
+# Each sink that a leaf gains makes it a little later, which takes hold slack
+# from the standing paths that it captures. A new flop therefore takes the
+# leaf with the fewest new sinks among the registers within this reach
+# beyond the nearest one, and the nearest of those.
+set leaf_reach [ord::microns_to_dbu 20.0]
+set leaf_sinks {}
 foreach inst $new_registers {
   set source [dict get $clock_sources [$inst getName]]
   if {![dict exists $registers $source]} {
     error "eco: no register of the tree clocked by $source"
   }
-  set neighbour [nearest $inst [dict get $registers $source]]
+  set ranked [lsort -integer -index 1 [lmap candidate [dict get $registers $source] {
+    list $candidate [distance $inst $candidate]
+  }]]
+  set nearest_gap [lindex $ranked 0 1]
+  set neighbour ""
+  foreach entry $ranked {
+    lassign $entry candidate gap
+    if {$gap > $nearest_gap + $leaf_reach} break
+    set leaf [[$candidate findITerm CLK] getNet]
+    set sinks [expr {[dict exists $leaf_sinks $leaf] ? [dict get $leaf_sinks $leaf] : 0}]
+    if {$neighbour eq "" || $sinks < $fewest} {
+      set neighbour $candidate
+      set fewest $sinks
+    }
+  }
+  dict incr leaf_sinks [[$neighbour findITerm CLK] getNet]
   [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   note "[$inst getName] clocked from leaf [[[$neighbour findITerm CLK] getNet] getName] beside [$neighbour getName]"
