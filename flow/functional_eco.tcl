@@ -407,8 +407,9 @@ foreach inst $new_registers {
   note "[$inst getName] clocked from leaf [[[$neighbour findITerm CLK] getNet] getName] beside [$neighbour getName]"
 }
 
-# Each new flop joins a chain of its own clock after the nearest flop of that
-# chain. A synchronizer's first stage keeps its second stage behind it.
+# Each new flop joins the shortest chain of its own clock, the nearest one of
+# those of equal length, after its nearest flop, so that the chains of a clock
+# stay balanced. A synchronizer's first stage keeps its second stage behind it.
 set chain_of {}
 dict for {index chain} $chains {
   foreach inst $chain {
@@ -417,9 +418,18 @@ dict for {index chain} $chains {
 }
 foreach inst $new_registers {
   set clock [clock_port_of $inst]
+  set shortest {}
+  dict for {index chain} $chains {
+    if {[lindex $scan_chain_clocks $index] ne $clock} continue
+    if {$shortest eq "" || [llength $chain] < $shortest} {
+      set shortest [llength $chain]
+    }
+  }
   set candidates {}
   dict for {member index} $chain_of {
-    if {[lindex $scan_chain_clocks $index] eq $clock && ![is_first_stage [$member getName]]} {
+    if {[lindex $scan_chain_clocks $index] ne $clock} continue
+    if {[llength [dict get $chains $index]] != $shortest} continue
+    if {![is_first_stage [$member getName]]} {
       lappend candidates $member
     }
   }

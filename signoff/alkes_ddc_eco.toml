@@ -72,7 +72,7 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 # release 1.1 is an ECO on the routed database of release 1.0
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = [
   # removed gates: the old read data cones of s_axil_rdata[23:16]
   "_46725_", "_46728_", "_46731_", "_46734_", "_46735_", "_46736_", "_46741_", "_46744_", "_46747_",
@@ -85,8 +85,16 @@ except = [
   "u_regfile.drop_count[0]$_DFF_P_", "u_regfile.drop_count[1]$_DFF_P_", "u_regfile.drop_count[2]$_DFF_P_",
   "u_regfile.drop_count[3]$_DFF_P_", "u_regfile.drop_count[4]$_DFF_P_", "u_regfile.drop_count[5]$_DFF_P_",
   "u_regfile.drop_count[6]$_DFF_P_", "u_regfile.drop_count[7]$_DFF_P_",
+  # changed logic: the read data registers of bits 23:16, with their new cones
+  "u_axil_slave.s_axil_rdata[16]", "u_axil_slave.s_axil_rdata[17]", "u_axil_slave.s_axil_rdata[18]",
+  "u_axil_slave.s_axil_rdata[19]", "u_axil_slave.s_axil_rdata[20]", "u_axil_slave.s_axil_rdata[21]",
+  "u_axil_slave.s_axil_rdata[22]", "u_axil_slave.s_axil_rdata[23]",
+  # changed logic: the scan inputs of the flops that now follow a new flop in its chain
+  "u_output_stage.scale_held[13]", "u_regfile.decimation[0]", "u_regfile.g_copy[0].g_channel[0].freq[12]",
+  "u_regfile.g_copy[0].g_channel[0].freq[28]", "u_regfile.g_copy[1].g_channel[0].freq[28]",
+  "u_regfile.g_copy[1].g_channel[0].phase[28]", "u_regfile.swap_count[7]",
 ]
-reason = "removed gates: the 45 gates of the old read data cones of s_axil_rdata[23:16], which lost every load when the patch gave those registers their new cones; added clock sinks: the nine new flops, drop_count[7:0] on leaves of the ctl_clk tree and drop_late on a leaf of the core_clk tree"
+reason = "removed gates: the 45 gates of the old read data cones of s_axil_rdata[23:16], which lost every load when the patch gave those registers their new cones; added clock sinks and logic: the nine new flops, drop_count[7:0] on leaves of the ctl_clk tree and drop_late on a leaf of the core_clk tree; changed logic: the eight read data registers of STATUS[23:16], and the seven standing flops whose scan input now comes from a new flop"
 
 # Goals from the dry run of make eco-edits, before any layout run. It adds 140
 # cells (9 registers, 131 gates). Repair may add two hold buffers on the shift
