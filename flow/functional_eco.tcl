@@ -147,6 +147,15 @@ proc database_net {reference} {
   error "eco: unknown net reference $reference"
 }
 
+# The database keeps the brackets of a flattened register name escaped, as the
+# netlist reader gave them to the standing registers; a new name must match.
+proc database_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 set new_insts {}
 set new_registers {}
 set clock_sources {}
@@ -166,17 +175,17 @@ foreach edit $edits {
       lassign $arguments name master
       regexp {^(DFFHQNx[0-9])_ASAP7_75t_(\w+)$} $master -> kind flavour
       set twin [$db findMaster "[dict get $scan_flop_map $kind]_ASAP7_75t_$flavour"]
-      set inst [odb::dbInst_create $block $twin $name]
+      set inst [odb::dbInst_create $block $twin [database_name $name]]
       lappend new_insts $inst
       lappend new_registers $inst
     }
     clock {
       lassign $arguments name kind source
-      dict set clock_sources $name $source
+      dict set clock_sources [database_name $name] $source
     }
     cell {
       lassign $arguments name master
-      lappend new_insts [odb::dbInst_create $block [$db findMaster $master] $name]
+      lappend new_insts [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
     }
     cut {
       lassign $arguments name pin
