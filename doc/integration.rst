@@ -645,3 +645,52 @@ the limit for its R passes with more droop at one edge and a stronger alias at i
 centre than the specification's criteria allow, and the driver should report it as
 not reachable at that span. The limits and criteria are tabulated in Reachable window
 offset.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register field, STATUS[23:16] DROP_COUNT, the number of words
+dropped at the FIFO write side since the last clear, saturating at 255 (Alkes-DDC
+interface, section Drop count). Software that cleared OVERFLOW by a write of 1 to
+STATUS bit 3 now clears the count with it. Bits 23:16 read 0 in release 1.0, so a
+driver that masks them sees no other change. Nothing else in the register map, the
+ports or the reset and scan behaviour changes.
+
+The change was made as a functional ECO on the routed database of release 1.0
+(``make eco-final``, run record eco1). Every standing cell, port and pin keeps its
+place, so the block's outline, pins and pin layers are those of release 1.0, and
+the chip's floorplan, bump lattice and routing to the block need no change. The
+LEF of release 1.1 (``views/release-1.1/alkes_ddc.lef``) has the same size and the
+same PIN sections as release 1.0's. Its obstruction shapes differ where the new
+cells and their wires lie, because the abstract lists the placed cells' layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (flow8)
+     - Release 1.1 (eco1)
+   * - Pins, outline, pin layers
+     - as in section Pins
+     - unchanged
+   * - Port arcs of the timing models
+     - section Timing model against the budgets
+     - within 0.8 ps of release 1.0 (``make eco-own-checks``, model tables):
+       scan_in of the ctl_clk chains 0.8 ps, s_axil_* 0.4 ps, band_* 0.1 ps,
+       m_axis_* unchanged
+   * - ctl_clk skew allowance against core_clk, early and late
+     - 37.1 and 34.2 ps
+     - 37.1 and 32.7 ps (hold into the register file at FF)
+   * - scan chains (core_clk, ctl_clk, acq_clk)
+     - 13 of 533 or 534, 2 of 334, 1 of 117
+     - one core_clk chain 534 instead of 533, ctl_clk chains 338 and 338
+   * - Cells (without fill and taps)
+     - 46,274
+     - see run record eco1
+   * - Power on the workload, TT
+     - 69.4 mW
+     - see run record eco1
+
+The timing models, the LEF and the constraints of release 1.1 are built by
+``make eco-views`` into ``build/eco/views``, with the same file names as release
+1.0's, and the committed LEF and models are in ``views/release-1.1``.

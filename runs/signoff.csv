@@ -14,3 +14,18 @@ alkes_ddc,setup_slack_ns,0.031919
 alkes_ddc,synth_cells,41029
 alkes_ddc,timed_endpoints,33103
 alkes_ddc,wire_length_um,329977
+alkes_ddc-eco,bench_clocks_per_output,16
+alkes_ddc-eco,bench_input_samples_per_clock,8
+alkes_ddc-eco,cell_area_um2,6993.28
+alkes_ddc-eco,core_area_um2,22561
+alkes_ddc-eco,die_area_um2,23232.6
+alkes_ddc-eco,excepted_endpoints,52
+alkes_ddc-eco,exceptions,10
+alkes_ddc-eco,hold_slack_ns,0.009719
+alkes_ddc-eco,max_delays_ns,0.833
+alkes_ddc-eco,period_ns,0.83333
+alkes_ddc-eco,power_mw,69.3948
+alkes_ddc-eco,setup_slack_ns,0.032243
+alkes_ddc-eco,synth_cells,41419
+alkes_ddc-eco,timed_endpoints,33139
+alkes_ddc-eco,wire_length_um,333051
