@@ -33,3 +33,6 @@ regfile_view,c03b542,final,not run,not run,not run,not run,2 kit view / 0 copy,n
 full5,110277d,final,+31.9,0,+9.9,0,0,6980.1,"sign-off on flow8, recorded: SIGNOFF PASS, 29 checks pass; mutants 27 of 30; drop 1.57% VDD, 1.69% VSS; power 69.4 mW; own checks pass"
 release10,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: make signoff from a clean checkout with an empty HOME; layout identical to flow8; SIGNOFF PASS, 30 checks pass with the figure record; every own check passes"
 release10r,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: signoff run --release in the same checkout: SIGNOFF PASS under the release bars, 30 checks pass"
+ecofull0,e2bb1ec,final,+32.2,0,+9.0,0,0,6993.3,"drop count ECO, first whole sign-off: FAIL parasitics, power, ir (new register names not escaped as the database's), equiv open at 42 output-stage bits; 26 other checks pass"
+eco1,c0e715d,final,+28.1,0,+10.1,0,0,6993.3,"drop count ECO on flow8 (make eco-final): 162 cells added, 45 removed, 0 moved; ctl_clk chains 338 and 338; the stage's own timing, SS setup and FF hold"
+ecofull1,c0e715d,final,+32.2,0,+9.7,0,0,6993.3,"sign-off of the ECO configuration on eco1, recorded: SIGNOFF OPEN, 29 checks pass, equiv open (42 output-stage product bits undecided against the resynthesis); every own check passes on eco1"
