@@ -184,6 +184,14 @@ The core figure is the smallest, and it is enough for a reset for three reasons.
 A second resolving register would have 672.3 ps, about two and a half times as many
 time constants, at the cost of one more cycle before the assertion takes effect.
 
+In release 1.1 the drop count's registers and their logic hang on the core and ctl
+reset trees, and the ECO could not buffer the standing reset nets. On layout eco1
+(``make eco-own-checks``) the settling is 246.2 ps on core_clk, at the same worst end,
+and 830.4 ps on ctl_clk, now ending at ``u_axil_slave.s_axil_rdata[22]``. The acq
+figure is unchanged. 246.2 ps is at least 16 time constants, and at most 2 x
+10\ :sup:`-9` of the assertions leave the first edge unresolved, once in about 1,000
+years at one reset a minute, which is judged enough for the same reasons.
+
 The FIFO is cleared by a request and acknowledge handshake between its two sides,
 so neither pointer moves while the other side uses it. What each reset does at the
 ports is given in the interface document, section Resets.

@@ -686,10 +686,13 @@ cells and their wires lie, because the abstract lists the placed cells' layers.
      - one core_clk chain 534 instead of 533, ctl_clk chains 338 and 338
    * - Cells (without fill and taps)
      - 46,274
-     - see run record eco1
-   * - Power on the workload, TT
-     - 69.4 mW
-     - see run record eco1
+     - 46,391 (162 added, 45 removed)
+   * - Power on the workload, TT (an estimate: macro models)
+     - 69.38 mW (release10)
+     - 69.39 mW (ecofull1)
+   * - Static drop from the bumps, VDD and VSS
+     - 1.57% and 1.69%
+     - unchanged
 
 The timing models, the LEF and the constraints of release 1.1 are built by
 ``make eco-views`` into ``build/eco/views``, with the same file names as release
