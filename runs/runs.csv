@@ -36,3 +36,5 @@ release10r,7cd12b4,final,+31.9,0,+9.9,0,0,6980.1,"release 1.0: signoff run --rel
 ecofull0,e2bb1ec,final,+32.2,0,+9.0,0,0,6993.3,"drop count ECO, first whole sign-off: FAIL parasitics, power, ir (new register names not escaped as the database's), equiv open at 42 output-stage bits; 26 other checks pass"
 eco1,c0e715d,final,+28.1,0,+10.1,0,0,6993.3,"drop count ECO on flow8 (make eco-final): 162 cells added, 45 removed, 0 moved; ctl_clk chains 338 and 338; the stage's own timing, SS setup and FF hold"
 ecofull1,c0e715d,final,+32.2,0,+9.7,0,0,6993.3,"sign-off of the ECO configuration on eco1, recorded: SIGNOFF OPEN, 29 checks pass, equiv open (42 output-stage product bits undecided against the resynthesis); every own check passes on eco1"
+release11,1552fce,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1: make signoff from a clean checkout with an empty HOME; both layouts identical to flow8 and eco1; release 1.0 SIGNOFF PASS (30 checks), ECO SIGNOFF OPEN (30 pass, equiv open); every own check passes on both"
+release11r,1552fce,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1: signoff run of the ECO configuration with --release in the same checkout: SIGNOFF FAIL on equiv alone (42 output-stage product bits undecided), 30 checks pass"

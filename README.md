@@ -13,70 +13,120 @@ and eight SRAM macros.
 
 ![layout](runs/layout.png)
 
+**Release 1.1 is commit 1552fce**. It is release 1.0 with one register field
+more, STATUS[23:16] DROP_COUNT, the number of words dropped at the FIFO write side,
+saturating at 255 (see the interface document, section Drop count). The change was
+made as a functional ECO on the routed database of release 1.0: 140 cells of
+changed logic, 21 repair buffers and one inverter added, 45 dead gates removed, no
+standing cell, port or pin moved (`make eco-final`, run record `eco1`, and `eco/`).
+Built from a clean checkout with `make signoff` (run `release11`), release 1.0 still
+ends **SIGNOFF PASS** and the ECO configuration ends **SIGNOFF OPEN**: 29 checks
+pass and one item is open, the equivalence of 42 output-stage product bits with the
+resynthesized netlist, which stayed undecided (below). Every one of the project's
+own checks passes on both layouts. The ECO configuration under the release bars
+(run `release11r`) ends SIGNOFF FAIL on that item alone, with 30 checks passing.
+Release 1.1 is not signed off. Both layouts rebuilt bit for bit equal to runs
+`flow8` and `eco1`, and the records are in `runs/release11.rst` and `runs/eco1.rst`.
+
 **Release 1.0 is commit 7cd12b4**, and it is signed off. Built from a clean checkout
 with `make signoff` (run `release10`), it ends **SIGNOFF PASS** with every check
 passing and nothing pending, and every one of the project's own checks passes. The
 sign-off under the release bars, `signoff run --release` on the same build (run
-`release10r`), also ends SIGNOFF PASS. The run record of release 1.0 is in `runs/`.
+`release10r`), also ends SIGNOFF PASS. `make` rebuilds its routed database bit for
+bit, and its views in `views/` are unchanged.
 
 ## Targets and results
 
-Figures from run `release10` at commit 7cd12b4 (MAC_UNITS = 2): the sign-off
-command and the project's own checks on the layout that `make signoff` rebuilt,
-which is bit for bit that of run `flow8` (flow of commit eb322be). Run `full5` on
-flow8 gave the same sign-off figures and wrote the figure record `runs/signoff.csv`,
-which `release10` and `release10r` matched.
+Release 1.0: run `release10` at commit 7cd12b4 (MAC_UNITS = 2), the sign-off command
+and the project's own checks on the layout that `make signoff` rebuilt, bit for bit
+that of run `flow8` (flow of commit eb322be). Release 1.1: run `release11` at commit
+1552fce, the same on the ECO layout `eco1`, which `make signoff` rebuilt there;
+run `ecofull1` on eco1 wrote its figure record in `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11) |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | release10 |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | release10 |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | release10 |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | release10 |
-| Clocks per output at the widest span | ≤ 16 | 16 | release10 (bench) |
-| Input samples per clock | ≥ 8 | 8 | release10 (bench) |
-| Band pin to mixer product register | 5 cycles | 5 register stages | RTL, specification |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | release10 |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | release10 (flow8) |
-| Starting utilization | 52% | 52.0% | own check, release10 |
-| SLVT share of cells | ≤ 32% | 10.4% | own check, release10 |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | own check, release10 |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | own check, release10 |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | own check, release10 |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | own check, release10 |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | own check, release10 |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um | release10; gphaseA, gphaseB (flow8) |
-| Power on the workload, typical corner | none | 69.4 mW (an estimate: macro models) | release10 |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | release10 |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before) | release10; g1 |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | release10 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | release10 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | release10 |
-| Scan shift through every chain | all 16 | 16 chains pass | own check, release10 |
-| Control outputs after reset, four-state simulation | none unknown | none unknown | own check, release10 |
-| Timing model port arcs against the port budgets, SS / TT / FF | all within | 4,440 of 4,440 | own check, release10 |
-| Reset assertion settling at SS, core / ctl / acq | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | own check, release10 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | OPEN, 29 checks pass; equiv open |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns |
+| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 |
+| Input samples per clock (bench) | ≥ 8 | 8 | 8 |
+| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps |
+| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 |
+| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept |
+| Starting utilization | 52% | 52.0% | unchanged (same floorplan) |
+| SLVT share of cells | ≤ 32% | 10.4% | 10.4% |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS |
+| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 |
+| Equivalence of the final netlist with the synthesized one | proved | proved | 42 of 7,738 next states undecided (open) |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 |
+| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass |
+| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown |
+| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 |
+| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact |
+| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
-run record of `full5`, whose own checks ran on the same layout.
+run records of `full5` (release 1.0) and `eco1` (before and after the ECO).
 
 ## What is closed and what is open
 
-The RTL is frozen at commit cb48b81. After it, an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, and coverage runs in the
-landing checks. No RTL change has been made since.
+The RTL of release 1.0 is frozen at commit cb48b81, and `rtl/` and `tb/` stay as
+they were released. Release 1.1's changes to the RTL, the reference model and the
+testbench are patches in `eco/`, which `make eco-tree` applies to a copy.
 
-Closed: the specification and interface, the reference model and the testbench
-(twelve runs, all passing), the RTL at full size, constraints for both modes, the
-flow from synthesis to GDS with scan chains, clock gates and the skew schedule
-(early macro clock of −40 ps), a supply grid with no M8 spacing markers, the hand-off
-views (LEF, timing models of both modes at SS, TT and FF held to the port budgets,
-netlist, SPEF, constraints of both modes), and every sign-off check.
+Closed for release 1.0: the specification and interface, the reference model and
+the testbench (twelve runs, all passing), the RTL at full size, constraints for both
+modes, the flow from synthesis to GDS with scan chains, clock gates and the skew
+schedule (early macro clock of −40 ps), a supply grid with no M8 spacing markers,
+the hand-off views (LEF, timing models of both modes at SS, TT and FF held to the
+port budgets, netlist, SPEF, constraints of both modes), and every sign-off check.
 
-Open: nothing in the sign-off. Mutant survivors 8, 15 and 16 (all modules) and 91 and
+Closed for release 1.1: the drop count specified (interface, section Drop count, and
+design review DR-25 to DR-27), the model, RTL and bench patches (the bench checks the
+count on every STATUS read of its twelve runs, and a unit bench, `make
+check-drop-count`, drives the two cases that the ports cannot reach), the ECO stage
+on release 1.0's routed database, its own sign-off configuration with a frozen table
+and goals set from the patch before the first run, its views (LEF and the six timing
+models committed in `views/release-1.1`), and every own check on its layout.
+
+Open in release 1.1: the sign-off's equivalence of the ECO netlist with the
+resynthesized patched RTL leaves 42 of 7,738 register next states undecided, the
+bits 15 to 35 of the output stage's two scale products (`signoff/pending`). The
+resynthesis built those unchanged products from other cells than release 1.0's
+synthesis did, and the proof finds no common inner points: undecided at the default
+time and at four times that, with the same netlist from release 1.0's recorded
+synthesis choices, and inconclusive with the equivalence tool after 59 minutes. The
+frozen check holds the ECO netlist's logic to release 1.0's outside the patch, and
+release 1.0's own equivalence proved that logic, so the gap is one of proof, not a
+known difference (run record `eco1`). Release 1.1 is therefore not signed off, and
+its release run fails on that item alone.
+
+Also open in both releases: mutant survivors 8, 15 and 16 (all modules) and 91 and
 103 (control) remain under the bars, as described in the run record of the mutant
 survivors.
+
+Weaknesses of release 1.1 (run record `eco1`): the LEF keeps its size and pins but
+its obstruction shapes differ from release 1.0's where the new cells lie; the new
+logic loads standing register outputs that the ECO may not buffer, which costs the
+ctl-to-core group 73 ps of setup at SS (+58.5 ps left) and shortens the reset
+settling on core_clk to 246.2 ps; two drops in one ctl_clk cycle and drops during a
+ctl reset are reached only by the unit bench, not at the ports. The landing checks
+took 24.8 minutes once, with a sign-off run beside them on the same machine, over
+the 20-minute aim.
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
 rules that stock blocks also break are not judged (20,240 markers in 14 such rules
@@ -110,20 +160,27 @@ the nearest coarse LO.
 ## Using it
 
 ```
-make test        # landing checks: function, flow through placement, equivalence, early sign-off, floorplan
-make final views # layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
-make refresh-views # copy the LEF and the timing models into views/ after a layout change
-make signoff     # rebuild to GDS, the sign-off command, then the project's own checks (model, paths, targets, scan, ...)
+make test        # landing checks: function of both releases, flow through placement, equivalence, early sign-off, floorplan
+make final views # release 1.0: layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
+make eco-final eco-views # release 1.1: the drop count ECO on release 1.0's database, and its views in build/eco
+make refresh-views refresh-eco-views # copy the LEF and the timing models into views/ and views/release-1.1/
+make own-checks eco-own-checks # the project's own checks on each layout
+make signoff     # both releases to GDS, the sign-off command and the own checks of each
 ```
+
+`make signoff` runs `signoff/alkes_ddc.toml` on release 1.0 and
+`signoff/alkes_ddc_eco.toml` on release 1.1, and fails if any step did.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
 scripts, and the synthesis, layout, simulation and equivalence tools named in
 `tools/`, whose README gives their versions and the step each one runs. `build/`
 is where everything is built; it is not part of the repository.
 
-The hand-off LEF and the six timing models are committed in `views/`, generated by
-`make views` and copied by `make refresh-views`; the sign-off holds them to each
-rebuild. The GDS, netlists and SPEF are built, never committed.
+The hand-off LEF and the six timing models are committed in `views/` (release 1.0)
+and `views/release-1.1/`, generated by `make views` and `make eco-views` and copied
+by `make refresh-views` and `make refresh-eco-views`; each sign-off configuration
+holds its own to each rebuild. The GDS, netlists and SPEF are built, never
+committed. The integration notes say what release 1.1 changes for the chip.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
 collisions and resets), the band filter, the floorplan, clocking and the skew
