@@ -20,7 +20,7 @@ made as a functional ECO on the routed database of release 1.0: 140 cells of
 changed logic, 21 repair buffers and one inverter added, 45 dead gates removed, no
 standing cell, port or pin moved (`make eco-final`, run record `eco1`, and `eco/`).
 Built from a clean checkout with `make signoff` (run `release11`), release 1.0 still
-ends **SIGNOFF PASS** and the ECO configuration ends **SIGNOFF OPEN**: 29 checks
+ends **SIGNOFF PASS** and the ECO configuration ends **SIGNOFF OPEN**: 30 checks
 pass and one item is open, the equivalence of 42 output-stage product bits with the
 resynthesized netlist, which stayed undecided (below). Every one of the project's
 own checks passes on both layouts. The ECO configuration under the release bars
@@ -45,7 +45,7 @@ run `ecofull1` on eco1 wrote its figure record in `runs/signoff.csv`.
 
 | Target | Limit | Release 1.0 (release10) | Release 1.1 (release11) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | OPEN, 29 checks pass; equiv open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | OPEN, 30 checks pass; equiv open (FAIL under the release bars) |
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) |
 | Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps |
 | Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps |
