@@ -124,9 +124,10 @@ its obstruction shapes differ from release 1.0's where the new cells lie; the ne
 logic loads standing register outputs that the ECO may not buffer, which costs the
 ctl-to-core group 73 ps of setup at SS (+58.5 ps left) and shortens the reset
 settling on core_clk to 246.2 ps; two drops in one ctl_clk cycle and drops during a
-ctl reset are reached only by the unit bench, not at the ports. The landing checks
-took 24.8 minutes once, with a sign-off run beside them on the same machine, over
-the 20-minute aim.
+ctl reset are reached only by the unit bench, not at the ports. The landing checks,
+which now also run the function checks of the patched sources, pass in 13.4
+minutes from a fresh clone at commit 64eaf59 (24.8 minutes once, with a sign-off run
+beside them on the same machine).
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
 rules that stock blocks also break are not judged (20,240 markers in 14 such rules
