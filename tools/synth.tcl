@@ -31,7 +31,7 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
   }
 }
 read_rtl -top $design {*}$parameters {*}$::env(SYNTH_FILES)
-read_sdc -read_dir /opt/signoff -read_dir constraints constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints [dict get $mode_sdc func]
 
 synthesize -stages $out/stages
 report_results
