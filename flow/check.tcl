@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(CHECK_MODE)
 load_design $build_dir/3_place.odb
 source $platform_dir/setRC.tcl
-read_sdc constraints/$mode.sdc
+read_sdc [dict get $mode_sdc $mode]
 estimate_parasitics -placement
 
 # unconstrained endpoints

@@ -161,7 +161,7 @@ global_connect
 
 # timing repair behind the tree, with the port budgets counted from the
 # registers' mean clock arrival, and hold in both modes
-read_sdc -mode func constraints/func.sdc
+read_sdc -mode func [dict get $::mode_sdc func]
 add_shift_mode
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

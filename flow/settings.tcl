@@ -120,3 +120,11 @@ foreach tag {L R SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
 }
+
+# constraints of each mode
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+
+# a speed grade's own settings, over those above
+if {[info exists ::env(FLOW_GRADE)]} {
+  source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}

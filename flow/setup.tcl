@@ -71,7 +71,7 @@ proc load_constraints {} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $cts_wire_layer
   set ::scan_en_free 1
-  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode func [dict get $::mode_sdc func]
 }
 
 # The shift mode joins the functional one at every corner, so that hold repair
@@ -83,7 +83,7 @@ proc add_shift_mode {} {
   foreach corner [dict keys $corners] {
     define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
   }
-  read_sdc -mode shift constraints/shift.sdc
+  read_sdc -mode shift [dict get $::mode_sdc shift]
   set_mode func
 }
 

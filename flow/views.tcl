@@ -29,7 +29,7 @@ source $platform_dir/setRC.tcl
 # would count the driver of the clock port into every arc. The constraints
 # that are handed off keep them.
 set ::sdc_for_views [expr {$view eq "model"}]
-read_sdc constraints/$mode.sdc
+read_sdc [dict get $mode_sdc $mode]
 
 # parasitics, extracted in the functional model session of each corner
 set spef $views/${design}_$corner.spef

@@ -54,7 +54,7 @@ if {$corner ni [dict keys $corners]} {
   set corner unknown
   finish
 }
-foreach file [list $final_db $final_spef $groups_file constraints/func.sdc constraints/shift.sdc] {
+foreach file [list $final_db $final_spef $groups_file {*}[dict values $mode_sdc]] {
   require_file $file
 }
 source $groups_file
@@ -98,7 +98,7 @@ foreach file $libraries {
 read_db $final_db
 read_spef -corner $corner $final_spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $mode_sdc func]
 read_spef -corner $corner $final_spef
 
 # registers and macros by their flat names
@@ -307,7 +307,7 @@ set shift_groups [lmap {group mode from to} $path_groups {
 set_mode shift
 define_scene shift_$corner -mode shift -liberty $libraries
 read_spef -corner shift_$corner $final_spef
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode shift [dict get $mode_sdc shift]
 read_spef -corner shift_$corner $final_spef
 note ""
 foreach entry $shift_groups {

@@ -391,13 +391,13 @@ if {$part ni {func shift} || $corner ni [dict keys $corners]} {
 }
 require_file $final_db
 require_file $final_spef
-require_file constraints/$part.sdc
+require_file [dict get $mode_sdc $part]
 read_layouts
 read_corner $corner
 read_db $final_db
 read_spef -corner $corner $final_spef
 set ::clock_tree_built 1
-read_sdc constraints/$part.sdc
+read_sdc [dict get $mode_sdc $part]
 check_clocks_propagated
 set sinks [readable_sinks [clock_sinks]]
 
