@@ -27,7 +27,8 @@ LIB_DIR := $(PLATFORM)/lib/NLDM
 LIB_GROUPS := AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120 SEQ:220123
 SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard \
   $(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_SS_nldm_$(word 2,$(subst :, ,$(group))).lib*)))
-MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+MACRO_MASTERS := fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
 EQUIVALENCE_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 
 # Each stage has a sum of the content of its inputs, rewritten only when it
@@ -197,6 +198,37 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sum
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/synth
 	$(call synthesize,$(ECO_BUILD)/synth) > $(ECO_BUILD)/logs/1_synth.log 2>&1
 	cp $(ECO_BUILD)/synth/1_synth.v $@
+
+# The reference netlist of the ECO for the equivalence check: the synthesis of
+# the patched RTL, with the fan-in cones of the output stage's scale products
+# taken from release 1.0's synthesis. The output stage's RTL is the same in both
+# trees, and the script stops if it is not, or if a cone's input has no driver
+# of the same name in the patched netlist.
+ECO_REFERENCE_UNIT := ddc_output_stage.sv ddc_clock_gate.sv
+ECO_REFERENCE_REGISTERS := u_output_stage.scaled_re[*] u_output_stage.scaled_im[*]
+ECO_REFERENCE_ARGS = --released $(BUILD)/1_synth.v --released-rtl rtl --top alkes_ddc.sv --unit u_output_stage \
+  --unit-files $(ECO_REFERENCE_UNIT) --registers $(ECO_REFERENCE_REGISTERS) \
+  --liberty $(EQUIVALENCE_LIBS) --macros $(MACRO_MASTERS)
+
+.PHONY: eco-reference
+eco-reference: $(ECO_BUILD)/1_reference.v
+
+$(ECO_BUILD)/1_reference.sum: FORCE | $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
+	$(call content_sum,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v scripts/eco_reference.py \
+	  $(addprefix rtl/,alkes_ddc.sv $(ECO_REFERENCE_UNIT)) $(addprefix $(ECO_TREE)/rtl/,alkes_ddc.sv $(ECO_REFERENCE_UNIT)),$(ECO_REFERENCE_REGISTERS))
+
+$(ECO_BUILD)/1_reference.v: $(ECO_BUILD)/1_reference.sum
+	@mkdir -p $(ECO_BUILD)/logs
+	$(PYTHON_EXE) scripts/eco_reference.py --resynthesis $(ECO_BUILD)/1_synth.v --patched-rtl $(ECO_TREE)/rtl \
+	  $(ECO_REFERENCE_ARGS) --out $@.new --report $(ECO_BUILD)/reference.txt > $(ECO_BUILD)/logs/1_reference.log 2>&1 \
+	  || { cat $(ECO_BUILD)/logs/1_reference.log; exit 1; }
+	@cat $(ECO_BUILD)/logs/1_reference.log
+	mv $@.new $@
+
+# the script must refuse a changed output stage and a renamed cone input
+.PHONY: check-eco-reference-fault
+check-eco-reference-fault: $(ECO_BUILD)/1_reference.v
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/eco_reference_faults.sh $(ECO_BUILD)/checks/cases/eco_reference $(ECO_REFERENCE_ARGS)
 
 # The edit list: the cones of the changed registers in the patched netlist,
 # set against release 1.0's final netlist. The log gives the cells and
@@ -454,7 +486,7 @@ eco-own-checks: eco-tree
 # Full sign-off from a clean build: release 1.0 to GDS and its views, the
 # sign-off command and the own checks, then the same for release 1.1's ECO.
 # Every step runs, and the target fails if any of them did.
-signoff: final views eco-final eco-views
+signoff: final views eco-final eco-views eco-reference
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \

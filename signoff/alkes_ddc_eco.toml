@@ -3,7 +3,7 @@ name = "alkes_ddc-eco"
 design = "eco/design.json"
 
 [files]
-synth = "build/eco/1_synth.v"
+synth = "build/eco/1_reference.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
 
