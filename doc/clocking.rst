@@ -490,3 +490,333 @@ most of the padding that it saves sat on those same paths: only the LO address a
 enables, which need little padding, lose 20 ps, and keep 110 ps. The read paths lose
 33 ps of hold margin at FF and keep 113 ps, an estimate on the typical-only model. The
 schedule therefore keeps the four table groups at -40 ps.
+
+1.25 GHz grade
+--------------
+
+Release 1.2 is a 1.25 GHz speed grade of the same design on release 1.0's outline.
+Only the clock periods and the port budgets change. The flow takes the grade's
+functional constraints when the environment variable ``FLOW_GRADE`` is ``1g25``, and
+the scan shift constraints are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ps)
+     - Relation
+   * - core_clk
+     - 1.25 GHz
+     - 800
+     - sample rate ÷4, from the chip clock unit
+   * - ctl_clk
+     - 625 MHz
+     - 1600
+     - core_clk divided by 2, edge-aligned, paths timed both ways
+   * - acq_clk
+     - 800 MHz
+     - 1250
+     - asynchronous, as in release 1.0
+   * - scan_clk
+     - 100 MHz
+     - 10000
+     - shift only, as in release 1.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside (ps)
+     - Held after the edge (ps)
+   * - ``band_data``, ``band_valid``, ``band_enable``
+     - west
+     - core_clk
+     - 520
+     - 40
+   * - ``s_axil_*``
+     - north
+     - ctl_clk
+     - 800
+     - 0
+   * - ``m_axis_*``
+     - east
+     - acq_clk
+     - 563
+     - 0
+
+Paths into the first stage of a synchronizer and from a reset pin are bounded to
+800 ps, one core_clk period, without clock latency. The insertion limits of 350 ps
+(420 ps on ctl_clk), the 80 ps skew limit within a group, the bound of 150 ps on
+scheduled offsets with 20 ps of intent, and the 8% bound on hold-buffer area are the
+specification's, and the grade keeps them as given. They are not scaled with the
+period. Only the offsets of the skew schedule and the reset settling are derived
+again for 800 ps.
+
+Release 1.1 at the grade's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the grade's first layout, the routed layout of release 1.1 (eco1) was timed
+with its extracted parasitics and no change to the layout, by the project's path check
+(``scripts/check_paths.tcl``) and further sessions that read the layout the same way.
+Run sta12 uses release 1.0's functional constraints and run sta1g25 the grade's. The
+table gives the worst path of each group of the path check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS, 1.2 GHz (ps)
+     - Setup at SS, 1.25 GHz (ps)
+     - Hold at FF (ps)
+   * - band input to capture
+     - 32.2
+     - 20.9
+     - 61.0
+   * - capture through band select to the multipliers
+     - 34.8
+     - 1.5
+     - 20.0
+   * - LO table read to operand
+     - 268.9
+     - 235.6
+     - 167.4
+   * - integrator loops
+     - 54.4
+     - 21.1
+     - 35.3
+   * - MAC accumulator loops
+     - 95.6
+     - 62.3
+     - 50.8
+   * - MAC operand to product
+     - 32.0
+     - -1.3
+     - 36.8
+   * - NCO table read
+     - 533.0
+     - 499.7
+     - 148.0
+   * - tap table reads
+     - 507.0
+     - 473.6
+     - 159.5
+   * - history reads
+     - 482.8
+     - 449.5
+     - 154.4
+   * - ctl to core
+     - 58.5
+     - 25.2
+     - 36.5
+   * - core to ctl
+     - 159.9
+     - 126.5
+     - 32.2
+   * - FIFO read to stream registers
+     - 940.6
+     - 940.6
+     - 172.9
+   * - band enables to pins
+     - 34.0
+     - 22.7
+     - 22.8
+   * - worst path of the block, func
+     - 25.7
+     - -7.7
+     - 10.1
+
+Every register-to-register path on core_clk, and every path between core_clk and
+ctl_clk, loses the 33.3 ps by which the period shrinks. The west port paths lose
+11.3 ps, because their outside share also falls from 542 to 520 ps. Hold does not
+depend on the period, so both runs give the same hold figures, and the worst is the
+scan input of ``u_input_capture.sel_data[76]``. At 1.2 GHz no endpoint keeps less
+than 25.7 ps. At 1.25 GHz 42 endpoints keep less than 10 ps, and 6 of them fail,
+with a total of -22.0 ps. The worst of them lie outside the groups of the path check.
+
+Paths to close
+~~~~~~~~~~~~~~
+
+The table lists each set of paths that fails or keeps less than 10 ps at SS in run
+sta1g25, with the worst path, the main parts of its delay and the lever for the
+grade's layout. Clock to output and setup are those of the scan flops at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 24 28 24
+
+   * - Paths
+     - Worst (ps)
+     - Worst path
+     - Cause
+     - Lever
+   * - parallel-input comb (outside the groups), 6 endpoints under 10 ps
+     - -7.7
+     - ``u_comb4_1.term_i[4][0]`` to ``u_comb4_1.partial_i[1][18]``
+     - The 20-bit sum of two terms is a ripple chain of 9 full adders and 4
+       majority gates, mostly LVT, 658 ps after a 79 ps clock to output. The RVT
+       capture flop takes 28 ps of setup.
+     - The grade's synthesis at 800 ps, then SLVT on the chain and an LVT capture
+       flop.
+   * - recursive comb (outside the groups), 1 endpoint
+     - -5.3
+     - ``u_cic_0.comb2_first`` to ``u_cic_0.comb3_i[46]``
+     - One flag selects zero for the delayed word on all 94 bits of I and Q. Its
+       net passes an INVx4 with 27 loads and a buffer with 51 (95 ps), then three
+       RVT OA gates (151 ps), before the 47-bit subtract.
+     - SLVT on the RVT gates and a buffer tree for the flag. If that is short, the
+       RTL change is one copy of ``comb2_first`` for each of I and Q.
+   * - MAC operand to product, 23 endpoints
+     - -1.3
+     - ``u_band_filter.g_unit[1].u_mac.operand_b_im[4]`` to
+       ``u_band_filter.g_unit[1].u_mac.product_ri[23]``
+     - The 18 by 16 bit multiply in one stage: a select net with 27 loads, the
+       partial product adders and the final adder, partly LVT, 659 ps after a
+       76 ps clock to output. The capture flop is RVT (31 ps of setup) on a gated
+       leaf 11 ps earlier than the launch leaf after reconvergence credit.
+     - SLVT on the LVT adders, LVT capture flops. Another multiplier stage would
+       move the band filter's slot schedule and is not needed at this margin.
+   * - capture through band select to the multipliers, 9 endpoints
+     - 1.5
+     - ``u_mixer.sample[36]`` to ``u_mixer.sine_high[3][20]``
+     - The operand register drives 10 loads (95 ps clock to output), an AND2x2
+       drives 30 (60 ps, 105 ps slew), two LVT full adders take 144 ps and the
+       carry chain 284 ps. The RVT capture flop takes 32 ps of setup.
+     - Sizing of the operand register and the 30-load gate, SLVT on the two full
+       adders and the capture flops. No stage can be added, because the five
+       stages from the pin to the mixer product are fixed and all in use.
+   * - mixer product sum (outside the groups), 1 endpoint
+     - 4.3
+     - ``u_mixer.cosine_high[6][3]`` to ``u_mixer.mix_i[97]``
+     - The launching register is an RVT x1 flop (105 ps clock to output), and
+       three RVT OA gates take 157 ps.
+     - SLVT on the launching registers and the RVT gates. As above, no stage can
+       be added.
+   * - output scale (outside the groups), 2 endpoints
+     - 5.1
+     - ``u_output_stage.scale_held[5]`` to ``u_output_stage.scaled_im[27]``
+     - The scale multiply in one stage: an AO33x2 drives 22 loads (76 ps) and an
+       LVT AO222 takes 75 ps. The RVT capture flop takes 37 ps of setup.
+     - Sizing of the 22-load gate, SLVT on the adders and LVT capture flops.
+
+Each of these paths is a carry chain or a wide select that synthesis mapped for
+833 ps. The grade's synthesis times them at 800 ps, and SLVT cells on their cones
+take a small part of the room between the 10.4% of cells that release 1.1 uses and
+the 32% limit, so none is expected to need an RTL change. SLVT cells are faster at FF
+as well, so hold repair follows every setup repair as in release 1.0, with its 10 ps
+margin.
+
+The band inputs keep 280 ps inside the block, against 291.3 ps at 1.2 GHz, and their
+worst path keeps 20.9 ps. Every band input passes three or four hold buffers (579
+in all, 20% of the block's 2,949), 128 ps on average at SS and 49 ps at FF. They are
+there for scan shift, whose constraints hold the inputs 0 ps after the mean arrival
+of scan_clk where func holds them 40 ps, while the D pins of the capture registers
+keep their hold check with scan_en at 1. Without the buffers the hold slack at FF
+would be about -28 ps in shift and 14 ps in func. Because a buffer is about 2.6 times
+slower at SS than at FF, each picosecond of hold that it gives at FF costs 2.6 ps of
+setup at SS. A capture group clocked early costs about 2 ps at SS for each
+picosecond at FF, and it may move at most 30 ps from the mean arrival (see Timing
+budget), so it would replace about one buffer per input and return less than
+10 ps. The grade therefore keeps the capture registers at offset 0 and leaves the
+early group for a layout in which the band input keeps less than 10 ps.
+
+Schedule for 800 ps
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the skew schedule of release 1.0 as the section Skew schedule gives
+it: the LO, history, tap and NCO tables at -40 ps and every other group at 0. An
+offset is a time, not a share of the period, so it costs and relieves the same at
+800 ps as at 833.33 ps, and only the slack around it shrinks. The figures below
+are those of run sta1g25, with the four table groups at -40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup at SS of the LO write bus from the table loader on ctl_clk,
+       ``u_lo_table_0`` / ``u_lo_table_1`` (ps)
+     - 266.8 / 215.1
+   * - Worst setup at SS of the LO address and enables (ps)
+     - 136.0
+   * - Worst setup at SS of the history and tap inputs (ps)
+     - 85.5, address of ``u_taps_0`` from the register port on ctl_clk
+   * - Worst setup at SS of the NCO inputs (ps)
+     - 92.2
+   * - Worst setup at SS of the FIFO inputs, offset 0 (ps)
+     - 360.1
+   * - Worst setup at SS of the macro read paths (ps)
+     - 235.6
+   * - Hold buffers in front of macro inputs, of these on the LO write bus
+     - 911, 853
+   * - Worst hold at FF of the inputs of the four early table groups (ps)
+     - 22.8, NCO address
+   * - Worst hold at FF of the macro read paths (ps)
+     - 148.0, an estimate on the typical-only model
+
+The offsets stay at -40 ps. At offset 0 the macro inputs would gain 40 ps of setup
+that none of them needs, since the tightest keeps 85.5 ps with the offset, and would
+lose about 20 ps of hold at FF, which cost 893 more hold buffers in front of the
+macro inputs in release 1.0 (runs dr11zero and flow5). A larger offset is not taken
+either, because the tightest macro inputs come from ctl_clk, whose tree may arrive
+up to 20 ps from core_clk's in the grade's layout. None of the paths in Paths to
+close passes a macro pin, so no offset would help them. The ctl registers stay at
+offset 0 as well: ctl to core keeps 25.2 ps and core to ctl 126.5 ps, and an earlier
+ctl tree would spend hold on the LO write bus, which already has 853 hold buffers.
+The target check reads the same schedule table for the grade and measures the
+offsets on the grade's layout. On eco1 with the grade's constraints it reads the
+offsets of release 1.1 (-43.5, -43.3 and -41.5 ps at SS for the LO, history and tap,
+and NCO groups), since the tree's arrivals do not depend on the period.
+
+Reset settling and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settling of each reset assertion, as Resets and crossings defines it, is given
+below from run sta1g25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Period (ps)
+     - Worst end from ``rst_hold``
+     - Settling at SS (ps)
+     - Stage1 to stage2 at SS (ps)
+   * - ``u_core_rst_sync``
+     - 800.0
+     - ``u_core_control.swap_stage[0]``
+     - 212.9
+     - 638.9
+   * - ``u_ctl_rst_sync``
+     - 1600.0
+     - ``u_axil_slave.s_axil_rdata[22]``
+     - 763.8
+     - 1441.6
+   * - ``u_acq_rst_sync``
+     - 1250.0
+     - ``u_out_fifo.read_ptr[4]``
+     - 741.3
+     - 1087.8
+
+The reset paths take as long as in release 1.1 (587.1 ps on core_clk), so the core
+and ctl figures lose what their periods lose. 212.9 ps is at least 14 time constants
+on the bound of Resets and crossings, and at most 2 x 10\ :sup:`-8` of the assertions
+leave the first edge unresolved (a 30 ps window in an 800 ps period), once in about
+100 years at one reset a minute. That is judged enough for the same three reasons as
+release 1.0's figure, provided that the grade's layout keeps the core path as
+short. A second resolving register, an RTL change that delays the assertion by one
+cycle, would give 638.9 ps.
+
+The crossings keep their synchronizers, and their bound falls with the period to
+800 ps, so that the bits of a Gray pointer stay within one period of the faster
+clock. In run sta1g25 the longest bounded path (``u_out_fifo.read_gray[7]`` into
+``u_read_sync``) keeps 485.8 ps of the bound, and the first stage of that
+synchronizer leaves its second stage 595.6 ps (629.0 ps in run sta12). The FIFO
+clear counts its settling in cycles of the side that clears, and the acknowledge must
+trail the cleared pointer by more than one period of the receiving clock plus the
+bound. On the write side it trails by at least 4 core_clk cycles (3,200 ps), more
+than 2,050 ps, and on the read side by at least 2 acq_clk cycles (2,500 ps), more
+than 1,600 ps. Both hold at the grade's ratio of 1250 to 800 ps, as they do at
+release 1.0's.

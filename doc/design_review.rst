@@ -11,7 +11,10 @@ review of the routed block against its sign-off reports and documents found DR-1
 DR-24, which are fixed in the testbench, the interface, the flow and the documents.
 The RTL was not changed for them. A later change to the architecture is reviewed the
 same way and adds rows here: the drop count of release 1.1 (STATUS.DROP_COUNT) gave
-DR-25 to DR-27, found on the specification before the RTL was patched.
+DR-25 to DR-27, found on the specification before the RTL was patched. The plans for
+signing off release 1.1 and for the 1.25 GHz grade (release 1.2) were reviewed in the
+same way, which gave the rows marked RR. Release 1.1's routed layout, timed at the
+grade's clocks before the grade's first layout, gave DR-28 to DR-30.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
 violation in normal use, medium when it costs a stated capability or a target, and
@@ -293,3 +296,96 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        (each reset alone in mid-traffic with the count checked after it, and a STATUS
        read in the first ctl_clk cycle after each reset ends); drops reaching the
        register file during a ctl reset in ``make check-drop-count``
+   * - DR-28
+     - At 1.25 GHz release 1.1's layout fails setup at SS on 6 endpoints and keeps
+       less than 10 ps on 36 more, and the grade closes them with SLVT cells (10.4%
+       of the cells today, at most 32%) and sizing. An SLVT cell is faster at FF as
+       well, so a short path through it can lose its hold margin, and any useful
+       skew toward a capture register is taken from hold. The worst hold at FF is
+       already 10.1 ps, the repair margin.
+     - medium
+     - SLVT cells go only on the cones of paths below the setup margin, hold repair
+       follows every setup repair in both modes at both corners with its 10 ps
+       margin, and the grade adds no skew group. Hold buffers are held to the
+       specification's 8% of standard-cell area, which the grade does not scale.
+     - the path check's hold at FF and the target check's SLVT share and hold-buffer
+       area on the grade's first layout run; release 1.1 at the grade's clocks in
+       Alkes-DDC clocking, section 1.25 GHz grade (run sta1g25)
+   * - DR-29
+     - The band inputs get 520 ps outside at 800 ps, which leaves 280 ps inside the
+       block against 291.3 ps at 1.2 GHz. On release 1.1's layout the worst band
+       input keeps 20.9 ps, and the three or four hold buffers in front of every
+       capture register take 128 ps of the 280 ps on average at SS. They are there
+       for scan shift, which holds the inputs 0 ps after the edge, against 40 ps in
+       func. A grade layout that pads more, or clocks the capture registers early,
+       can lose the rest.
+     - medium
+     - The capture registers stay at offset 0, within 30 ps of the mean arrival. An
+       early capture group trades setup for hold at nearly the rate of the buffers,
+       and is kept for a layout in which the band input keeps less than 10 ps
+       (Alkes-DDC clocking, section 1.25 GHz grade).
+     - the path check's group band input to capture at SS and FF, and the sign-off's
+       port budgets, on the grade's first layout run
+   * - DR-30
+     - With release 1.0's bound of 833 ps kept at a core_clk period of 800 ps, two
+       successive increments of the write pointer could reach the read side's
+       first stage with their Gray bits out of order, and the read side could see
+       a pointer that was never written. The FIFO clear also counts its settling in
+       cycles, so the new ratio of acq_clk to core_clk (1250 to 800 ps, against
+       1250 to 833.33 ps) sets how far the acknowledge trails the cleared pointer.
+     - high
+     - The grade's constraints bound every path into a first stage, and from a
+       reset pin, to 800 ps. The acknowledge trails the cleared pointer by at least
+       3,200 ps on the write side and 2,500 ps on the read side, more than one
+       receiving period plus the bound (2,050 and 1,600 ps), so the RTL stays as it
+       is. On release 1.1's layout the longest bounded path keeps 485.8 ps of the
+       bound (run sta1g25).
+     - the grade's sign-off timing against the bound of 0.8 ns in its limits, and
+       bench runs ``core_reset``, ``acq_reset`` and ``backpressure`` with
+       ``+period_ns=0.8``
+   * - RR-1
+     - The equivalence reference of an ECO is built from release 1.0's synthesized
+       netlist and the same edit list that patches the layout. A wrong edit is then
+       on both sides and the proof passes it, and that netlist also lacks the scan
+       nets that the edit list rewires.
+     - high
+     - The reference is the synthesis of the patched RTL. Only the fan-in cones of
+       the output stage's two scale products, a unit whose RTL the patch does not
+       touch, are taken from release 1.0's synthesis, joined by the names of their
+       input registers (``make eco-reference``, which stops if the unit's RTL or a
+       cone input's name differs). Every cell that the patch adds is proved against a
+       synthesis that the edit list did not produce.
+     - the ECO configuration's equiv on that reference (run ``ecoref1``, every point
+       decided, and the release run ``release11s``); the rtl check's list of
+       unproved points read for the 17 registers that the patch adds or changes, none
+       of them listed (run record ``release11s``); ``make check-eco-reference-fault``
+   * - RR-2
+     - The sign-off's size check admits a synthesized netlist of up to 1.5 times
+       the cell count of the limits, so the grade's 100,000 admits 150,000 logic
+       cells, three times the planned size.
+     - low
+     - None in the limits, since the grade keeps the value of the released limits.
+       The floorplan check's utilization band on the fixed outline bounds the size
+       far more tightly.
+     - ``make check-floorplan`` on the grade's layout
+   * - RR-3
+     - Insertion, skew and hold-buffer bounds scaled with the period to 800 ps
+       (336, 403 and 76.8 ps) would fail a grade layout with 345 ps of insertion
+       that meets the specification, and a hold-buffer budget raised with them
+       would relax a target.
+     - medium
+     - The grade keeps the specification's 350 and 420 ps of insertion, 80 ps of
+       skew, offsets within 150 ps of nominal and 20 ps of intent, and 8% of
+       hold-buffer area. Only the schedule's offsets and the reset settling are
+       derived again, in Alkes-DDC clocking, section 1.25 GHz grade.
+     - ``make check-targets`` on the grade's layout
+   * - RR-4
+     - Release 1.0's core leaves 97 um² (1.5%) over the first synthesis at 52%. The
+       drop count's cells, about 1% of spare cells and the area that synthesis
+       adds at the faster clock push the grade past it on the fixed outline.
+     - medium
+     - The grade holds 52% as release 1.0's check does. Spare cells, added after
+       global placement, are reported apart, and growth past 52% is listed with its
+       cause rather than met with a new outline.
+     - ``make check-floorplan`` and the target check's starting utilization on the
+       grade's first placement

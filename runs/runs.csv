@@ -38,3 +38,5 @@ eco1,c0e715d,final,+28.1,0,+10.1,0,0,6993.3,"drop count ECO on flow8 (make eco-f
 ecofull1,c0e715d,final,+32.2,0,+9.7,0,0,6993.3,"sign-off of the ECO configuration on eco1, recorded: SIGNOFF OPEN, 29 checks pass, equiv open (42 output-stage product bits undecided against the resynthesis); every own check passes on eco1"
 release11,1552fce,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1: make signoff from a clean checkout with an empty HOME; both layouts identical to flow8 and eco1; release 1.0 SIGNOFF PASS (30 checks), ECO SIGNOFF OPEN (30 pass, equiv open); every own check passes on both"
 release11r,1552fce,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1: signoff run of the ECO configuration with --release in the same checkout: SIGNOFF FAIL on equiv alone (42 output-stage product bits undecided), 30 checks pass"
+sta12,da50bba,final,+25.7,0,+10.1,not run,not run,6993.3,"timing only, on eco1's routed layout and parasitics with release 1.0's functional constraints (1.2 GHz): the path check at SS and FF and sessions reading the layout alike; the 1.2 GHz column of the 1.25 GHz grade's table"
+sta1g25,da50bba,final,-7.7,-22.0,+10.1,not run,not run,6993.3,"timing only, on eco1's routed layout and parasitics with the 1.25 GHz grade's functional constraints (FLOW_GRADE=1g25): 42 endpoints under 10 ps at SS and 6 of them failing, all in carry chains and wide selects; hold at FF as in sta12; core reset settling 212.9 ps; the target check passes with release 1.0's schedule"
