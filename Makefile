@@ -94,7 +94,7 @@ $(BUILD)/2_floorplan.sum: FORCE | $(BUILD)/1_synth.v $(KIT_COPIES)
 	$(call content_sum,$(BUILD)/1_synth.v $(KIT_COPIES) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
 
 $(BUILD)/3_place.sum: FORCE | $(BUILD)/2_floorplan.odb
-	$(call content_sum,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+	$(call content_sum,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl)
 
 $(BUILD)/4_cts.sum: FORCE | $(BUILD)/3_place.odb
 	$(call content_sum,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl)
@@ -358,6 +358,29 @@ check-floorplan-fault: $(BUILD)/3_place.odb $(BUILD)/6_final.odb
 	! FLOW_BUILD=$(BUILD) CHECK_DEF=$(CHECKS)/cases/wire_above_m7.def openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(CHECKS)/cases/wire_above_m7.log 2>&1
 	grep -qE "^FAIL [0-9]+ signal wires above M7" $(CHECKS)/cases/wire_above_m7.log
+
+# Spare cells of the 1.25 GHz grade on its final layout. The rule stands in
+# the grade's settings, so the check reads them whatever grade is built.
+SPARE_GRADE ?= 1g25
+CHECK_SPARES_DEF ?= $(CHECK_BUILD)/6_final.def
+spare_check = FLOW_GRADE=$(SPARE_GRADE) FLOW_BUILD=$(CHECK_BUILD) CHECK_DEF=$(1) openroad -no_splash -exit scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-fault
+check-spares: $(CHECK_LAYOUT)
+	$(call spare_check,$(CHECK_SPARES_DEF))
+
+# the check must refuse a layout without the spares of one region, and one
+# with a spare input left open
+check-spares-fault: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)/cases
+	for fault in region tie; do \
+	  FLOW_GRADE=$(SPARE_GRADE) FLOW_BUILD=$(CHECK_BUILD) CHECK_DEF=$(CHECK_SPARES_DEF) CHECK_FAULT=$$fault \
+	    CHECK_FAULT_DEF=$(CHECKS)/cases/spares_$$fault.def openroad -no_splash -exit tests/cases/spare_faults.tcl \
+	    > $(CHECKS)/cases/spares_$${fault}_case.log 2>&1 || exit 1; \
+	  ! $(call spare_check,$(CHECKS)/cases/spares_$$fault.def) > $(CHECKS)/cases/spares_$$fault.log 2>&1 || exit 1; \
+	done
+	grep -E "^FAIL [0-9]+ of [0-9]+ core points farther than [0-9.]+ um from a spare" $(CHECKS)/cases/spares_region.log
+	grep -E "^FAIL 1 spare inputs not tied to their cluster's tie cell" $(CHECKS)/cases/spares_tie.log
 
 TARGET_SESSIONS := floorplan layout func:slow func:fast shift:slow shift:fast
 

@@ -392,6 +392,129 @@ times its pitch over its width, and a rail as 28 ohm per um with M1 and M2 in
 parallel. Drop inside a macro is not modelled. The measured drop is given in the
 README with the sign-off run that gave it.
 
+Spare cells
+-----------
+
+The 1.25 GHz grade's layout carries spare cells for later metal-only ECOs. Release
+1.0 has none. The spares stand in clusters, one at each point of a regular grid over
+the core, so that every point of the core outside the macros and their keep-outs has
+a spare of each kind within 25 um. The distance is counted along x plus along y, as a
+routed wire runs. The spare cells amount to 0.8 to 1.3% of the other logic cells.
+
+Each cluster holds the cells in the table, in one row, with a high and a low tie
+cell in the middle of the row. Every cell is a standard-Vt cell of x1 or x2 drive.
+The inverters and the NAND and NOR gates cover most logic fixes, and an inverter
+also gives a select its complement. The AOI and OAI gates take an enable or a
+bypass into an existing term. The kit has no 2:1 multiplexer, so an AO22 with a
+spare inverter on its select stands for one (Y = A1·A2 + B1·B2, with S on B2 and its
+complement on A2). The buffer serves a long wire or a hold fix, and the flop a
+pipeline stage or a register bit. A cluster has two inverters because a mux or a
+polarity fix usually needs one beside another gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Count (run spares1)
+     - Inputs tied high
+   * - inverter
+     - INVx2_ASAP7_75t_R
+     - 2
+     - 104
+     - none
+   * - buffer
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - 52
+     - none
+   * - NAND
+     - NAND2x1_ASAP7_75t_R
+     - 1
+     - 52
+     - A, B
+   * - NOR
+     - NOR2x1_ASAP7_75t_R
+     - 1
+     - 52
+     - none
+   * - AOI
+     - AOI21x1_ASAP7_75t_R
+     - 1
+     - 52
+     - A1, A2
+   * - OAI
+     - OAI21x1_ASAP7_75t_R
+     - 1
+     - 52
+     - B
+   * - mux
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - 52
+     - none
+   * - flop
+     - DFFHQNx1_ASAP7_75t_R
+     - 1
+     - 52
+     - none
+   * - tie cells
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 2
+     - 104
+     -
+
+Every input rests at its non-controlling value, so that moving one input from its
+tie net to a signal turns a gate into an inverter of that signal. All other inputs,
+the flop's D and CLK among them, are tied low. Each cluster has its own two tie
+nets, which span at most 4.5 um. Outputs are left open, and the flops have no scan
+connection. The spares are named ``spare_<column>_<row>_<kind><n>``, their tie cells
+``spare_<column>_<row>_tie_high`` and ``_tie_low``.
+
+The grid has as many columns and rows as a pitch of at most 20 um needs over the
+core: 6 columns of 19.78 um and 10 rows of 19.01 um. A point of the open core is
+within half a pitch of a grid point in each direction, 9.89 + 9.50 = 19.4 um. A cell
+lies up to 2.0 um from the middle of its 4.1 um cluster, and in run spares1
+legalization moved spare cells by up to 0.9 um at placement and 2.1 um by the end of
+the flow, which gives 23.5 um. The rule of 25 um leaves the rest for clusters beside
+a macro. A grid point on a macro or its keep-out moves its cluster to the nearest
+free place beside it, if that lies within half a pitch. Otherwise the cluster is
+left out, since the macro then covers the whole square around that point. Of the 60
+grid points, 10 clusters moved and 8 were left out under the LO and band tables. In
+run spares1 the farthest point from a spare of any kind was 22.3 um away, beside the
+keep-out of ``u_taps_0``.
+
+The clusters are added right after global placement, so that global placement is
+unchanged and legalization fits them among the placed cells. The spares, their tie
+cells and tie nets are marked dont_touch, so repair never sizes, reuses or removes
+them. The flops' clock pins are tied, so the tree builder never reaches them. The
+placed design's constraint check accepts them as the only unclocked registers, and
+the clock targets leave them out.
+
+The spare cells are not part of the utilization figure, and the floorplan check
+reports their area beside it. The 52 clusters of run spares1 take 57.6 um² (0.26% of
+the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after placement of the 1.25 GHz grade
+     - Run spares0, without spares
+     - Run spares1
+   * - Utilization without spare cells (%)
+     - 52.7
+     - 52.8
+   * - Spare cells and their tie cells (um²)
+     - 0
+     - 57.6
+   * - Spare cells over the other logic cells (%)
+     - 0
+     - 1.09 (1.01 at the end of the flow)
+
+``make check-spares`` holds the final layout to this rule, reading the kinds, the
+share and the distance from the grade's settings. It samples the core every 1 um.
+
 Routing layers
 --------------
 

@@ -13,6 +13,14 @@ with_output_to_variable text {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 }
 puts $text
+
+# Spare flops have their clock pins tied, so they alone may stand unclocked.
+if {[regexp {Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n?)*)} $text section count pins]} {
+  if {[llength $pins] == $count && ![llength [lsearch -all -not -glob $pins spare_*/CLK]]} {
+    set text [string map [list $section ""] $text]
+    puts "check: the $count unclocked registers are spare flops"
+  }
+}
 if {[regexp {Warning} $text]} {
   error "check: $mode mode has unconstrained endpoints, unclocked registers or loops"
 }

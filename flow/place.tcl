@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 load_design $build_dir/2_floorplan.odb
 load_constraints
@@ -10,6 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set clock_muxes [clock_muxes]
 hook place
 global_placement -timing_driven -density $place_density
+
+# spare cells, where the grade's settings ask for them
+if {[info exists spare_cells]} {
+  insert_spare_cells
+}
 
 # the pin-side keep-outs only steer global placement; hold buffers use the room later
 set block [ord::get_db_block]

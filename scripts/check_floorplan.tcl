@@ -54,13 +54,19 @@ if {$aspect < 1.5 || $aspect > 1.7} {
   pass "core [format %.1f $width] x [format %.1f $height] um, aspect [format %.2f $aspect]"
 }
 
-# utilization: cells and macros over the core, fill aside
+# utilization: cells and macros over the core, fill aside; spare cells are
+# counted apart and kept out of the cell checks below
 set cell_area 0.0
+set spare_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -73,6 +79,9 @@ if {$utilization < $utilization_target - 2 || $utilization > $utilization_target
   fail "utilization [format %.1f $utilization]% is far from the starting $utilization_target%"
 } else {
   pass "utilization [format %.1f $utilization]% (start $utilization_target%)"
+}
+if {$spare_area > 0} {
+  puts "     spare cells [format %.1f $spare_area] um2 ([format %.2f [expr {100.0 * $spare_area / ($width * $height)}]]% of the core) besides"
 }
 
 # macros: against the core edge, pins facing inwards

@@ -234,7 +234,9 @@ proc clock_sinks {} {
   global macro_clock_pins
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    # spare flops have their clock pins tied and stand off the tree
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
       lappend pins $pin
     }
   }
