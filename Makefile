@@ -8,6 +8,7 @@ export FLOW_HOME
 # A speed grade is built from release 1.1's sources at its own clocks, in a
 # folder of its own: make GRADE=1g25 final views own-checks
 GRADE ?=
+GRADE_VIEWS_1g25 := views/release-1.2
 ifneq ($(GRADE),)
 BUILD := build/grade_$(GRADE)
 export FLOW_GRADE := $(GRADE)
@@ -18,7 +19,6 @@ CHECKS := $(BUILD)/checks
 GRADE_CHECKS := check-drop-count check-spares
 VIEW_COPIES := $(GRADE_VIEWS_$(GRADE))
 endif
-GRADE_VIEWS_1g25 := views/release-1.2
 VIEW_COPIES ?= views
 
 empty :=
