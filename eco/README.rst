@@ -36,5 +36,14 @@ every standing cell locked, only the new logic is repaired, and the changed nets
 are routed again before fill and the GDS. ``make eco-views`` writes the hand-off
 views of the ECO's layout, ``make eco-own-checks`` runs the project's own checks on
 it, and ``signoff/alkes_ddc_eco.toml`` is its sign-off configuration, with the
-frozen table that holds everything else to release 1.0. The run record eco1 gives
+frozen table that holds everything else to release 1.0.
+
+``make eco-reference`` writes the netlist against which the sign-off proves the ECO's
+final netlist. It is the synthesis of the patched RTL, except that the fan-in cones of
+the output stage's two scale products come from release 1.0's synthesis, a synthesis
+of the same unit. The two syntheses built those multipliers differently, and a proof
+across them did not decide. The step stops if the output stage's RTL differs between
+the two trees or if a cone's input has no driver of the same name in the patched
+netlist, so every cell that the patch adds is still proved against a synthesis that
+the edit list did not produce. The run record eco1 gives
 the counts and figures.

@@ -42,3 +42,6 @@ sta12,da50bba,final,+25.7,0,+10.1,not run,not run,6993.3,"timing only, on eco1's
 sta1g25,da50bba,final,-7.7,-22.0,+10.1,not run,not run,6993.3,"timing only, on eco1's routed layout and parasitics with the 1.25 GHz grade's functional constraints (FLOW_GRADE=1g25): 42 endpoints under 10 ps at SS and 6 of them failing, all in carry chains and wide selects; hold at FF as in sta12; core reset settling 212.9 ps; the target check passes with release 1.0's schedule"
 spares0,none,final,+24.3,0,+10.4,not read,not run,not kept,"1.25 GHz grade on release 1.0's floorplan database without spare cells, for comparison with spares1; flow's own timing; uncommitted scripts on da50bba"
 spares1,none,final,+18.6,0,+10.6,not read,not run,7042.4,"1.25 GHz grade on release 1.0's floorplan database with 52 spare clusters (468 spare and 104 tie cells, 1.01% of 46217 cells, within 22.3 um of every core point); spare check passes and refuses its faults; sign-off placement, structure, equiv, crossings, constrained and clocks pass on release 1.0's configuration; uncommitted scripts on da50bba"
+ecoref1,9372ae3,final,not run,not run,not run,not run,not run,6993.3,"equiv of the ECO configuration alone on eco1 with the reference of make eco-reference (the patched synthesis with release 1.0's cones of the 42 output-stage scale products): every point decided in 59 s; failed only on the pending row with nothing under it, then removed"
+release11s,9372ae3,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1 signed off: make signoff from a clean checkout with an empty HOME, 3446 s; both layouts identical to flow8 and eco1; release 1.0 SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31 checks, equiv proved against the reference); every own check passes on both"
+release11sr,9372ae3,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1: signoff run of the ECO configuration with --release in the same checkout: SIGNOFF PASS, 31 checks (a first attempt with --record was refused at once)"

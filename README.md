@@ -13,20 +13,21 @@ and eight SRAM macros.
 
 ![layout](runs/layout.png)
 
-**Release 1.1 is commit 1552fce**. It is release 1.0 with one register field
-more, STATUS[23:16] DROP_COUNT, the number of words dropped at the FIFO write side,
-saturating at 255 (see the interface document, section Drop count). The change was
-made as a functional ECO on the routed database of release 1.0: 140 cells of
-changed logic, 21 repair buffers and one inverter added, 45 dead gates removed, no
-standing cell, port or pin moved (`make eco-final`, run record `eco1`, and `eco/`).
-Built from a clean checkout with `make signoff` (run `release11`), release 1.0 still
-ends **SIGNOFF PASS** and the ECO configuration ends **SIGNOFF OPEN**: 30 checks
-pass and one item is open, the equivalence of 42 output-stage product bits with the
-resynthesized netlist, which stayed undecided (below). Every one of the project's
-own checks passes on both layouts. The ECO configuration under the release bars
-(run `release11r`) ends SIGNOFF FAIL on that item alone, with 30 checks passing.
-Release 1.1 is not signed off. Both layouts rebuilt bit for bit equal to runs
-`flow8` and `eco1`, and the records are in `runs/release11.rst` and `runs/eco1.rst`.
+**Release 1.1 is commit 9372ae3, and it is signed off.** It is release 1.0 with one
+register field more, STATUS[23:16] DROP_COUNT, the number of words dropped at the
+FIFO write side, saturating at 255 (see the interface document, section Drop count).
+The change was made as a functional ECO on the routed database of release 1.0: 140
+cells of changed logic, 21 repair buffers and one inverter added, 45 dead gates
+removed, no standing cell, port or pin moved (`make eco-final`, run record `eco1`,
+and `eco/`). Built from a clean checkout with `make signoff` (run `release11s`),
+release 1.0 ends **SIGNOFF PASS** and the ECO configuration ends **SIGNOFF PASS**
+with 31 checks, and every one of the project's own checks passes on both layouts.
+The ECO configuration under the release bars, `signoff run --release` on the same
+build (run `release11sr`), also ends SIGNOFF PASS. Both layouts rebuilt bit for bit equal to runs `flow8` and `eco1`,
+and the records are in `runs/release11s.rst` and `runs/eco1.rst`. The first build of
+release 1.1, commit 1552fce (run `release11`), had left the equivalence of 42
+output-stage product bits undecided; commit 9372ae3 changed only the reference of
+that proof (below), not the design or the layout.
 
 **Release 1.0 is commit 7cd12b4**, and it is signed off. Built from a clean checkout
 with `make signoff` (run `release10`), it ends **SIGNOFF PASS** with every check
@@ -39,13 +40,13 @@ bit, and its views in `views/` are unchanged.
 
 Release 1.0: run `release10` at commit 7cd12b4 (MAC_UNITS = 2), the sign-off command
 and the project's own checks on the layout that `make signoff` rebuilt, bit for bit
-that of run `flow8` (flow of commit eb322be). Release 1.1: run `release11` at commit
-1552fce, the same on the ECO layout `eco1`, which `make signoff` rebuilt there;
-run `ecofull1` on eco1 wrote its figure record in `runs/signoff.csv`.
+that of run `flow8` (flow of commit eb322be). Release 1.1: run `release11s` at commit
+9372ae3, the same on the ECO layout `eco1`, which `make signoff` rebuilt there; its
+figures are those of runs `release11` and `ecofull1` but for the equivalence.
 
-| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11) |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | OPEN, 30 checks pass; equiv open (FAIL under the release bars) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) |
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) |
 | Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps |
 | Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps |
@@ -68,7 +69,7 @@ run `ecofull1` on eco1 wrote its figure record in `runs/signoff.csv`.
 | Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW |
 | DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean |
 | M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 |
-| Equivalence of the final netlist with the synthesized one | proved | proved | 42 of 7,738 next states undecided (open) |
+| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
 | Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 |
@@ -103,17 +104,22 @@ on release 1.0's routed database, its own sign-off configuration with a frozen t
 and goals set from the patch before the first run, its views (LEF and the six timing
 models committed in `views/release-1.1`), and every own check on its layout.
 
-Open in release 1.1: the sign-off's equivalence of the ECO netlist with the
-resynthesized patched RTL leaves 42 of 7,738 register next states undecided, the
-bits 15 to 35 of the output stage's two scale products (`signoff/pending`). The
-resynthesis built those unchanged products from other cells than release 1.0's
-synthesis did, and the proof finds no common inner points: undecided at the default
-time and at four times that, with the same netlist from release 1.0's recorded
-synthesis choices, and inconclusive with the equivalence tool after 59 minutes. The
-frozen check holds the ECO netlist's logic to release 1.0's outside the patch, and
-release 1.0's own equivalence proved that logic, so the gap is one of proof, not a
-known difference (run record `eco1`). Release 1.1 is therefore not signed off, and
-its release run fails on that item alone.
+Closed for release 1.1 since run `release11`: the equivalence of the ECO netlist.
+Its reference, files.synth of the ECO configuration, is built by `make
+eco-reference` before any layout step: the synthesis of the patched RTL, with the
+fan-in cones of the output stage's two scale products taken from release 1.0's
+synthesis of the same unit, whose RTL the patch does not touch (the step stops if
+that RTL or a cone input's name differs). What each check then proves for release
+1.1 (run record `release11s`):
+
+| Check | Proves | Against |
+|---|---|---|
+| equiv | every register's next state, clock and reset, and every output, of the ECO's final netlist, with scan_en and scan_mode at 0 | the reference: the 42 scale product registers against release 1.0's synthesis, every other point, each cell that the patch adds among them, against the synthesis of the patched RTL |
+| rtl | the ECO's final netlist, 24,339 compare points | the patched RTL: 827 points (MAC, mixer and the 42 scale products) rest on 64 random runs of 20,000 cycles, as in release 1.0; the 17 registers that the patch adds or changes (`drop_count[7:0]`, `drop_late`, `s_axil_rdata[23:16]`) are all proved |
+| gatesim | the twelve bench runs | on the reference and on the final netlist, 24 of 24 |
+
+So the 42 output-stage products are proved against release 1.0's synthesis, and
+against the RTL only by random runs.
 
 Also open in both releases: mutant survivors 8, 15 and 16 (all modules) and 91 and
 103 (control) remain under the bars, as described in the run record of the mutant
