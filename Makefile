@@ -17,6 +17,7 @@ CHECK_SOURCES := build/eco/tree
 CHECK_DESIGN := grade/design_$(GRADE).json
 CHECKS := $(BUILD)/checks
 GRADE_CHECKS := check-drop-count check-spares
+GRADE_KIT_COPIES := fakeram7_256x32 fakeram7_128x64
 VIEW_COPIES := $(GRADE_VIEWS_$(GRADE))
 endif
 VIEW_COPIES ?= views
@@ -83,11 +84,15 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	cp $(BUILD)/synth/1_synth.v $@
 
 # run-time copy of the register file's LEF, its supply stripes clear of its pins
-KIT_COPIES := $(BUILD)/kit/fakeregfile_128x64.lef
-$(BUILD)/kit/fakeregfile_128x64.lef: $(PLATFORM)/lef/fakeregfile_128x64.lef
+REGFILE_COPY := $(BUILD)/kit/fakeregfile_128x64.lef
+KIT_COPIES := $(REGFILE_COPY) $(foreach master,$(GRADE_KIT_COPIES),$(BUILD)/kit/$(master).lef)
+$(BUILD)/kit/%.lef: $(PLATFORM)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '/PIN VDD|PIN VSS/ {supply = 1} /END VDD|END VSS/ {supply = 0} \
 	  supply {sub(/RECT 0.048 /, "RECT 0.096 ")} {print}' $< > $@
+
+# the SRAM views that the layout reads from the kit
+KIT_SRAM_LEFS := $(filter-out $(addprefix $(PLATFORM)/lef/,$(addsuffix .lef,$(GRADE_KIT_COPIES))),$(wildcard $(PLATFORM)/lef/fakeram7_*.lef))
 
 # layout stages, each from the database of the one before
 $(BUILD)/2_floorplan.sum: FORCE | $(BUILD)/1_synth.v $(KIT_COPIES)
@@ -124,7 +129,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 # GDS: the routed DEF with the cells' own layouts; the SRAMs have none
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(PLATFORM)/KLayout/asap7.lyt \
-	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM)/lef/fakeram7_*.lef) $(KIT_COPIES)" \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_SRAM_LEFS) $(KIT_COPIES)" \
 	  "$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" > $(BUILD)/logs/6_final_gds.log 2>&1
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.tcl
@@ -284,7 +289,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/6_final.def $@ $(PLATFORM)/KLayout/asap7.lyt \
-	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM)/lef/fakeram7_*.lef) $(KIT_COPIES)" \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_SRAM_LEFS) $(KIT_COPIES)" \
 	  "$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" > $(ECO_BUILD)/logs/6_final_gds.log 2>&1
 
 # Equivalence of the ECO netlist with the patched RTL, on the netlist that
@@ -438,12 +443,12 @@ check-paths-fault: $(BUILD)/6_final.odb
 
 # the router's check of the routed layout with the kit's view of the register
 # file, and with the flow's copy, which must be clean
-check-regfile-view: $(CHECK_LAYOUT) $(CHECK_KIT) $(KIT_COPIES)
+check-regfile-view: $(CHECK_LAYOUT) $(CHECK_KIT) $(REGFILE_COPY)
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/regfile_view_kit.rpt $(CHECKS)/regfile_view_copy.rpt
 	CHECK_VIEW=kit CHECK_LEF=$(PLATFORM)/lef/fakeregfile_128x64.lef CHECK_OUTPUT=$(CHECKS) \
 	  $(call check_layout_in,$(CHECK_BUILD),scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_kit.log 2>&1
-	CHECK_VIEW=copy CHECK_LEF=$(KIT_COPIES) CHECK_ALLOWED=0 CHECK_OUTPUT=$(CHECKS) \
+	CHECK_VIEW=copy CHECK_LEF=$(REGFILE_COPY) CHECK_ALLOWED=0 CHECK_OUTPUT=$(CHECKS) \
 	  $(call check_layout_in,$(CHECK_BUILD),scripts/check_regfile_view.tcl) > $(CHECKS)/regfile_view_copy.log 2>&1
 	@cat $(CHECKS)/regfile_view_kit.rpt $(CHECKS)/regfile_view_copy.rpt
 

@@ -45,7 +45,7 @@ foreach master $macro_masters {
   if {$master eq $macro_master} {
     read_lef $view_lef
   } else {
-    read_lef $lef_dir/$master.lef
+    read_lef [macro_lef $master]
   }
 }
 read_def $final_def
