@@ -809,6 +809,44 @@ release 1.0's figure, provided that the grade's layout keeps the core path as
 short. A second resolving register, an RTL change that delays the assertion by one
 cycle, would give 638.9 ps.
 
+On the grade's own layout (layouts g2 and g3, ``make GRADE=1g25 own-checks``) the reset
+paths came out longer than on eco1. The figures at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Worst end from ``rst_hold``
+     - Path (ps)
+     - Settling at SS (ps)
+     - Stage1 to stage2 at SS (ps)
+   * - ``u_core_rst_sync``
+     - ``u_out_fifo.u_read_sync.stage1[8]``
+     - 646.7
+     - 153.3
+     - 639.7
+   * - ``u_ctl_rst_sync``
+     - ``u_axil_slave.s_axil_rdata[19]``
+     - 639.0
+     - 961.0
+     - 1439.6
+   * - ``u_acq_rst_sync``
+     - ``u_out_fifo.read_gray[3]``
+     - 652.6
+     - 597.4
+     - 1089.7
+
+The core figure is 10.4 time constants on the same bound, so at most 1 x
+10\ :sup:`-6` of the assertions leave the first edge unresolved, about once in two
+years at one reset a minute. The worst end is the first stage of the FIFO's read
+pointer synchronizer, which takes the combined core and acq reset at the east edge,
+far from the core reset synchronizer. A late resolution still affects only the first
+edge, and a register that takes an undefined value there is reset at the next, so
+the figure is accepted for a reset, but it falls short of what release 1.0 and the
+plan above gave and is listed as a weakness of the grade. A bound on the reset's
+fan-out in the layout, or the second resolving register (an RTL change, 639.7 ps),
+would restore it.
+
 The crossings keep their synchronizers, and their bound falls with the period to
 800 ps, so that the bits of a Gray pointer stay within one period of the faster
 clock. In run sta1g25 the longest bounded path (``u_out_fifo.read_gray[7]`` into

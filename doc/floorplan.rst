@@ -514,6 +514,10 @@ the core).
 
 ``make check-spares`` holds the final layout to this rule, reading the kinds, the
 share and the distance from the grade's settings. It samples the core every 1 um.
+On the grade's released layout g3 it reads 468 spare cells and 104 tie cells, 0.97%
+of the 48,456 other cells, with every core point within 22.3 um of a spare of each
+kind. Runs spares0 and spares1 placed release 1.0's netlist with the grade's
+constraints, to measure the spares' cost before the grade's own synthesis existed.
 
 Routing layers
 --------------

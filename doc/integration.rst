@@ -697,3 +697,77 @@ cells and their wires lie, because the abstract lists the placed cells' layers.
 The timing models, the LEF and the constraints of release 1.1 are built by
 ``make eco-views`` into ``build/eco/views``, with the same file names as release
 1.0's, and the committed LEF and models are in ``views/release-1.1``.
+
+Release 1.2, the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 is the same design as release 1.1, drop count included, laid out again
+for a core clock of 1.25 GHz (converters at 5.0 GS/s, sample rate divided by 4). The
+register map, the reset and scan behaviour and the stream format are those of
+release 1.1. The grade drops into release 1.0's place on the chip: the outline, the
+pins, their layers and their order are release 1.0's, which the grade's sign-off
+holds to release 1.0's final layout (frozen ports, pins, pin order and outline), and
+its LEF (``views/release-1.2/alkes_ddc.lef``) has release 1.0's SIZE and the same 391
+PIN sections. Its obstruction shapes are those of the grade's own cells. The chip's
+floorplan, bump lattice and routing to the block need no change.
+
+The chip clock unit must deliver:
+
+* core_clk at 1.25 GHz (800 ps).
+* ctl_clk at 625 MHz, core_clk divided by 2, rising edges aligned at the pins as
+  before. On layout g3 (``make GRADE=1g25 views``, worst of SS, TT and FF) ctl_clk
+  may arrive at most 55.9 ps before core_clk (hold of a ctl_clk register to an LO
+  table input at FF) or 32.6 ps after it (hold of a core_clk register to the table
+  loader's request register at FF).
+* acq_clk at 800 MHz and scan_clk at 100 MHz, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (eco1)
+     - Release 1.2 (g3)
+   * - core_clk, ctl_clk
+     - 833.33 ps, 1666.67 ps
+     - 800 ps, 1600 ps
+   * - band_* outside the block, max and min
+     - 542 ps, 40 ps held
+     - 520 ps, 40 ps held
+   * - s_axil_* outside the block
+     - 833 ps
+     - 800 ps
+   * - m_axis_* outside the block
+     - 563 ps
+     - 563 ps
+   * - Bound on crossings and reset pins
+     - 833 ps
+     - 800 ps
+   * - Mean clock arrival core / ctl / acq, SS (``make views``)
+     - 261.7 / 256.4 / 142.5 ps
+     - 286.5 / 294.0 / 145.8 ps
+   * - Mean clock arrival core / ctl / acq, FF
+     - 153.4 / 153.9 / 82.4 ps
+     - 170.2 / 173.9 / 84.6 ps
+   * - Latest arrival core / ctl / acq, SS (target check)
+     - 297.2 / 286.2 / 163.0 ps
+     - 319.8 / 326.6 / 169.5 ps
+   * - Port arcs of the timing models against the budgets
+     - 4,440 of 4,440 within
+     - 4,440 of 4,440 within, at the grade's budgets
+   * - Cells (without fill and taps), of them spare
+     - 46,391, none
+     - 49,028, of them 468 spare cells and 104 tie cells
+   * - Power on the workload, TT (an estimate: macro models)
+     - 69.39 mW
+     - 72.56 mW (run grec)
+   * - Static drop from the bumps, VDD and VSS
+     - 1.57% and 1.69%
+     - 1.61% and 1.75% (run grec)
+
+The grade carries spare cells for metal-only ECOs, 52 clusters of nine gates and a
+flop with their own tie cells (Alkes-DDC floorplan, section Spare cells). They have
+no function and no port, and the timing models do not see them.
+
+The timing models, the LEF and the constraints of the grade are built by ``make
+GRADE=1g25 views`` into ``build/grade_1g25/views``, and the committed LEF and models
+are in ``views/release-1.2``.

@@ -45,3 +45,11 @@ spares1,none,final,+18.6,0,+10.6,not read,not run,7042.4,"1.25 GHz grade on rele
 ecoref1,9372ae3,final,not run,not run,not run,not run,not run,6993.3,"equiv of the ECO configuration alone on eco1 with the reference of make eco-reference (the patched synthesis with release 1.0's cones of the 42 output-stage scale products): every point decided in 59 s; failed only on the pending row with nothing under it, then removed"
 release11s,9372ae3,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1 signed off: make signoff from a clean checkout with an empty HOME, 3446 s; both layouts identical to flow8 and eco1; release 1.0 SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31 checks, equiv proved against the reference); every own check passes on both"
 release11sr,9372ae3,final,+32.2,0,+9.7,0,0,6993.3,"release 1.1: signoff run of the ECO configuration with --release in the same checkout: SIGNOFF PASS, 31 checks (a first attempt with --record was refused at once)"
+g1,1184151,final,+24.1,0,+9.7,0,not run,7117.2,"1.25 GHz grade, first layout without spare cells (make GRADE=1g25 final, uncommitted grade block of the Makefile as committed in 1184151); flow's own slack; partial sign-off (timing, frozen, placement, routing, structure) passed: setup +28.9 ps, hold +9.1 ps; own targets pass, starting utilization 52.5%"
+g2,9e45361,final,+25.2,0,+10.0,0,2,7229.1,"grade with 52 spare clusters after global placement; flow's own slack"
+gfull2,9e45361,final,+33.4,0,+1.9,0,2,7229.1,"whole sign-off of g2: FAIL on drc (2 M4.S.2 markers between the NCO table's we_in pin and its own M4 supply stripe in the kit's view), rebuilt (views not yet committed), record (no row yet); 28 checks pass; every own check passes on g2"
+g3,19b7201,final,+25.2,0,+10.0,0,0,7229.1,"grade reading run-time copies of the 256x32 and 128x64 SRAM views with the M4 stripes at 0.096 um; routed figures as g2; every own check passes (make GRADE=1g25 own-checks)"
+grec,19b7201,final,+33.4,0,+1.9,0,0,7229.1,"whole sign-off of g3 with --record: SIGNOFF PASS, 30 checks; power 72.56 mW, drop 1.61% VDD / 1.75% VSS; hold at FF in shift +1.9 ps is the smallest margin"
+drc10s2,9e45361,final,not run,not run,not run,0,30,6980.1,"DRC only, release 1.0's layout flow8 with --seed 2: FAIL, 30 M4.S.2 markers at pins of the kit's 256x32 and 128x64 SRAM views (NCO table and history table 1); the default sample of the release runs held none"
+drcg3s2,19b7201,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 with --seed 2: PASS"
+ecorec,19b7201,final,+32.2,0,+9.7,0,0,6993.3,"whole sign-off of the ECO configuration on eco1 with --record: SIGNOFF PASS, 30 checks; renews synth_cells to the reference netlist's 41,127"

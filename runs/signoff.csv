@@ -26,6 +26,21 @@ alkes_ddc-eco,max_delays_ns,0.833
 alkes_ddc-eco,period_ns,0.83333
 alkes_ddc-eco,power_mw,69.3948
 alkes_ddc-eco,setup_slack_ns,0.032243
-alkes_ddc-eco,synth_cells,41419
+alkes_ddc-eco,synth_cells,41127
 alkes_ddc-eco,timed_endpoints,33139
 alkes_ddc-eco,wire_length_um,333051
+alkes_ddc_1g25,bench_clocks_per_output,16
+alkes_ddc_1g25,bench_input_samples_per_clock,8
+alkes_ddc_1g25,cell_area_um2,7229.07
+alkes_ddc_1g25,core_area_um2,22561
+alkes_ddc_1g25,die_area_um2,23232.6
+alkes_ddc_1g25,excepted_endpoints,52
+alkes_ddc_1g25,exceptions,10
+alkes_ddc_1g25,hold_slack_ns,0.00192
+alkes_ddc_1g25,max_delays_ns,0.8
+alkes_ddc_1g25,period_ns,0.8
+alkes_ddc_1g25,power_mw,72.5634
+alkes_ddc_1g25,setup_slack_ns,0.03344
+alkes_ddc_1g25,synth_cells,42399
+alkes_ddc_1g25,timed_endpoints,33139
+alkes_ddc_1g25,wire_length_um,333718
