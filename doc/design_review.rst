@@ -309,8 +309,10 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        margin, and the grade adds no skew group. Hold buffers are held to the
        specification's 8% of standard-cell area, which the grade does not scale.
      - the path check's hold at FF and the target check's SLVT share and hold-buffer
-       area on the grade's first layout run; release 1.1 at the grade's clocks in
-       Alkes-DDC clocking, section 1.25 GHz grade (run sta1g25)
+       area on the grade's layout g3 (hold 10.1 ps in func and 6.8 ps in shift,
+       SLVT 12.5%, hold buffers 4.0%), the sign-off's hold in both modes at every
+       corner (run grec, +1.9 ps in shift at FF the least); release 1.1 at the
+       grade's clocks in Alkes-DDC clocking, section 1.25 GHz grade (run sta1g25)
    * - DR-29
      - The band inputs get 520 ps outside at 800 ps, which leaves 280 ps inside the
        block against 291.3 ps at 1.2 GHz. On release 1.1's layout the worst band
@@ -324,8 +326,8 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        early capture group trades setup for hold at nearly the rate of the buffers,
        and is kept for a layout in which the band input keeps less than 10 ps
        (Alkes-DDC clocking, section 1.25 GHz grade).
-     - the path check's group band input to capture at SS and FF, and the sign-off's
-       port budgets, on the grade's first layout run
+     - the path check's group band input to capture at SS and FF on layout g3 (52.6
+       and 53.8 ps), and the sign-off's port budgets (run grec)
    * - DR-30
      - With release 1.0's bound of 833 ps kept at a core_clk period of 800 ps, two
        successive increments of the write pointer could reach the read side's
@@ -342,7 +344,7 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        bound (run sta1g25).
      - the grade's sign-off timing against the bound of 0.8 ns in its limits, and
        bench runs ``core_reset``, ``acq_reset`` and ``backpressure`` with
-       ``+period_ns=0.8``
+       ``+period_ns=0.8`` (run grec)
    * - RR-1
      - The equivalence reference of an ECO is built from release 1.0's synthesized
        netlist and the same edit list that patches the layout. A wrong edit is then
@@ -367,7 +369,7 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - None in the limits, since the grade keeps the value of the released limits.
        The floorplan check's utilization band on the fixed outline bounds the size
        far more tightly.
-     - ``make check-floorplan`` on the grade's layout
+     - ``make check-floorplan`` on the grade's layout g3 (53.2% after placement)
    * - RR-3
      - Insertion, skew and hold-buffer bounds scaled with the period to 800 ps
        (336, 403 and 76.8 ps) would fail a grade layout with 345 ps of insertion
@@ -378,7 +380,8 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        skew, offsets within 150 ps of nominal and 20 ps of intent, and 8% of
        hold-buffer area. Only the schedule's offsets and the reset settling are
        derived again, in Alkes-DDC clocking, section 1.25 GHz grade.
-     - ``make check-targets`` on the grade's layout
+     - ``make check-targets`` on the grade's layout g3 (insertion 319.8, 326.6 and
+       169.5 ps, skew at most 20.3 ps, hold buffers 4.0%)
    * - RR-4
      - Release 1.0's core leaves 97 um² (1.5%) over the first synthesis at 52%. The
        drop count's cells, about 1% of spare cells and the area that synthesis
@@ -388,4 +391,5 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        global placement, are reported apart, and growth past 52% is listed with its
        cause rather than met with a new outline.
      - ``make check-floorplan`` and the target check's starting utilization on the
-       grade's first placement
+       grade's placement (52.5% on layouts g1 to g3, listed in the README with its
+       cause)
