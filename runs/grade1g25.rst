@@ -204,6 +204,15 @@ layout g3 (``make GRADE=1g25 own-checks``). Slack in ps.
    * - Spare cells
      - none
      - 468 and 104 tie cells, 57.6 um²
+   * - Power on the workload, TT (an estimate: macro models)
+     - 69.39 mW (ecofull1)
+     - 72.56 mW (grec)
+   * - Static drop from the bumps, VDD and VSS
+     - 1.57% and 1.69% (ecofull1)
+     - 1.61% and 1.75% (grec)
+   * - Sign-off setup at SS, hold at FF (func and shift)
+     - +32.2 ps, +9.7 ps at 833.33 ps (ecofull1)
+     - +33.4 ps, +1.9 ps at 800 ps (grec)
 
 The worst setup paths moved from the multipliers to the west edge: the band enable
 output keeps 24.2 ps and the MAC products 25.2 ps. The core reset settling fell to
