@@ -53,3 +53,6 @@ grec,19b7201,final,+33.4,0,+1.9,0,0,7229.1,"whole sign-off of g3 with --record: 
 drc10s2,9e45361,final,not run,not run,not run,0,30,6980.1,"DRC only, release 1.0's layout flow8 with --seed 2: FAIL, 30 M4.S.2 markers at pins of the kit's 256x32 and 128x64 SRAM views (NCO table and history table 1); the default sample of the release runs held none"
 drcg3s2,19b7201,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 with --seed 2: PASS"
 ecorec,19b7201,final,+32.2,0,+9.7,0,0,6993.3,"whole sign-off of the ECO configuration on eco1 with --record: SIGNOFF PASS, 30 checks; renews synth_cells to the reference netlist's 41,127"
+release12,db089d6,final,+33.4,0,+1.9,0,0,7229.1,"release 1.2 signed off: make signoff THREADS=8 from a clean checkout with an empty HOME, 5689 s; release 1.0 SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31), grade SIGNOFF PASS (31, figures as grec to the last digit); every own check passes on the three layouts; DEFs and netlists bit for bit those of flow8, eco1 and g3"
+release12r,db089d6,final,+33.4,0,+1.9,0,0,7229.1,"release 1.2: signoff run of the grade's configuration with --release in the same checkout: SIGNOFF PASS, 31 checks, 1309 s; mutants 27 of 30 and 18 of 20"
+ci4,db089d6,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME: 8 of 8 steps pass in 17.2 minutes, beside run release12"

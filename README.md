@@ -9,9 +9,22 @@ the two bands at the crossover, scales and requantizes to 16-bit I and Q, and
 streams the words through a two-clock FIFO to a 64-bit AXI4-Stream master. A
 32-bit AXI4-Lite port loads the registers and tables. It is one flat block,
 `alkes_ddc`, in the ASAP7 kit at a 1.2 GHz core clock, with two complex MAC units
-and eight SRAM macros.
+and eight SRAM macros, and a 1.25 GHz grade of the same block on the same outline.
 
 ![layout](runs/layout.png)
+
+**Release 1.2, the 1.25 GHz grade, is commit db089d6, and it is signed off.** It is release 1.1's
+design laid out again for a core clock of 1.25 GHz (ctl_clk 625 MHz) on release 1.0's
+outline, with release 1.0's pins in the same order and the same LEF pins, so it drops
+into the same place on the chip. It carries spare cells for later metal-only ECOs.
+Built from a clean checkout with `make signoff` (run `release12`), release 1.0, the
+ECO configuration of release 1.1 and the grade each end **SIGNOFF PASS** (30, 31 and
+31 checks), every one of the project's own checks passes on the three layouts, and
+the three layouts rebuilt bit for bit (release 1.0 as flow8, release 1.1 as eco1, the
+grade as g3). The grade under the release bars, `signoff run --release` on the same
+build (run `release12r`), also ends SIGNOFF PASS. The record is in
+`runs/release12.rst`, the grade's run record in `runs/grade1g25.rst`, and its layout
+picture, from run release12 and identical to g3's, in `runs/layout_1g25.png`.
 
 **Release 1.1 is commit 9372ae3, and it is signed off.** It is release 1.0 with one
 register field more, STATUS[23:16] DROP_COUNT, the number of words dropped at the
@@ -23,8 +36,9 @@ and `eco/`). Built from a clean checkout with `make signoff` (run `release11s`),
 release 1.0 ends **SIGNOFF PASS** and the ECO configuration ends **SIGNOFF PASS**
 with 31 checks, and every one of the project's own checks passes on both layouts.
 The ECO configuration under the release bars, `signoff run --release` on the same
-build (run `release11sr`), also ends SIGNOFF PASS. Both layouts rebuilt bit for bit equal to runs `flow8` and `eco1`,
-and the records are in `runs/release11s.rst` and `runs/eco1.rst`. The first build of
+build (run `release11sr`), also ends SIGNOFF PASS. Both layouts rebuilt bit for bit
+equal to runs `flow8` and `eco1`, and the records are in `runs/release11s.rst` and
+`runs/eco1.rst`. The first build of
 release 1.1, commit 1552fce (run `release11`), had left the equivalence of 42
 output-stage product bits undecided; commit 9372ae3 changed only the reference of
 that proof (below), not the design or the layout.
@@ -34,7 +48,9 @@ with `make signoff` (run `release10`), it ends **SIGNOFF PASS** with every check
 passing and nothing pending, and every one of the project's own checks passes. The
 sign-off under the release bars, `signoff run --release` on the same build (run
 `release10r`), also ends SIGNOFF PASS. `make` rebuilds its routed database bit for
-bit, and its views in `views/` are unchanged.
+bit, and its views in `views/` are unchanged. The DRC verdicts of releases 1.0 and
+1.1 rest on the sign-off's default sample of windows: another sample finds markers
+inside the kit's views of two SRAMs (weaknesses, below).
 
 ## Targets and results
 
@@ -43,45 +59,51 @@ and the project's own checks on the layout that `make signoff` rebuilt, bit for 
 that of run `flow8` (flow of commit eb322be). Release 1.1: run `release11s` at commit
 9372ae3, the same on the ECO layout `eco1`, which `make signoff` rebuilt there; its
 figures are those of runs `release11` and `ecofull1` but for the equivalence.
+Release 1.2: run `grec` at commit 19b7201 on layout `g3` (the grade's sign-off and
+its figure record), with the project's own checks on g3 (`make GRADE=1g25
+own-checks`); run `release12` at commit db089d6 rebuilt g3 bit
+for bit and repeated every figure of the column, with the record check passing.
 
-| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns |
-| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 |
-| Input samples per clock (bench) | ≥ 8 | 8 | 8 |
-| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps |
-| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 |
-| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept |
-| Starting utilization | 52% | 52.0% | unchanged (same floorplan) |
-| SLVT share of cells | ≤ 32% | 10.4% | 10.4% |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS |
-| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 |
-| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 |
-| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass |
-| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown |
-| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 |
-| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact |
-| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met |
+| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) |
+| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 |
+| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps |
+| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | |
+| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | |
+| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) |
+| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS |
+| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 |
+| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 |
+| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass |
+| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown |
+| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets |
+| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
+| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um |
+| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
-run records of `full5` (release 1.0) and `eco1` (before and after the ECO).
+run records of `full5` (release 1.0), `eco1` (before and after the ECO) and
+`grade1g25` (release 1.1 at 1.2 GHz beside the grade at 1.25 GHz).
 
 ## What is closed and what is open
 
@@ -121,6 +143,27 @@ that RTL or a cone input's name differs). What each check then proves for releas
 So the 42 output-stage products are proved against release 1.0's synthesis, and
 against the RTL only by random runs.
 
+Closed for release 1.2, the 1.25 GHz grade: the grade's limits and constraints
+(core_clk 800 ps, ctl_clk 1600 ps, the same shares of the cycle at the ports), its
+timing plan made on release 1.1's layout before the first layout (Alkes-DDC clocking,
+section 1.25 GHz grade, runs sta12 and sta1g25), the design review rows DR-28 to
+DR-30 and RR-1 to RR-4, the layout by release 1.0's flow with the grade's settings
+(`make GRADE=1g25`), the spare cells with their own check (Alkes-DDC floorplan,
+section Spare cells), the views (LEF and the six timing models in
+`views/release-1.2`), every sign-off check and every own check on layout g3, and the
+frozen ports, pins, pin order and outline against release 1.0, and the release build
+of all three releases from a clean checkout (runs release12 and release12r).
+
+Open or listed for release 1.2: the starting utilization is 52.5%, over the
+specification's 52%, because synthesis at 800 ps adds 105 um² to the cells on the
+fixed outline; the core reset's settling time at SS fell to 153.3 ps (10 time
+constants, about one unresolved first edge in two years at one reset a minute),
+because the worst reset path now ends at the FIFO's read pointer synchronizer at the
+east edge, which the clocking document accepts for a reset and lists; hold at FF in
+shift mode keeps only +1.9 ps at sign-off (the flow repairs to 10 ps, and the
+sign-off reads scan paths a few picoseconds worse); the grade reads run-time copies
+of the 256x32 and 128x64 SRAM views (below).
+
 Also open in both releases: mutant survivors 8, 15 and 16 (all modules) and 91 and
 103 (control) remain under the bars, as described in the run record of the mutant
 survivors.
@@ -131,9 +174,23 @@ logic loads standing register outputs that the ECO may not buffer, which costs t
 ctl-to-core group 73 ps of setup at SS (+58.5 ps left) and shortens the reset
 settling on core_clk to 246.2 ps; two drops in one ctl_clk cycle and drops during a
 ctl reset are reached only by the unit bench, not at the ports. The landing checks,
-which now also run the function checks of the patched sources, pass in 13.4
-minutes from a fresh clone at commit 64eaf59 (24.8 minutes once, with a sign-off run
-beside them on the same machine).
+which now also run the function checks of the patched sources and the grade's
+bench, passed in 17.2 minutes from a fresh clone at commit db089d6 with an empty
+HOME (run `ci4`, 8 of 8 steps, with the release build of run release12 beside them
+on the same machine).
+
+A weakness of releases 1.0 and 1.1 found on the grade: the kit's views of the
+fakeram7_256x32 and fakeram7_128x64 SRAMs end an M4 supply stripe 24 nm from 19 and
+34 of their signal pins, against the 40 nm of rule M4.S.2. The sign-off's DRC sample
+of the grade's layout g2 drew one of them (run gfull2), and a DRC-only run of release
+1.0's layout with another sample of windows (`--seed 2`, run drc10s2) found 30 such
+markers, all at pins of the NCO table and of one history table. Releases 1.0 and 1.1
+read the kit's views and passed on the default sample, which held none of these
+pins, so their DRC sign-off rests on that sample. No wire can remove the markers,
+which lie between a macro's own pin and its own stripe. The grade reads run-time
+copies of the two views with the stripes moved to 0.096 um, as every release does
+for the register file's view; releases 1.0 and 1.1 are left as released, so that
+they still rebuild bit for bit.
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
 rules that stock blocks also break are not judged (20,240 markers in 14 such rules
@@ -167,27 +224,31 @@ the nearest coarse LO.
 ## Using it
 
 ```
-make test        # landing checks: function of both releases, flow through placement, equivalence, early sign-off, floorplan
+make test        # landing checks: function of releases 1.0 and 1.1, the grade's bench, flow through placement, equivalence, early sign-off, floorplan
 make final views # release 1.0: layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
 make eco-final eco-views # release 1.1: the drop count ECO on release 1.0's database, and its views in build/eco
 make refresh-views refresh-eco-views # copy the LEF and the timing models into views/ and views/release-1.1/
 make own-checks eco-own-checks # the project's own checks on each layout
-make signoff     # both releases to GDS, the sign-off command and the own checks of each
+make GRADE=1g25 final views own-checks # release 1.2: the 1.25 GHz grade in build/grade_1g25
+make GRADE=1g25 refresh-views # copy its LEF and timing models into views/release-1.2/
+make signoff     # every release to GDS, the sign-off command and the own checks of each
 ```
 
-`make signoff` runs `signoff/alkes_ddc.toml` on release 1.0 and
-`signoff/alkes_ddc_eco.toml` on release 1.1, and fails if any step did.
+`make signoff` runs `signoff/alkes_ddc.toml` on release 1.0,
+`signoff/alkes_ddc_eco.toml` on release 1.1 and `signoff/alkes_ddc_1g25.toml` on
+release 1.2, each followed by its own checks, and fails if any step did.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
 scripts, and the synthesis, layout, simulation and equivalence tools named in
 `tools/`, whose README gives their versions and the step each one runs. `build/`
 is where everything is built; it is not part of the repository.
 
-The hand-off LEF and the six timing models are committed in `views/` (release 1.0)
-and `views/release-1.1/`, generated by `make views` and `make eco-views` and copied
-by `make refresh-views` and `make refresh-eco-views`; each sign-off configuration
+The hand-off LEF and the six timing models are committed in `views/` (release 1.0),
+`views/release-1.1/` and `views/release-1.2/`, generated by `make views`, `make
+eco-views` and `make GRADE=1g25 views` and copied by `make refresh-views`, `make
+refresh-eco-views` and `make GRADE=1g25 refresh-views`; each sign-off configuration
 holds its own to each rebuild. The GDS, netlists and SPEF are built, never
-committed. The integration notes say what release 1.1 changes for the chip.
+committed. The integration notes say what releases 1.1 and 1.2 change for the chip.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
 collisions and resets), the band filter, the floorplan, clocking and the skew
