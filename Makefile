@@ -545,5 +545,18 @@ signoff: final views eco-final eco-views eco-reference
 	$(MAKE) GRADE=1g25 own-checks || status=1; \
 	exit $$status
 
+# distinct DRC windows read by the sign-off runs named in DRC_RUNS (output
+# folders of runs with --only drc and different --seed on one layout)
+DRC_RUNS ?=
+.PHONY: drc-windows check-drc-windows-fault
+drc-windows:
+	@test -n "$(DRC_RUNS)" || { echo "name the run folders in DRC_RUNS"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)
+
+# the count must refuse a run with a window file missing and one without a verdict
+check-drc-windows-fault:
+	@test -n "$(DRC_RUNS)" || { echo "name a run folder in DRC_RUNS"; exit 1; }
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/drc_windows_faults.sh $(BUILD)/checks/cases/drc_windows $(firstword $(DRC_RUNS))
+
 clean:
 	rm -rf $(BUILD)
