@@ -1,5 +1,5 @@
-Release 1.2 signed off (release12, release12r, ci4)
-===================================================
+Release 1.2 signed off (release12, release12r, ci4, drcg3s3 to drcg3s15)
+========================================================================
 
 Release 1.2 is the 1.25 GHz grade of the block: release 1.1's sources laid out again
 at core_clk 800 ps and ctl_clk 1600 ps on release 1.0's outline, with release 1.0's
@@ -92,9 +92,37 @@ threads beside it: 8 steps passed, 0 failed, in 17.2 minutes (the function check
 of releases 1.0 and 1.1, the grade's bench, the flow through placement, the
 equivalence, the early sign-off and the floorplan check).
 
+DRC on more windows of the grade
+--------------------------------
+
+The sign-off runs the DRC deck on 52 of the die's 260 windows of 10 um, and
+``--seed`` draws another sample. On layout g3 as run release12 rebuilt it, runs
+drcg3s3 to drcg3s15 are ``signoff run signoff/alkes_ddc_1g25.toml --only drc --seed
+N -j 3`` for N = 3 to 15, each with its own output folder, five at a time. All 13
+pass, each in 26 to 30 minutes, with 18,298 to 20,995 markers in the 13 or 14 rules
+that stock blocks also break, which the sign-off does not judge. ``make drc-windows``
+(run drcwin1, at commit a60ffcf) counts the windows that these 13 runs and the two
+release runs read:
+
+.. code-block:: none
+
+   alkes_ddc_1g25: drc pass, 52 windows
+   alkes_ddc_1g25-release: drc pass, 52 windows
+   drcg3s3: drc pass, 52 windows
+   ...
+   drcg3s15: drc pass, 52 windows
+   windows read by passing runs: 188 of 260
+
+So the judged rules hold on 188 of the grade's 260 windows; the other 72 were not
+read by any run whose files are kept (run drcg3s2 of the earlier record passed too,
+but its window files were not kept, so its windows are not in the count). The
+samples do not seem to be drawn evenly over the die: 15 even draws of a fifth
+would be expected to reach about 248 windows. ``make check-drc-windows-fault``
+shows the count refusing a run with one window file removed and a report without a
+drc verdict.
+
 What this run did not do
 ------------------------
 
-It did not run the DRC deck on other window samples (runs drcg3s2 and drc10s2 did,
-on the grade and on release 1.0), and it did not rerun the timing plan of the
-grade (runs sta12 and sta1g25).
+It did not read the 72 windows that no sample drew, and it did not rerun the
+timing plan of the grade (runs sta12 and sta1g25).

@@ -56,3 +56,17 @@ ecorec,19b7201,final,+32.2,0,+9.7,0,0,6993.3,"whole sign-off of the ECO configur
 release12,db089d6,final,+33.4,0,+1.9,0,0,7229.1,"release 1.2 signed off: make signoff THREADS=8 from a clean checkout with an empty HOME, 5689 s; release 1.0 SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31), grade SIGNOFF PASS (31, figures as grec to the last digit); every own check passes on the three layouts; DEFs and netlists bit for bit those of flow8, eco1 and g3"
 release12r,db089d6,final,+33.4,0,+1.9,0,0,7229.1,"release 1.2: signoff run of the grade's configuration with --release in the same checkout: SIGNOFF PASS, 31 checks, 1309 s; mutants 27 of 30 and 18 of 20"
 ci4,db089d6,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME: 8 of 8 steps pass in 17.2 minutes, beside run release12"
+drcg3s3,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 3 -j 3: PASS in 1652 s; 19887 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s4,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 4 -j 3: PASS in 1677 s; 20152 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s5,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 5 -j 3: PASS in 1659 s; 20278 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s6,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 6 -j 3: PASS in 1576 s; 20612 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s7,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 7 -j 3: PASS in 1595 s; 18298 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s8,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 8 -j 3: PASS in 1620 s; 19834 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s9,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 9 -j 3: PASS in 1561 s; 19950 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s10,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 10 -j 3: PASS in 1570 s; 20374 markers lie in 14 rules that stock blocks break too (not judged)"
+drcg3s11,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 11 -j 3: PASS in 1756 s; 19261 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s12,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 12 -j 3: PASS in 1783 s; 20995 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s13,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 13 -j 3: PASS in 1716 s; 20522 markers lie in 13 rules that stock blocks break too (not judged)"
+drcg3s14,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 14 -j 3: PASS in 1708 s; 20266 markers lie in 14 rules that stock blocks break too (not judged)"
+drcg3s15,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 15 -j 3: PASS in 1810 s; 20330 markers lie in 13 rules that stock blocks break too (not judged)"
+drcwin1,a60ffcf,final,not run,not run,not run,not run,0,7229.1,"make drc-windows on the DRC samples of g3 (release12, release12r, drcg3s3 to drcg3s15): 188 of the 260 windows read by passing runs; make check-drc-windows-fault refuses a run with a window file removed and a report without a drc verdict"

@@ -192,7 +192,9 @@ copies of the two views with the stripes moved to 0.096 um, as every release doe
 for the register file's view; releases 1.0 and 1.1 are left as released, so that
 they still rebuild bit for bit.
 
-What the checks leave out: the DRC deck ran on 52 of the die's 260 windows, and the
+What the checks leave out: the DRC deck ran on 52 of the die's 260 windows (on the
+grade, 13 more samples and the release runs read 188 of the 260, all passing: runs
+drcg3s3 to drcg3s15 and drcwin1 in the run record release12), and the
 rules that stock blocks also break are not judged (20,240 markers in 14 such rules
 in full5, none of them M8.S.6 or M8.S.8). The flow and the sign-off read a copy of the
 kit's fakeregfile_128x64 LEF with its M4 supply stripes moved from 0.048 to 0.096 um,
