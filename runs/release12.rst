@@ -90,7 +90,8 @@ Run ci4 is ``.ci/run`` in a fresh clone at commit db089d6, with only PATH and an
 empty HOME in the environment, on the same machine while run release12 used eight
 threads beside it: 8 steps passed, 0 failed, in 17.2 minutes (the function checks
 of releases 1.0 and 1.1, the grade's bench, the flow through placement, the
-equivalence, the early sign-off and the floorplan check).
+equivalence, the early sign-off and the floorplan check). Run ci5 repeated it at commit
+d9571fe, alone on the machine: 8 of 8 steps in 17.3 minutes.
 
 DRC on more windows of the grade
 --------------------------------

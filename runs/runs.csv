@@ -70,3 +70,4 @@ drcg3s13,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layou
 drcg3s14,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 14 -j 3: PASS in 1708 s; 20266 markers lie in 14 rules that stock blocks break too (not judged)"
 drcg3s15,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 15 -j 3: PASS in 1810 s; 20330 markers lie in 13 rules that stock blocks break too (not judged)"
 drcwin1,a60ffcf,final,not run,not run,not run,not run,0,7229.1,"make drc-windows on the DRC samples of g3 (release12, release12r, drcg3s3 to drcg3s15): 188 of the 260 windows read by passing runs; make check-drc-windows-fault refuses a run with a window file removed and a report without a drc verdict"
+ci5,d9571fe,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME: 8 of 8 steps pass in 17.3 minutes, alone on the machine"
