@@ -118,7 +118,9 @@ return 0.
        copy of the tune now active; [3] OVERFLOW, sticky, write 1 to clear;
        [15:8] SWAP_COUNT, swaps of the tune, at a boundary or at once, modulo 256;
        [23:16] DROP_COUNT, words dropped at the FIFO write side, saturating at 255,
-       cleared with OVERFLOW (release 1.1; 0 in release 1.0)
+       cleared with OVERFLOW (release 1.1; 0 in release 1.0);
+       [4] CLIP, sticky, an output was saturated at requantization, write 1 to
+       clear (release 1.3; 0 in releases 1.0 to 1.2)
    * - 0x000C
      - DECIMATION
      - RW, E
@@ -143,7 +145,8 @@ return 0.
      - CONFIG
      - R
      - 
-     - [1:0] MAC_UNITS, the number of complex MAC units (2 or 3)
+     - [1:0] MAC_UNITS, the number of complex MAC units (2 or 3); [7:4] REVISION,
+       the metal revision, 1 in release 1.3 (release 1.3; 0 in releases 1.0 to 1.2)
    * - 0x0020
      - BAND_SEL
      - RW, S
@@ -268,6 +271,14 @@ otherwise transactions are served in the order in which they arrive.
      - the read returns the count before that edge; the next read shows them
    * - a drop while DROP_COUNT is 255 (release 1.1)
      - DROP_COUNT stays 255 and OVERFLOW stays set
+   * - a clip that reaches the ctl_clk edge at which a write of 1 to STATUS bit 4
+       takes effect (release 1.3)
+     - CLIP stays set
+   * - a clip that reaches the ctl_clk edge at which a STATUS read takes its data
+       (release 1.3)
+     - the read returns CLIP as it was before that edge; the next read shows the clip
+   * - a write to STATUS with one of bits 3 and 4 set (release 1.3)
+     - only that field clears; OVERFLOW and DROP_COUNT, or CLIP, are kept
    * - a table read in flight when ACTIVE_SET toggles
      - the read returns the copy that was the shadow when the read was accepted
    * - write to ID or CONFIG
@@ -296,8 +307,8 @@ its reset is reset once the clock runs again. Table contents survive every reset
      - Effect
    * - ctl_rst_n alone
      - The register file returns to its reset values, which clears ENABLE, RETUNE,
-       ACTIVE_SET, OVERFLOW, DROP_COUNT and the staging registers. Drops that reach
-       the register file while it is in reset are not counted. The data path stops, band_enable falls
+       ACTIVE_SET, OVERFLOW, DROP_COUNT, CLIP and the staging registers. Drops and
+       clips that reach the register file while it is in reset are not counted. The data path stops, band_enable falls
        and no more words are formed; words already in the FIFO still stream out.
        While in reset the register port accepts nothing (AWREADY, WREADY and ARREADY
        are 0) and presents no response.
@@ -305,17 +316,19 @@ its reset is reset once the clock runs again. Table contents survive every reset
      - The data path and the FIFO are cleared and band_enable is 0. A beat already
        presented on the stream stays until it is accepted; m_axis_tvalid then stays
        0 until a new word is formed. Table accesses end with SLVERR, and
-       STATUS.CORE_RESET is 1. The tune, ENABLE, ACTIVE_SET, OVERFLOW and
-       DROP_COUNT are kept, so with ENABLE at 1 the data path starts a new run on
-       the same tables after the reset. A word dropped at one of the last two
+       STATUS.CORE_RESET is 1. The tune, ENABLE, ACTIVE_SET, OVERFLOW,
+       DROP_COUNT and CLIP are kept, so with ENABLE at 1 the data path starts a new
+       run on the same tables after the reset. A word dropped at one of the last two
        core_clk edges before the core domain enters reset may go uncounted, and
-       then does not set OVERFLOW either.
+       then does not set OVERFLOW either. An output whose clip edge (see Clip) is
+       the fourth core_clk edge after core_rst_n falls may or may not set CLIP.
+       Earlier ones set it, and later ones are discarded and set nothing.
    * - acq_rst_n alone
      - m_axis_tvalid is 0 for the whole reset, and a presented beat is dropped. The
        FIFO is cleared. The data path runs on, and words formed while the FIFO is
        being cleared are dropped, set STATUS.OVERFLOW and are counted in
-       DROP_COUNT. The count is otherwise kept. Words lost with the FIFO's
-       contents are not drops and are not counted.
+       DROP_COUNT. The count is otherwise kept, and so is CLIP. Words lost with the
+       FIFO's contents are not drops and are not counted.
 
 The FIFO is cleared by a handshake between its two sides, so that neither pointer
 changes while the other side is using it. A reset of either side makes that side
@@ -414,6 +427,42 @@ directions, as are all paths between the two clocks.
 A write of 1 to STATUS bit 3 takes effect at the ctl_clk edge at which BVALID rises.
 The count is then set to the drops that reach that edge, 0, 1 or 2, so that no drop
 is lost and OVERFLOW and DROP_COUNT still agree.
+
+Clip
+~~~~
+
+From release 1.3, STATUS.CLIP tells software that SCALE is too high for the zoom
+window. Every output that the output stage forms while the data path runs sets it
+when its requantization saturates ``pr`` or ``pi``, that is when ``sat16`` changes
+the value (Alkes-DDC specification, section Crossover sum and requantization). An
+output counts whether or not its word is later written into the FIFO, so a word
+dropped at the write side and the first output of a word discarded at the end of a
+run also set CLIP. CLIP stays set until a write of 1 to STATUS bit 4 or a ctl reset
+clears it. Bits 3 and 4 of a STATUS write act independently.
+
+The output stage flags an output at its clip edge, the core_clk edge 2R + 31 cycles
+after the pin edge of the output's last input word. For the second output of a word
+this is the edge at which the word reaches the FIFO, one edge before it is written.
+As for the drop flags, a pair of core_clk flag registers holds each clip for the two
+cycles after its clip edge, and CLIP is a register of the ctl_clk domain in the
+register file. It is therefore set at the first ctl_clk edge after the clip edge,
+one or two core_clk cycles later. A read returns CLIP as it stood before the
+ctl_clk edge at which RVALID rises, so a read whose RVALID rises 3 or more core_clk
+cycles after the clip edge shows the clip, and one whose RVALID rises 2 or fewer
+cycles after it does not.
+
+A write of 1 to STATUS bit 4 takes effect at the ctl_clk edge at which BVALID rises.
+A clip whose clip edge is 1 or 2 core_clk cycles before that edge reaches it, and
+CLIP then stays set. Clips with earlier clip edges are cleared.
+
+A run ends at the ctl_clk edge at which CONTROL.ENABLE changes to 0, the edge that
+raises ``s_axil_bvalid`` for the write. Outputs whose clip edge is at most 5 core_clk
+cycles after that edge are still formed and set CLIP. The outputs behind them are
+discarded before requantization and set nothing, so CLIP can be cleared while ENABLE
+is 0 without a new clip.
+
+CONFIG.REVISION gives the metal revision of the block, 1 in release 1.3. CLIP and
+REVISION read 0 in releases 1.0 to 1.2.
 
 Scan mode
 ---------

@@ -213,6 +213,11 @@ The two channels are added and scaled:
    pr = sat16(rshift(zr * SCALE, 16))          SCALE unsigned, 16 bits
    pi = sat16(rshift(zi * SCALE, 16))          zi = yi_0[n] + yi_1[n]
 
+An output clips when ``sat16`` changes the value of ``pr`` or ``pi``, that is when
+``rshift(zr * SCALE, 16)`` or ``rshift(zi * SCALE, 16)`` lies outside -32768 to
+32767. From release 1.3 every clipping output sets STATUS.CLIP (Alkes-DDC interface,
+section Clip).
+
 Two outputs make one stream word: bits 15:0 hold ``pr[2k]``, 31:16 ``pi[2k]``,
 47:32 ``pr[2k+1]`` and 63:48 ``pi[2k+1]``. One output leaves every ``2R`` core
 cycles, so at R = 8 (a decimation of 64 and a span of 75 MHz) there is one output

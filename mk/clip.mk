@@ -1,0 +1,19 @@
+# STATUS.CLIP at the output stage and the register file, with both flags at one
+# ctl_clk edge, clips meeting a clear or a ctl reset, and the rounding edges,
+# which the top-level testbench cannot aim at
+CLIP_SOURCES ?= $(METAL_TREE)
+CLIP_CASES := $(METAL_BUILD)/checks/cases
+
+.PHONY: check-clip check-clip-fault
+check-clip: $(if $(filter $(METAL_TREE),$(CLIP_SOURCES)),metal-tree)
+	CLIP_WORK=$(METAL_BUILD)/checks/clip scripts/clip.sh $(CLIP_SOURCES)
+
+# the bench must refuse a clear that wins over a new clip, and a clip held for
+# one core_clk cycle only
+check-clip-fault: metal-tree
+	tests/cases/clip_clear_wins.sh $(METAL_TREE) $(CLIP_CASES)/clip_clear_wins
+	! CLIP_WORK=$(CLIP_CASES)/clip scripts/clip.sh $(CLIP_CASES)/clip_clear_wins
+	grep -q "^CLIP FAIL: CLIP reads 0, expected 1" $(CLIP_CASES)/clip/simulation.log
+	tests/cases/clip_one_flag.sh $(METAL_TREE) $(CLIP_CASES)/clip_one_flag
+	! CLIP_WORK=$(CLIP_CASES)/clip scripts/clip.sh $(CLIP_CASES)/clip_one_flag
+	grep -q "^CLIP FAIL: CLIP reads 0, expected 1" $(CLIP_CASES)/clip/simulation.log
