@@ -558,5 +558,52 @@ check-drc-windows-fault:
 	@test -n "$(DRC_RUNS)" || { echo "name a run folder in DRC_RUNS"; exit 1; }
 	PYTHON_EXE=$(PYTHON_EXE) tests/cases/drc_windows_faults.sh $(BUILD)/checks/cases/drc_windows $(firstword $(DRC_RUNS))
 
+# Release 1.3 adds STATUS[4] CLIP and CONFIG[7:4] REVISION to the grade's
+# routed database as a metal-only change. Its patches apply on top of release
+# 1.1's, in the order model, RTL, bench, in a tree of their own. Its steps read
+# the grade's build, so each runs under GRADE=1g25.
+METAL_BUILD := build/metal
+METAL_TREE := $(METAL_BUILD)/tree
+METAL_PATCHES := eco/release-1.3/model.patch eco/release-1.3/rtl.patch eco/release-1.3/bench.patch
+METAL_GRADE := 1g25
+
+.PHONY: metal-tree
+metal-tree: $(METAL_TREE)/applied
+
+$(METAL_BUILD)/tree.sum: FORCE | $(ECO_TREE)/applied
+	$(call content_sum,$(ECO_BUILD)/tree.sum $(METAL_PATCHES),$(METAL_PATCHES))
+
+$(METAL_TREE)/applied: $(METAL_BUILD)/tree.sum
+	rm -rf $(METAL_TREE)
+	mkdir -p $(METAL_TREE)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/models $(METAL_TREE)/
+	for patch in $(METAL_PATCHES); do \
+	  patch -d $(METAL_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cp $< $@
+
+METAL_SYNTH_FILES := $(addprefix $(METAL_TREE)/,$(filter-out models/%,$(DESIGN_FILES)))
+
+ifeq ($(GRADE),$(METAL_GRADE))
+# synthesis of the patched sources at the grade's constraints
+.PHONY: metal-synth
+metal-synth: $(METAL_BUILD)/1_synth.v
+
+$(METAL_BUILD)/1_synth.sum: FORCE | $(METAL_TREE)/applied
+	$(call content_sum,$(METAL_SYNTH_FILES) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS),$(METAL_SYNTH_FILES))
+
+$(METAL_BUILD)/1_synth.v: SYNTH_FILES := $(METAL_SYNTH_FILES)
+$(METAL_BUILD)/1_synth.v: $(METAL_BUILD)/1_synth.sum
+	@mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/synth
+	$(call synthesize,$(METAL_BUILD)/synth) > $(METAL_BUILD)/logs/1_synth.log 2>&1
+	cp $(METAL_BUILD)/synth/1_synth.v $@
+else
+metal-synth:
+	$(MAKE) GRADE=$(METAL_GRADE) $@
+endif
+
+# rules of release 1.3's steps and checks
+include $(sort $(wildcard mk/*.mk))
+
 clean:
 	rm -rf $(BUILD)
