@@ -1,0 +1,30 @@
+# The metal-only change of release 1.3 on the grade's routed database: the
+# edit list on spare cells, routed with every standing wire held, then fill
+# as it was, the GDS and the views, all in build/metal.
+METAL_EDITS := eco/release-1.3/edits.tcl
+
+ifeq ($(GRADE),$(METAL_GRADE))
+.PHONY: metal-final
+metal-final: $(METAL_BUILD)/6_final.gds
+
+$(METAL_BUILD)/6_final.sum: FORCE | $(BUILD)/6_final.odb
+	$(call content_sum,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(METAL_EDITS) $(FLOW_COMMON) flow/metal_eco.tcl)
+
+$(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/6_final.sum
+	@mkdir -p $(METAL_BUILD)/logs
+	METAL_BUILD=$(METAL_BUILD) METAL_EDITS=$(METAL_EDITS) \
+	  $(call lay_out,flow/metal_eco.tcl) > $(METAL_BUILD)/logs/6_final.log 2>&1
+
+$(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(METAL_BUILD)/6_final.def $@ $(PLATFORM)/KLayout/asap7.lyt \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_SRAM_LEFS) $(KIT_COPIES)" \
+	  "$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" > $(METAL_BUILD)/logs/6_final_gds.log 2>&1
+
+# sessions on the ECO's layout read the grade's copies of the SRAM views
+$(METAL_BUILD)/kit/%.lef: $(BUILD)/kit/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+else
+metal-final:
+	$(MAKE) GRADE=$(METAL_GRADE) $@
+endif
