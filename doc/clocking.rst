@@ -858,3 +858,119 @@ bound. On the write side it trails by at least 4 core_clk cycles (3,200 ps), mor
 than 2,050 ps, and on the read side by at least 2 acq_clk cycles (2,500 ps), more
 than 1,600 ps. Both hold at the grade's ratio of 1250 to 800 ps, as they do at
 release 1.0's.
+
+Hold in shift at FF
+~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold to a 10 ps margin, and its own final timing of layout g3 reads
++10.0 ps in shift at FF. The sign-off reads +1.9 ps on the same layout. Both figures
+belong to the same path, from ``scan_in[1]`` to the scan input of
+``u_band_filter.even_sample[48]``, the head of a scan chain. Run holdshift1 is the
+sign-off's timing on g3 (``--only timing``). Run holdshift2 times g3 in a layout session
+as the finish step does: the flow's four scenes, the constraints read before the wires,
+and the flow's extraction of the routed layout. The two runs were then made to differ
+in one term at a time. Run holdshift3 repeats holdshift2 on the sign-off's parasitics,
+and run holdshift5 then loads the fast corner and the shift mode alone and reads the
+parasitics before the constraints, as the sign-off does. Slack is in ps. The last three
+columns add up to the difference between the two runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 9 12 12 12
+
+   * - Start
+     - End
+     - Flow (holdshift2)
+     - Sign-off (holdshift1)
+     - Extraction (holdshift3)
+     - Port reference (holdshift5)
+     - Timer
+   * - ``scan_in[1]``
+     - ``u_band_filter.even_sample[48]`` (SI)
+     - 10.0
+     - 1.9
+     - -4.5
+     - -3.4
+     - -0.3
+   * - ``scan_in[2]``
+     - ``u_input_capture.cap_data[1]`` (SI)
+     - 11.8
+     - 5.8
+     - -2.3
+     - -3.4
+     - -0.3
+   * - ``scan_in[3]``
+     - ``u_band_filter.g_unit[1].u_mac.acc_im[35]`` (SI)
+     - 14.1
+     - 8.9
+     - -1.6
+     - -3.4
+     - -0.3
+   * - ``scan_in[6]``
+     - ``u_input_capture.cap_data[99]`` (SI)
+     - 16.0
+     - 10.0
+     - -2.4
+     - -3.4
+     - -0.3
+   * - ``band_data[120]``
+     - ``u_input_capture.cap_data[120]`` (D)
+     - 13.8
+     - 10.2
+     - +0.1
+     - -3.4
+     - -0.3
+   * - ``u_cic_1.delay2_q[46]``
+     - ``u_cic_1.comb2_q[36]`` (SI)
+     - 11.1
+     - 10.4
+     - -0.7
+     - 0.0
+     - 0.0
+   * - ``u_core_control.band_enable[0]``
+     - ``u_mixer.sine_low[3][5]`` (SI)
+     - 11.2
+     - 10.6
+     - -0.6
+     - 0.0
+     - 0.0
+
+Two terms of similar size make the gap, and both fall on the paths from the ports. The
+hold uncertainty (8 ps), the derates (0.95 and 1.05 early and late), the library corner
+and the hold time of the capture flop (9.3 ps on the worst path) are the same in both
+timings. Neither includes crosstalk. The clock reaches both ends of the worst path
+through the core mux on its scan_clk input in both, by the same cells, and its arrival
+differs only by the wires. The routed wires did not eat the margin either, because the
+flow's own timing after the detailed route still reads 10.0 ps.
+
+The first term is the reference of the port delays. The shift constraints hold the data
+inputs 0 ps after the mean arrival of scan_clk, and that mean is taken as the arrival
+of the register clocked closest to it. The route and finish steps read the constraints
+before any wire parasitics are loaded, so the flow chooses
+``u_comb4_0.partial_q[0][3]``, which lies 0.1 ps from the mean at FF without wires but
+3.4 ps after it with the extracted wires of either extraction (run holdshift6). The
+sign-off reads the parasitics first and chooses ``u_cic_0.integrator1_q[34]``, which lies
+at the mean. The inputs in shift therefore change 3.4 ps later in the flow's timing than
+at sign-off, and every path from a port gains that much hold in the flow. Paths between
+registers do not depend on the reference. Run holdshift4 reads the flow's own
+parasitics before the constraints, as the sign-off does, and the worst path falls from
+10.0 to 6.8 ps there.
+
+The second term is the extraction. Both extract with the kit's one set of rules, but
+the flow uses the layout tool's own extraction and the sign-off uses OpenROAD's, with
+its own via resistance. On g3 the flow's extraction reads 57.9 pF of wire capacitance
+against 53.3 pF at sign-off (8.6% more, and 16% more on the median net), with the
+resistance within 2%. On the worst path the data are 3.3 ps slower in the flow, mostly
+on the net of about 90 um from the input buffer of ``scan_in[1]`` at the south edge to
+the hold buffer beside the flop (8.1 fF against 6.8 fF). The capture clock, on the
+gated branch of ``u_band_filter.u_even_gate``, arrives 2.3 ps earlier in the flow's
+timing. The reference register also arrives 1.1 ps earlier, which takes back part of
+this, and the flow keeps 4.5 ps more hold in all. The term is largest on the long nets from the ``scan_in`` ports to the chain
+heads, about 0.7 ps between registers and none on the band inputs, whose buffers sit
+at the west edge beside their capture registers.
+
+The two timers agree within 0.3 ps given the same parasitics and the same order of
+reading (runs holdshift5 and holdshift1). The gap is therefore not a fault of either
+timing. The flow reads the layout more favourably for hold than the sign-off does in
+two ways, and on g3 the two together cost the paths from the ports in shift up to
+8.1 ps of the flow's 10 ps margin.
