@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/queries.tcl
 source constraints/scan_chains.tcl
+source scripts/scan_trace.tcl
 
 read_lef $tech_lef
 foreach {flavour tag} $vt_tags {
@@ -244,98 +245,25 @@ if {[llength $plain_flops]} {
   fail "[llength $plain_flops] plain flops were not swapped, first [lindex $plain_flops 0]"
 }
 
-# instances whose pin is on the net, also behind repair buffers and inverters
-proc loads_on {net pin} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
-        }
-      } elseif {[[$iterm getMTerm] getName] eq $pin} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-# the port that a net reaches through buffers
-proc port_ahead {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      return [[lindex $bterms 0] getName]
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
 set lengths {}
+set chained {}
+set stitched_spares {}
 for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
   set clock [lindex $scan_chain_clocks $index]
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set chain {}
-  set problem ""
-  while {$net ne "NULL"} {
-    set next [loads_on $net SI]
-    if {[llength $next] > 1} {
-      set problem "branches at [$net getName]"
-      break
+  lassign [trace_chain $index] chain problem out
+  foreach flop $chain {
+    if {[dict exists $scan_flops $flop]} {
+      dict set scan_flops $flop 1
     }
-    if {![llength $next]} break
-    set flop [lindex $next 0]
-    if {[dict get $scan_flops $flop]} {
-      set problem "meets [$flop getName] twice"
-      break
-    }
-    dict set scan_flops $flop 1
-    lappend chain $flop
-    set net [[$flop findITerm QN] getNet]
   }
-  if {$problem eq "" && ![llength $chain]} {
-    set problem "is empty"
-  }
-  if {$problem eq ""} {
-    set gates [loads_on $net A]
-    set out ""
-    foreach gate $gates {
-      set output [$gate findITerm Y]
-      if {$output eq "NULL"} continue
-      set y [$output getNet]
-      if {$y ne "NULL" && [port_ahead $y] eq "scan_out\[$index\]"} {
-        set out $gate
-      }
-    }
-    if {$out eq ""} {
-      set problem "does not reach scan_out\[$index\]"
-    } elseif {[source_port [[$out findITerm B] getNet]] ne "scan_mode"} {
-      set problem "reaches scan_out\[$index\] without the scan_mode gate"
-    }
+  if {$problem eq "" && [source_port [[$out findITerm B] getNet]] ne "scan_mode"} {
+    set problem "reaches scan_out\[$index\] without the scan_mode gate"
   }
   if {$problem eq ""} {
     foreach flop $chain {
       set domain [clock_port_of $flop]
       if {$domain ne $clock} {
-        set problem "holds [$flop getName] of $domain"
+        set problem "holds [$flop getName] of [expr {$domain eq "" ? "no clock" : $domain}]"
         break
       }
     }
@@ -359,13 +287,39 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
   if {$problem ne ""} {
     fail "scan chain $index $problem"
   } else {
-    dict lappend lengths $clock [llength $chain]
+    set spares [lmap flop $chain {
+      if {[dict exists $scan_flops $flop]} continue
+      set flop
+    }]
+    dict lappend lengths $clock [expr {[llength $chain] - [llength $spares]}]
+    foreach flop $spares {
+      lappend stitched_spares "[$flop getName] on chain $index"
+    }
   }
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$unchained} {
   fail "$unchained scan flops are on no chain"
 }
+
+# spare flops that an ECO wired must sit on a chain
+set idle_spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match DFFHQN* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm QN] getNet]
+  set used [expr {![on_tie [[$inst findITerm D] getNet]] || ![on_tie [[$inst findITerm CLK] getNet]]
+    || ($output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1)}]
+  if {!$used} {
+    incr idle_spares
+  } elseif {![dict exists $chained $inst]} {
+    fail "spare flop [$inst getName] is wired but on no scan chain"
+  }
+}
+if {[llength $stitched_spares]} {
+  pass "[llength $stitched_spares] spare flops stitched ([join $stitched_spares {, }]), $idle_spares idle"
+}
+
+# balance of the chains as stitched, spare flops added later counted apart
 dict for {clock counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   if {$spread > 2} {

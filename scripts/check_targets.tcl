@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/queries.tcl
+source scripts/scan_trace.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)]} {
@@ -232,11 +233,26 @@ proc functional_clock {iterm} {
 # early and late arrivals, which is the arrival without derates.
 proc clock_sinks {} {
   global macro_clock_pins
+  # A spare flop stands off the tree while its clock pin is tied. Once an
+  # ECO puts it on a clock net it counts as a register, and a spare flop
+  # wired to data with its clock still tied can never load.
+  set idle_spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![on_tie $clock_net]} continue
+    dict set idle_spares [$inst getName] 1
+    set data [[$inst findITerm D] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {![on_tie $data] || ($output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1)} {
+      report_problem "spare flop [$inst getName] is wired to data but its clock pin is on the tie net\
+[expr {$clock_net eq "NULL" ? "(open)" : [$clock_net getName]}]"
+    }
+  }
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    # spare flops have their clock pins tied and stand off the tree
-    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+    if {![[$inst getMaster] isBlock] && ![dict exists $idle_spares [$inst getName]]} {
       lappend pins $pin
     }
   }
@@ -261,6 +277,7 @@ proc clock_sinks {} {
       instance [get_full_name $inst] \
       pin $port \
       macro [[$db_inst getMaster] isBlock] \
+      spare [string match spare_* [$db_inst getName]] \
       clocks [lmap clock [get_property $pin clocks] {get_name $clock}] \
       iterm [$db_inst findITerm $port] \
       early $early late $late]
@@ -323,6 +340,21 @@ proc report_skew {name sinks} {
   }
   set value [spread [lmap sink $sinks {dict get $sink middle}]]
   report_figure "skew $name" $value ps "<= $skew_limit" [expr {$value <= $skew_limit}]
+}
+
+# a spare flop that an ECO put on a clock, against the bounds of its group
+proc report_spare {sink group members insertion_limit {offset ""} {intent ""}} {
+  global skew_limit offset_limit
+  set name "spare flop [dict get $sink instance]"
+  set late [dict get $sink late]
+  report_figure "$name insertion" $late ps "<= $insertion_limit" [expr {$late <= $insertion_limit}] "group $group"
+  set middle [dict get $sink middle]
+  set distance [tcl::mathfunc::max {*}[lmap member $members {expr {abs([dict get $member middle] - $middle)}}]]
+  report_figure "$name skew" $distance ps "<= $skew_limit" [expr {$distance <= $skew_limit}] "group $group"
+  if {$offset ne ""} {
+    report_figure "$name offset" $offset ps "intent $intent, |x| <= $offset_limit" [expr {abs($offset) <= $offset_limit}] \
+      "group $group"
+  }
 }
 
 # starting utilization: cells, taps and macros over the core, on the floorplan
@@ -396,7 +428,11 @@ require_file $final_spef
 require_file [dict get $mode_sdc $part]
 read_layouts
 read_corner $corner
-read_db $final_db
+if {[file extension $final_db] eq ".def"} {
+  read_def $final_db
+} else {
+  read_db $final_db
+}
 read_spef -corner $corner $final_spef
 set ::clock_tree_built 1
 read_sdc [dict get $mode_sdc $part]
@@ -426,10 +462,16 @@ if {$part eq "shift"} {
     }
     set members [dict get $branches $branch]
     report_insertion "scan_clk, $branch branch" $members [dict get $insertion_limits scan_clk]
-    report_skew "scan_clk, $branch registers" [lmap sink $members {
+    set registers [lmap sink $members {
       if {[dict get $sink macro]} continue
       set sink
     }]
+    report_skew "scan_clk, $branch registers" $registers
+    foreach sink $registers {
+      if {[dict get $sink spare]} {
+        report_spare $sink "scan_clk, $branch registers" $registers [dict get $insertion_limits scan_clk]
+      }
+    }
   }
   finish
 }
@@ -468,6 +510,7 @@ foreach clock [dict keys $offset_reference] {
 }
 
 set scheduled {}
+set spare_sinks {}
 foreach row $rows {
   foreach key {Group Clock Members {Intended offset (ps)}} {
     if {![dict exists $row $key]} {
@@ -528,6 +571,12 @@ foreach row $rows {
     }
   }
 
+  foreach sink $members {
+    if {[dict get $sink spare]} {
+      lappend spare_sinks [list $sink $group $members $clock $intent]
+    }
+  }
+
   # the reference groups read 0 by definition
   set reference [dict get $offset_reference $clock]
   if {![dict exists $register_means $reference]} {
@@ -544,6 +593,13 @@ foreach row $rows {
   } else {
     report_figure $name $offset ps "|x| <= $offset_limit" $within
   }
+}
+
+foreach entry $spare_sinks {
+  lassign $entry sink group members clock intent
+  if {![dict exists $register_means [dict get $offset_reference $clock]]} continue
+  set offset [expr {[dict get $sink middle] - [dict get $register_means [dict get $offset_reference $clock]]}]
+  report_spare $sink $group $members [dict get $insertion_limits $clock] $offset $intent
 }
 
 # every clock pin belongs to some group of the schedule

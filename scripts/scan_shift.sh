@@ -26,7 +26,10 @@ stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 rm -rf "$work"
 mkdir -p "$work"
 
-# chain lengths as the scan stitching reported them
+# chain lengths as the scan stitching or the chain report of a layout gave them
+if grep -q '^FAIL' "$chain_report"; then
+  fail "the chain report $chain_report has failed chains: $(grep '^FAIL' "$chain_report" | head -n 1)"
+fi
 sed -nE 's/^scan: chain ([0-9]+) on [a-z_]+, ([0-9]+) flops$/\1 \2/p' "$chain_report" > "$work/lengths"
 indexes=$(cut -d' ' -f1 "$work/lengths" | sort -n | tr '\n' ' ')
 [ "$indexes" = "0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 " ] \
