@@ -519,6 +519,15 @@ of the 48,456 other cells, with every core point within 22.3 um of a spare of ea
 kind. Runs spares0 and spares1 placed release 1.0's netlist with the grade's
 constraints, to measure the spares' cost before the grade's own synthesis existed.
 
+A spare counts as used when one of its inputs is on a net other than its cluster's
+tie nets, or its output drives a load. The reach and share rules hold for the base
+layout, where no spare is used, and on a layout with used spares the check lists each
+used spare and reports the reach that remains over the unused ones for each kind
+without failing on it. Such a layout still fails on an unused spare off its tie nets
+or at the wrong value, and on an input of a used spare that is on no net or on a net
+that nothing drives. Release 1.3 uses 28 spares, which leaves a reach of 31.0 um for
+the buffer, 21.2 um for the AOI gate and 27.9 to 28.5 um for the other kinds.
+
 Routing layers
 --------------
 

@@ -23,6 +23,18 @@ proc um {value} {
   ord::dbu_to_microns $value
 }
 
+proc net_is_driven {net} {
+  if {[driver_of $net] ne "NULL"} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # rule from the settings
 foreach name {spare_cells spare_tie_cells spare_high_inputs spare_reach spare_share} {
   if {![info exists $name]} {
@@ -100,6 +112,7 @@ set ties {}
 set clusters {}
 set cluster_counts {}
 set cluster_ties {}
+set tie_nets {}
 set logic_cells 0
 set spare_area 0.0
 set zones {}
@@ -127,6 +140,11 @@ foreach inst [$block getInsts] {
     lappend ties $inst
     dict set clusters $cluster 1
     dict set cluster_ties "$cluster $value" 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        dict set tie_nets $cluster [[$iterm getNet] getName] $value
+      }
+    }
   } elseif {[regexp {^spare_(\d+_\d+)_([a-z]+)\d+$} $name -> cluster kind]} {
     if {![dict exists $multiplicity $kind]} {
       fail "$name is of no spare kind in the settings"
@@ -177,33 +195,91 @@ dict for {kind each} $multiplicity {
     pass "spare $kind: $count [join [lsort -unique [dict get $kind_masters $kind]] { }], $each in each of [dict size $clusters] clusters"
   }
 }
-set share [expr {100.0 * [llength $spares] / max($logic_cells, 1)}]
-lassign $spare_share low high
-if {$share < $low || $share > $high} {
-  fail "[llength $spares] spare cells are [format %.2f $share]% of the $logic_cells other cells, outside $low to $high%"
+
+# used and unused spares
+# A spare is used when an input sits on a net other than its cluster's tie
+# nets, or its output drives a load. An input on no net leaves it unused, so
+# that an unused spare with an open input still fails below.
+set unused {}
+set used {}
+set used_counts {}
+set open_used {}
+set undriven_used {}
+foreach entry $spares {
+  lassign $entry inst kind cluster
+  set own_ties [expr {[dict exists $tie_nets $cluster] ? [dict get $tie_nets $cluster] : {}}]
+  set wired 0
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    lappend pins "[[$iterm getMTerm] getName] $net_name"
+    if {$net eq "NULL"} continue
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set wired 1
+      }
+    } elseif {![dict exists $own_ties $net_name]} {
+      set wired 1
+    }
+  }
+  if {!$wired} {
+    lappend unused $entry
+    continue
+  }
+  lappend used $entry
+  dict incr used_counts $kind
+  puts "     used [$inst getName] ($kind): [join $pins {, }]"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] eq "OUTPUT"} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend open_used $pin
+    } elseif {![net_is_driven $net]} {
+      lappend undriven_used "$pin ([$net getName])"
+    }
+  }
+}
+set eco [expr {[llength $used] > 0}]
+if {$eco} {
+  set by_kind [join [lmap kind [lsort [dict keys $used_counts]] {concat $kind [dict get $used_counts $kind]}] {, }]
+  puts "     [llength $used] of [llength $spares] spares used ($by_kind), [llength $unused] unused"
+  puts "     with spares used, the reach and share below are what remains over the unused spares for a later change"
+  puts "     they are held to the grade's rule on the base layout only, so here they are reported and do not fail"
+  puts "     this layout fails only on the cluster and placement checks, a badly tied unused spare, or an input of a used\
+ spare on no net or on a net that nothing drives"
 } else {
+  puts "     no spare used, so the grade's reach and share rules apply"
+}
+
+# share of the other cells
+set share [expr {100.0 * [llength $unused] / max($logic_cells, 1)}]
+lassign $spare_share low high
+if {!$eco && ($share < $low || $share > $high)} {
+  fail "[llength $spares] spare cells are [format %.2f $share]% of the $logic_cells other cells, outside $low to $high%"
+} elseif {!$eco} {
   pass "[llength $spares] spare cells and [llength $ties] tie cells, [format %.2f $share]% of the $logic_cells other cells"
+} elseif {$share < $low || $share > $high} {
+  puts "note [llength $unused] unused spare cells remain, [format %.2f $share]% of the $logic_cells other cells,\
+ outside the rule of $low to $high%"
+} else {
+  pass "[llength $unused] unused spare cells remain, [format %.2f $share]% of the $logic_cells other cells (rule $low to $high%)"
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts "     spare area [format %.1f $spare_area] um2 ([format %.2f [expr {100.0 * $spare_area / $core_area}]]% of the core), outside the utilization figure"
 
-# inputs on the tie cell of their cluster, at their resting value
+# unused spares: inputs on the tie cell of their cluster, at their resting value
 set loose {}
 set wrong_value {}
-set loaded {}
-foreach entry $spares {
+foreach entry $unused {
   lassign $entry inst kind cluster
   set master [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] eq "OUTPUT"} continue
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend loaded $pin
-      }
-      continue
-    }
     set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
     if {$driver eq "NULL" || ![string match spare_${cluster}_tie_* [[$driver getInst] getName]]} {
       lappend loose $pin
@@ -218,16 +294,24 @@ foreach entry $spares {
 }
 if {[llength $loose]} {
   fail "[llength $loose] spare inputs not tied to their cluster's tie cell, first [lrange $loose 0 2]"
+} elseif {$eco} {
+  pass "every input of the [llength $unused] unused spares on its cluster's tie cell"
 } else {
   pass "every spare input on its cluster's tie cell"
 }
 if {[llength $wrong_value]} {
-  fail "[llength $wrong_value] spare inputs tied to the wrong value, first [lrange $wrong_value 0 2]"
+  fail "[llength $wrong_value] spare inputs tied to the wrong value, first [join [lrange $wrong_value 0 2] {, }]"
 }
-if {[llength $loaded]} {
-  fail "[llength $loaded] spare outputs drive a load, first [lrange $loaded 0 2]"
-} else {
-  pass "spare outputs unloaded"
+
+# used spares: every input on a driven net, a tie net or a signal
+if {[llength $open_used]} {
+  fail "[llength $open_used] used spare inputs on no net, first [lrange $open_used 0 2]"
+}
+if {[llength $undriven_used]} {
+  fail "[llength $undriven_used] used spare inputs on a net that nothing drives, first [join [lrange $undriven_used 0 2] {, }]"
+}
+if {$eco && ![llength $open_used] && ![llength $undriven_used]} {
+  pass "every input of the [llength $used] used spares on a driven net"
 }
 
 # placed on the rows, clear of other cells and of the macro halos
@@ -288,7 +372,7 @@ if {[llength $illegal]} {
 # every point of the core outside the macros has each kind within reach
 set step 1.0
 set places {}
-foreach entry $spares {
+foreach entry $unused {
   lassign $entry inst kind
   set box [$inst getBBox]
   dict lappend places $kind [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -327,12 +411,19 @@ foreach y [sample_axis [um [$core yMin]] [um [$core yMax]] $step] {
     }
   }
 }
-dict for {kind points} $places {
+set sample_count [expr {[llength $samples] / 2}]
+foreach kind [lsort [dict keys $multiplicity]] {
+  if {![dict exists $places $kind]} {
+    if {$eco} {
+      puts "note no unused spare $kind remains, so a later change has none within reach"
+    }
+    continue
+  }
   set worst 0.0
   set far 0
   set where {}
   foreach {x y} $samples {
-    set distance [nearest $points $x $y]
+    set distance [nearest [dict get $places $kind] $x $y]
     if {$distance > $spare_reach} {
       incr far
     }
@@ -342,8 +433,15 @@ dict for {kind points} $places {
     }
   }
   set location [format "(%.1f, %.1f)" {*}$where]
-  if {$far} {
-    fail "$far of [expr {[llength $samples] / 2}] core points farther than $spare_reach um from a spare $kind, worst [format %.1f $worst] um at $location"
+  set remaining [expr {[llength [dict get $places $kind]] / 2}]
+  if {$far && !$eco} {
+    fail "$far of $sample_count core points farther than $spare_reach um from a spare $kind, worst [format %.1f $worst] um at $location"
+  } elseif {$far} {
+    puts "note spare $kind: remaining reach [format %.1f $worst] um over the $remaining unused, beyond the rule of\
+ $spare_reach um at $far of $sample_count core points, worst at $location"
+  } elseif {$eco} {
+    pass "spare $kind: remaining reach [format %.1f $worst] um over the $remaining unused, within the rule of\
+ $spare_reach um, worst at $location"
   } else {
     pass "spare $kind within [format %.1f $worst] um of every core point (reach $spare_reach um, worst at $location)"
   }

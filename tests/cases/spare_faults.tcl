@@ -23,6 +23,30 @@ proc clusters_in {x0 y0 x1 y1} {
   dict keys $found
 }
 
+proc compare_names {first second} {
+  string compare [$first getName] [$second getName]
+}
+
+# the first input, by cell name, of a spare that sits on a net other than
+# its cluster's tie nets
+proc used_spare_input {} {
+  foreach inst [lsort -command compare_names [[ord::get_db_block] getInsts]] {
+    if {![regexp {^spare_(\d+_\d+)_[a-z]+\d+$} [$inst getName] -> cluster]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+      if {![regexp "^spare_${cluster}_(high|low)\$" [$net getName]]} {
+        return $iterm
+      }
+    }
+  }
+  error "spare_faults: no spare in $::env(CHECK_DEF) has an input on a signal"
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 switch $::env(CHECK_FAULT) {
   region {
     # every spare cluster within a pitch of a point at mid height in the west
@@ -55,6 +79,21 @@ switch $::env(CHECK_FAULT) {
         break
       }
     }
+  }
+  used {
+    # one input of a spare that an ECO wired to a signal, left on no net
+    set victim [used_spare_input]
+    set net [[$victim getNet] getName]
+    $victim disconnect
+    puts "spare_faults: [pin_name $victim] taken off $net and left open"
+  }
+  undriven {
+    # the same input moved to a net of its own, which nothing drives
+    set victim [used_spare_input]
+    set net [odb::dbNet_create $block spare_fault_undriven]
+    $victim disconnect
+    $victim connect $net
+    puts "spare_faults: [pin_name $victim] moved to the undriven net [$net getName]"
   }
   default {
     error "spare_faults: no fault named $::env(CHECK_FAULT)"
