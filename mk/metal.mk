@@ -28,3 +28,34 @@ else
 metal-final:
 	$(MAKE) GRADE=$(METAL_GRADE) $@
 endif
+
+# hand-off views of release 1.3, and their committed copies
+METAL_KIT := $(addprefix $(METAL_BUILD)/kit/,$(addsuffix .lef,fakeregfile_128x64 $(GRADE_KIT_COPIES)))
+ifeq ($(GRADE),$(METAL_GRADE))
+$(METAL_BUILD)/6_final.odb: | $(METAL_KIT)
+$(eval $(call view_rules,$(METAL_BUILD)))
+$(call view_files,$(METAL_BUILD)): | $(METAL_KIT)
+
+.PHONY: metal-views metal-refresh-views
+metal-views: $(call view_files,$(METAL_BUILD))
+
+metal-refresh-views: metal-views
+	@mkdir -p views/release-1.3
+	cp $(addprefix $(METAL_BUILD)/views/,$(COMMITTED_VIEWS)) views/release-1.3/
+else
+metal-views metal-refresh-views:
+	$(MAKE) GRADE=$(METAL_GRADE) $@
+endif
+
+# the project's own checks on the layout of release 1.3: the grade's, with
+# the kit views, the chain report of the ECO and the clip bench
+METAL_CHECKS := CHECK_BUILD=$(METAL_BUILD) CHECK_LAYOUT=$(METAL_BUILD)/6_final.odb CHECK_KIT="$(METAL_KIT)" \
+  CHECK_PLACED=$(METAL_BUILD)/6_final.def CHECK_CHAIN_LOG=$(METAL_BUILD)/logs/chains.rpt CHECK_SOURCES=$(METAL_TREE) \
+  CHECK_DESIGN=eco/release-1.3/design.json CHECKS=$(METAL_BUILD)/checks CHECK_SPARES_DEF=$(METAL_BUILD)/6_final.def \
+  DROP_COUNT_SOURCES=$(METAL_TREE)
+METAL_OWN_CHECKS := $(OWN_CHECKS) check-drop-count check-spares check-clip check-kit-views
+
+.PHONY: metal-own-checks
+metal-own-checks: metal-tree
+	$(MAKE) GRADE=$(METAL_GRADE) CHAIN_FOLDER=$(METAL_BUILD) chain-report
+	$(MAKE) GRADE=$(METAL_GRADE) --keep-going $(METAL_CHECKS) $(METAL_OWN_CHECKS)

@@ -2,9 +2,11 @@
 # stands on spares of the grade; a standing cell only has a pin moved. A net
 # that g3 lacks is made; a net that g3 has is tapped where it keeps every pin
 # it had, and rerouted where it loses one. The last group puts a spare buffer
-# into the scan input of the four scan paths with the least hold at FF.
-# Alkes-DDC floorplan, section Spare cells, gives the clusters; the ECO notes
-# in eco/release-1.3/README.rst give each cell's function.
+# into the scan input of the two scan paths with the least hold at FF. The
+# next two (scan_in[3] and scan_in[6]) come over long nets that use M6, which
+# a reroute of the whole net would change, so they keep their hold.
+# Alkes-DDC floorplan, section Spare cells, gives the clusters, and Release
+# 1.3 ECO, section Edit list, each cell's function.
 
 set metal_edits {
   spare_4_5_nor0  A   _11846_
@@ -96,10 +98,4 @@ set metal_edits {
   spare_0_2_buf0  A   net5970
   spare_0_2_buf0  Y   scan_hold_1
   {u_input_capture.cap_data[1]$_DFF_P_} SI scan_hold_1
-  spare_5_3_buf0  A   net2697
-  spare_5_3_buf0  Y   scan_hold_2
-  {u_band_filter.g_unit[1].u_mac.acc_im[35]$_DFF_P_} SI scan_hold_2
-  spare_0_4_buf0  A   net2700
-  spare_0_4_buf0  Y   scan_hold_3
-  {u_input_capture.cap_data[99]$_DFF_P_} SI scan_hold_3
 }
