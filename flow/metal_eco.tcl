@@ -223,6 +223,186 @@ dict for {name -} $losing {
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/metal_route_drc.rpt
 
+# The router ends a branch on its pin's access point, which can leave a short
+# piece of wire that lies on the tapped net's own wires of the same layer.
+# Such a piece adds no connection, and the router's check marks it as an
+# overlap once the branch is joined, so it is dropped from the branch.
+proc covered {low high intervals} {
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval start end
+    if {$start > $low} {
+      return 0
+    }
+    set low [expr {max($low, $end)}]
+    if {$low >= $high} {
+      return 1
+    }
+  }
+  return [expr {$low >= $high}]
+}
+
+proc inside_held {layer box swire} {
+  lassign $box x0 y0 x1 y1
+  set across {}
+  set along {}
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+    if {[$shape yMin] <= $y0 && [$shape yMax] >= $y1} {
+      lappend across [list [$shape xMin] [$shape xMax]]
+    }
+    if {[$shape xMin] <= $x0 && [$shape xMax] >= $x1} {
+      lappend along [list [$shape yMin] [$shape yMax]]
+    }
+  }
+  expr {[covered $x0 $x1 $across] || [covered $y0 $y1 $along]}
+}
+
+# A piece that runs on along a wire of the tapped net, on its track, is cut
+# back to that wire's end, so that the two meet end to end.
+proc clip_segment {path half swire} {
+  global clipped
+  lassign [lindex $path 0] - layer
+  lassign [lindex $path 1] - xa ya
+  lassign [lindex $path 2] - xb yb
+  if {$xa == $xb} {
+    set axis y
+    set track $xa
+    set low [expr {min($ya, $yb)}]
+    set high [expr {max($ya, $yb)}]
+  } elseif {$ya == $yb} {
+    set axis x
+    set track $ya
+    set low [expr {min($xa, $xb)}]
+    set high [expr {max($xa, $xb)}]
+  } else {
+    return $path
+  }
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+    if {$axis eq "y"} {
+      if {[$shape xMin] + $half != $track || [$shape xMax] - $half != $track} continue
+      set start [expr {[$shape yMin] + $half}]
+      set end [expr {[$shape yMax] - $half}]
+    } else {
+      if {[$shape yMin] + $half != $track || [$shape yMax] - $half != $track} continue
+      set start [expr {[$shape xMin] + $half}]
+      set end [expr {[$shape xMax] - $half}]
+    }
+    if {$end <= $low || $start >= $high} continue
+    if {$start <= $low && $end < $high} {
+      set low $end
+      incr clipped
+    } elseif {$start > $low && $end >= $high} {
+      set high $start
+      incr clipped
+    }
+  }
+  if {$axis eq "y"} {
+    return [list [lindex $path 0] [list POINT $track $low] [list POINT $track $high]]
+  }
+  return [list [lindex $path 0] [list POINT $low $track] [list POINT $high $track]]
+}
+
+proc trim_branch {net_name branch swire} {
+  global clipped
+  set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+  set wire [$branch getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while 1 {
+    set opcode [lindex $opcodes [$decoder next]]
+    switch $opcode {
+      PATH {
+        if {[llength $path]} {
+          lappend paths $path
+        }
+        set path [list [list PATH [$decoder getLayer] [$decoder getWireType]]]
+      }
+      POINT {
+        lappend path [list POINT {*}[$decoder getPoint]]
+      }
+      TECH_VIA {
+        lappend path [list TECH_VIA [$decoder getTechVia]]
+      }
+      RECT {
+        lappend path [list RECT {*}[$decoder getRect]]
+      }
+      END_DECODE {
+        break
+      }
+      default {
+        error "metal: the branch of $net_name holds a $opcode, which the trim does not read"
+      }
+    }
+  }
+  if {[llength $path]} {
+    lappend paths $path
+  }
+
+  set kept {}
+  set dropped 0
+  foreach path $paths {
+    lassign [lindex $path 0] - layer
+    set half [expr {[$layer getWidth] / 2}]
+    set box {}
+    if {[llength $path] == 3 && [lindex $path 1 0] eq "POINT" && [lindex $path 2 0] eq "POINT"} {
+      set path [clip_segment $path $half $swire]
+      lassign [lindex $path 1] - xa ya
+      lassign [lindex $path 2] - xb yb
+      set box [list [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
+        [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]
+    } elseif {[llength $path] == 3 && [lindex $path 1 0] eq "POINT" && [lindex $path 2 0] eq "RECT"} {
+      lassign [lindex $path 1] - x y
+      lassign [lindex $path 2] - dx0 dy0 dx1 dy1
+      set box [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+    if {$box ne "" && [inside_held $layer $box $swire]} {
+      incr dropped
+      continue
+    }
+    lappend kept $path
+  }
+  if {$dropped == 0 && $clipped == 0} {
+    return 0
+  }
+
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $kept {
+    foreach item $path {
+      switch [lindex $item 0] {
+        PATH {
+          $encoder newPath [lindex $item 1] [lindex $item 2]
+        }
+        POINT {
+          $encoder addPoint [lindex $item 1] [lindex $item 2]
+        }
+        TECH_VIA {
+          $encoder addTechVia [lindex $item 1]
+        }
+        RECT {
+          $encoder addRect {*}[lrange $item 1 4]
+        }
+      }
+    }
+  }
+  $encoder end
+  return $dropped
+}
+
+dict for {net_name branch} $branches {
+  lassign [dict get $held $net_name] - - swire
+  if {[$branch getWire] ne "NULL"} {
+    set clipped 0
+    set dropped [trim_branch $net_name $branch $swire]
+    if {$dropped || $clipped} {
+      note "branch of $net_name: $dropped pieces on its wires dropped, $clipped cut back"
+    }
+  }
+}
+
 # the held wires go back, and each branch joins its net
 dict for {name entry} $held {
   lassign $entry net wire swire
@@ -273,8 +453,15 @@ foreach net [$block getNets] {
   }
 }
 
-# the router's count of the markers on the joined wires
+# the router's check of the joined wires, which must find nothing
 detailed_route -check_only -output_drc $build_dir/reports/metal_final_drc.rpt
+set channel [open $build_dir/reports/metal_final_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$markers > 0} {
+  error "metal: the router's check finds $markers markers on the joined wires"
+}
+note "router's check of the joined wires: no marker"
 
 save_stage 6_final
 write_def $build_dir/6_final.def

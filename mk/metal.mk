@@ -30,7 +30,7 @@ metal-final:
 endif
 
 # hand-off views of release 1.3, and their committed copies
-METAL_KIT := $(addprefix $(METAL_BUILD)/kit/,$(addsuffix .lef,fakeregfile_128x64 $(GRADE_KIT_COPIES)))
+METAL_KIT := $(addprefix $(METAL_BUILD)/kit/,$(addsuffix .lef,fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64))
 ifeq ($(GRADE),$(METAL_GRADE))
 $(METAL_BUILD)/6_final.odb: | $(METAL_KIT)
 $(eval $(call view_rules,$(METAL_BUILD)))
