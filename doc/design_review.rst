@@ -14,7 +14,10 @@ same way and adds rows here: the drop count of release 1.1 (STATUS.DROP_COUNT) g
 DR-25 to DR-27, found on the specification before the RTL was patched. The plans for
 signing off release 1.1 and for the 1.25 GHz grade (release 1.2) were reviewed in the
 same way, which gave the rows marked RR. Release 1.1's routed layout, timed at the
-grade's clocks before the grade's first layout, gave DR-28 to DR-30.
+grade's clocks before the grade's first layout, gave DR-28 to DR-30. The plan for
+release 1.3, a metal-only change on the grade that adds STATUS.CLIP and
+CONFIG.REVISION on spare cells, was reviewed before its first layout run, which gave
+the rows marked MR.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
 violation in normal use, medium when it costs a stated capability or a target, and
@@ -393,3 +396,66 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - ``make check-floorplan`` and the target check's starting utilization on the
        grade's placement (52.5% on layouts g1 to g3, listed in the README with its
        cause)
+   * - MR-1
+     - Most core_clk leaves near the output stage come out of its four clock gates.
+       A clip flag on a gated leaf keeps its last value while the gate is closed, so
+       CLIP is set again at every ctl_clk edge and cannot be cleared while ENABLE is
+       0. On ungated leaves the two flags sit in clusters about 20 um apart with no
+       hold buffer between them, while the grade keeps only 5.4 ps (func) and 1.9 ps
+       (shift) of hold at FF.
+     - high
+     - Both core flags hang on one ungated core_clk leaf
+       (``clknet_leaf_226__08604_``), and CLIP on an ungated ctl_clk leaf
+       (``clknet_leaf_16__08605_``). The layout step times hold at FF in both modes
+       on every new link and on the existing registers of both leaves. The spare
+       buffers of clusters 4_5 and 5_5 stay free beside the pair.
+     - the clip tests of the impulse run on the ECO's netlist in the sign-off's gate
+       simulation (set, and clear while ENABLE is 0); the sign-off's hold in both
+       modes at FF; the layout step's report of each new link (run metal7)
+   * - MR-2
+     - A spare flop stitched through an AO22 scan mux stops the floorplan check's
+       chain trace, which follows scan inputs only through buffers and inverters,
+       and the scan shift check reads the chain lengths from the grade's placement
+       log, so a longer chain fails. A flop left off the chains is skipped by every
+       check as a spare.
+     - medium
+     - Every new flop is stitched into a chain of its clock through a spare AO22
+       selected by scan_en. The chain trace follows such a mux, and the layout's
+       own chain report (``make chain-report``) feeds the scan shift check. No new
+       flop is left off the chains.
+     - ``make check-floorplan`` and ``make check-scan`` on the ECO's layout (16
+       chains shift) and the stitch faults of ``make check-stitch``
+   * - MR-3
+     - The targets check leaves out every instance named spare_*, so the new
+       sinks' insertion and skew are never read, and a used flop whose clock pin
+       stayed on its tie would pass.
+     - medium
+     - A spare flop is left out only while its clock pin is on a tie net. The check
+       lists every used spare flop with its group and offset against the bounds.
+     - ``make check-targets`` on the ECO's layout and the clock fault of ``make
+       check-stitch``
+   * - MR-4
+     - Each tapped net gains a pin and is routed again whole, and the router also
+       moves neighbours and clock trunks, so a leaf on M6 or M7 can change and shift
+       its sinks' arrival. A ceiling on rerouted nets from the edit list alone
+       leaves out hold fixes and kit-view marker fixes.
+     - medium
+     - Every standing wire, the tapped nets' included, is held as special wiring
+       during the route, and only branches, new nets and nets that lose a pin are
+       routed, on M2 to M5. The frozen table keeps M6 to M9 and V5 to V8, and the
+       ceiling of 63 nets counts the edit list, the planned hold fixes and the
+       kit-view markers of g3 (none).
+     - the ECO configuration's frozen check and goals (the first layout run metal4
+       failed the frozen M6 and V5 on two planned hold fixes, which were then
+       dropped)
+   * - MR-5
+     - Each sign-off DRC run reads 52 of the 260 windows, and the change's wires
+       cross windows that a sample may miss, so one passing run says little about
+       the only shapes that change the masks.
+     - high
+     - The windows that hold a changed wire or via, and those at the pin edges of
+       the three edited SRAM views, are listed (``make drc-changed-windows``), and
+       further samples are run until each is read by a passing run; a window that
+       20 samples did not draw is listed.
+     - the window count of the passing DRC samples on the ECO's layout (``make
+       check-drc-changed-windows``, run record release13)

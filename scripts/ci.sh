@@ -1,7 +1,7 @@
 #!/bin/bash
-# landing checks: function of release 1.0, of the patched sources of release
-# 1.1 and of the 1.25 GHz grade's bench, flow through global placement,
-# equivalence, early constraint check and floorplan targets
+# landing checks: function of release 1.0, of the patched sources of releases
+# 1.1 and 1.3 and of the 1.25 GHz grade's bench, the clip bench, flow through
+# global placement, equivalence, early constraint check and floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,6 +29,9 @@ step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,benc
 step eco-sources make eco-tree
 step signoff-eco-function signoff run signoff/alkes_ddc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco-function
 step signoff-grade-bench signoff run signoff/alkes_ddc_1g25.toml --only lock,design,bench --out build/ci/signoff-grade-bench
+step metal-sources make metal-tree
+step signoff-metal-function signoff run signoff/alkes_ddc_1g25_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-metal-function
+step clip make check-clip
 step flow make ci-flow
 step equivalence make equivalence
 step signoff-early make early

@@ -190,7 +190,7 @@ take the spare buffers (Alkes-DDC clocking, section Hold in shift at FF).
 Nets
 ----
 
-Lengths are the router's, from the layout run metal5. The edit list taps 17 nets,
+Lengths are the router's, from the layout run metal7, the release layout. The edit list taps 17 nets,
 each of which keeps all of its wiring and gains one branch.
 
 .. list-table::
@@ -203,71 +203,71 @@ each of which keeps all of its wiring and gains one branch.
    * - ``_11846_``
      - ``pr`` saturates high
      - ``spare_4_5_nor0/A``
-     - 30.67
+     - 30.61
    * - ``_11842_``
      - ``pr`` saturates low
      - ``spare_4_5_nor0/B``
-     - 29.57
+     - 29.52
    * - ``_11901_``
      - ``pi`` saturates high
      - ``spare_4_5_oai0/A1``
-     - 17.39
+     - 17.33
    * - ``_11906_``
      - ``pi`` saturates low
      - ``spare_4_5_oai0/A2``
-     - 18.16
+     - 18.12
    * - ``_07701_``
      - ``u_output_stage.scaled_valid``, inverted
      - ``spare_4_5_aoi0/B``
-     - 1.05
+     - 1.01
    * - ``net839``
      - scan_en
      - ``spare_4_5_inv0/A``, ``spare_4_5_mux0/A1``
-     - 3.38
+     - 3.32
    * - ``net844``
      - scan_en
      - ``spare_5_5_inv1/A``, ``spare_5_5_mux0/A1``
-     - 2.80
+     - 2.75
    * - ``net871``
      - scan_en
      - ``spare_3_6_inv1/A``, ``spare_3_6_mux0/A1``
-     - 2.96
+     - 2.92
    * - ``clknet_leaf_226__08604_``
      - core_clk leaf
      - ``spare_4_5_flop0/CLK``, ``spare_5_5_flop0/CLK``
-     - 19.51
+     - 19.32
    * - ``clknet_leaf_16__08605_``
      - ctl_clk leaf
      - ``spare_3_6_flop0/CLK``
-     - 8.56
+     - 8.49
    * - ``_09468_``
      - valid register write, with the address's range and alignment
      - ``spare_3_6_oai0/A1``
-     - 7.95
+     - 7.90
    * - ``_08924_``
      - WDATA[4]
      - ``spare_3_6_oai0/B``
-     - 6.13
+     - 6.07
    * - ``_09578_``
      - ctl reset
      - ``spare_3_6_aoi0/B``
-     - 6.30
+     - 6.25
    * - ``_09450_``
      - address bits 5:4 at 0
      - ``spare_2_6_nand0/A``
-     - 12.23
+     - 12.09
    * - ``_09447_``
      - address bits 3:2 at 2
      - ``spare_2_6_nand0/B``
-     - 7.80
+     - 7.75
    * - ``_09587_``
      - address bit 5 at 0
      - ``spare_2_6_mux0/A1``
-     - 11.54
+     - 11.48
    * - ``_09435_``
      - address bits 4:2 at 7
      - ``spare_2_6_mux0/A2``
-     - 12.54
+     - 12.49
 
 Fourteen nets lose a pin and are routed again whole: ``_07390_`` (9.95 um),
 ``_00121_`` (11.88 um) and ``_09771_`` (15.45 um), whose scan input or C1 pin moved,
@@ -282,3 +282,11 @@ The two other scan inputs that come close in hold at FF (from ``scan_in[3]`` and
 reroute the whole net and change M6 and V5, which the change keeps, so the first
 layout run, metal4, failed the sign-off's frozen layers on exactly those two nets,
 and their hold fixes were taken out of the edit list.
+
+The router ends a branch on its pin's access point. In run metal5 that left 18
+short pieces of branch wire lying on, or running on along, the tapped nets' own
+wires, which the router's check marked as overlaps once the branches were joined.
+The layout step now drops such a piece, or cuts it back to the end of the wire it
+runs along, before the branch is joined, and then requires the router's check of
+the joined wires to find nothing (runs metal6 and metal7, which give the same DEF
+and netlist).
