@@ -2,6 +2,7 @@
 # edit list on spare cells, routed with every standing wire held, then fill
 # as it was, the GDS and the views, all in build/metal.
 METAL_EDITS := eco/release-1.3/edits.tcl
+GRADE_BASE_DEF := build/grade_$(METAL_GRADE)/6_final.def
 
 ifeq ($(GRADE),$(METAL_GRADE))
 .PHONY: metal-final
@@ -59,3 +60,15 @@ METAL_OWN_CHECKS := $(OWN_CHECKS) check-drop-count check-spares check-clip check
 metal-own-checks: metal-tree
 	$(MAKE) GRADE=$(METAL_GRADE) CHAIN_FOLDER=$(METAL_BUILD) chain-report
 	$(MAKE) GRADE=$(METAL_GRADE) --keep-going $(METAL_CHECKS) $(METAL_OWN_CHECKS)
+
+# the nets of the change against g3, and a picture of its wiring
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/6_final_changes.png
+
+$(METAL_BUILD)/metal_nets.txt $(METAL_BUILD)/changed_wires.def: $(METAL_BUILD)/6_final.def scripts/metal_nets.py
+	$(PYTHON_EXE) scripts/metal_nets.py $(GRADE_BASE_DEF) $(METAL_BUILD)/6_final.def \
+	  --output $(METAL_BUILD)/metal_nets.txt --wires $(METAL_BUILD)/changed_wires.def
+
+$(METAL_BUILD)/6_final_changes.png: $(METAL_BUILD)/changed_wires.def flow/metal_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_GRADE=$(METAL_GRADE) FLOW_BUILD=$(METAL_BUILD) METAL_WIRES=$< \
+	  openroad -no_splash -exit flow/metal_image.tcl > $(METAL_BUILD)/logs/6_final_image.log 2>&1
