@@ -44,3 +44,18 @@ alkes_ddc_1g25,setup_slack_ns,0.03344
 alkes_ddc_1g25,synth_cells,42399
 alkes_ddc_1g25,timed_endpoints,33139
 alkes_ddc_1g25,wire_length_um,333718
+alkes_ddc_1g25_eco,bench_clocks_per_output,16
+alkes_ddc_1g25_eco,bench_input_samples_per_clock,8
+alkes_ddc_1g25_eco,cell_area_um2,7229.07
+alkes_ddc_1g25_eco,core_area_um2,22561
+alkes_ddc_1g25_eco,die_area_um2,23232.6
+alkes_ddc_1g25_eco,excepted_endpoints,52
+alkes_ddc_1g25_eco,exceptions,10
+alkes_ddc_1g25_eco,hold_slack_ns,0.008913
+alkes_ddc_1g25_eco,max_delays_ns,0.8
+alkes_ddc_1g25_eco,period_ns,0.8
+alkes_ddc_1g25_eco,power_mw,72.5707
+alkes_ddc_1g25_eco,setup_slack_ns,0.03344
+alkes_ddc_1g25_eco,synth_cells,42558
+alkes_ddc_1g25_eco,timed_endpoints,33145
+alkes_ddc_1g25_eco,wire_length_um,334271
