@@ -525,8 +525,9 @@ layout, where no spare is used, and on a layout with used spares the check lists
 used spare and reports the reach that remains over the unused ones for each kind
 without failing on it. Such a layout still fails on an unused spare off its tie nets
 or at the wrong value, and on an input of a used spare that is on no net or on a net
-that nothing drives. Release 1.3 uses 28 spares, which leaves a reach of 31.0 um for
-the buffer, 21.2 um for the AOI gate and 27.9 to 28.5 um for the other kinds.
+that nothing drives. Release 1.3 uses 26 spares, which leaves a reach of 21.2 um
+for the AOI gate and 27.9 to 28.7 um for the other kinds, beyond 25 um only near
+the used clusters (run m13own, ``make metal-own-checks`` on layout metal7).
 
 Routing layers
 --------------

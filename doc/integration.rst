@@ -579,23 +579,66 @@ the chip's limit minus the block's share.
 
 The SRAM models have a typical view only, so the power and the drop are estimates.
 
-Register file view
-------------------
+SRAM views
+----------
 
-The kit's LEF view of fakeregfile_128x64 starts its M4 supply stripes at 0.048 um,
-which leaves 24 nm between the stripes and the signal pins, so no wire can reach
-those pins within the spacing rule. The flow reads a run-time copy with the stripes
-moved to start at 0.096 um, as in the SRAMs (``KIT_COPIES`` in the Makefile, built as
-``build/flow/kit/fakeregfile_128x64.lef``), and the sign-off reads the same copy. The
-chip does not need the macro's LEF to place the block. Any chip step that does read
-it, such as a GDS merge or a check on abstract views, must read the same copy.
+The kit's LEF views of fakeregfile_128x64, fakeram7_256x32 and fakeram7_128x64
+start their M4 supply stripes at 0.048 um, which leaves 24 nm between a stripe's
+end and some signal pins (all pins of the register file, 19 of the 256x32's and 34
+of the 128x64's), against the 40 nm of rule M4.S.2. No wire can reach such a pin
+within the rule, and the marker between a view's own pin and its own stripe is the
+view's, whatever the block draws. The layouts read run-time copies of these views
+with the stripes moved to start at 0.096 um (``KIT_COPIES`` in the Makefile, built
+in the layout folder's ``kit/``), and the sign-off of each release reads the same
+copies. The chip does not need the macros' LEFs to place the block. Any chip step
+that does read them, such as a GDS merge or a check on abstract views, must read
+the same copies.
 
-What the copy hides is measured by ``make check-regfile-view``, which runs the
-router's check on the routed layout once with the kit's view and once with the copy.
-On layout flow8 the kit's view gives one M4 spacing marker, between the VDD stripe
-and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's west edge, where
-65 nm stand against the 72 nm that the rule asks beside a wide stripe. The copy gives
-none. On layout flow7 the kit's view gave two (run regfile_view).
+.. list-table::
+   :header-rows: 1
+
+   * - Release (layout)
+     - Views read in the layout and the sign-off
+   * - 1.0 (flow8) and 1.1 (eco1)
+     - the copy of the register file's view; the kit's views of the 256x32 and the
+       128x64
+   * - 1.2 (g3) and 1.3 (metal7)
+     - the copies of all three views
+
+``make check-kit-views`` runs the router's check on the routed layout once with the
+kit's own views and once with the copies, and classes each marker as the view's own
+(between two shapes of one view) or as one at a shape that the block draws (a wire,
+a via or fill). It fails on the second kind. The router's check finds no marker of
+the first kind on any layout, because it does not check a macro's shapes against
+each other. The counts below are from the check's runs on each layout. Releases 1.0
+to 1.2 are reported as released and not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Kit's views: own, at block shapes
+     - Copies: own, at block shapes
+   * - flow8 (release 1.0)
+     - 0, 1 (register file)
+     - 0, 0
+   * - eco1 (release 1.1)
+     - 0, 1 (register file)
+     - 0, 0
+   * - g3 (release 1.2)
+     - 0, 0
+     - 0, 0
+   * - metal7 (release 1.3)
+     - 0, 0
+     - 0, 0
+
+The one marker of releases 1.0 and 1.1 is an M4 spacing marker between the register
+file's VDD stripe and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's
+west edge, where 65 nm stand against the 72 nm that the rule asks beside a wide
+stripe (run record regfile_view). The block's own shapes of releases 1.2 and 1.3
+keep the rules against the kit's views as well as against the copies. The
+sign-off's DRC reads the GDS, which holds no layout of the SRAMs, so the views'
+stripes are not in it.
 
 Start-up
 --------
@@ -771,3 +814,67 @@ no function and no port, and the timing models do not see them.
 The timing models, the LEF and the constraints of the grade are built by ``make
 GRADE=1g25 views`` into ``build/grade_1g25/views``, and the committed LEF and models
 are in ``views/release-1.2``.
+
+Release 1.3, a metal-only change on the grade
+---------------------------------------------
+
+Release 1.3 adds two register fields to the 1.25 GHz grade: STATUS[4] CLIP, a
+sticky flag set by every output whose requantization saturates, and CONFIG[7:4]
+REVISION, which reads 1 (Alkes-DDC interface, section Clip). Both read 0 in
+releases 1.0 to 1.2, so a driver that masks them sees no other change. CLIP is
+cleared by a write of 1 to STATUS bit 4 and by a ctl reset, and bit 3 of the same
+write still clears OVERFLOW and DROP_COUNT alone.
+
+The change was made on the grade's routed database with the grade's spare cells
+(``make metal-final``, Release 1.3 ECO). Every cell of release 1.2 keeps its master
+and its place, fill included, so the base layers are release 1.2's. Only the masks
+of M1 to M5 and of the vias V1 to V4 change. M6 to M9 and V5 to V8, the supply grid
+among them, are release 1.2's, which the sign-off holds shape for shape (frozen
+layers). The footprint, the pins and their layers and order are release 1.0's, and
+the LEF (``views/release-1.3/alkes_ddc.lef``) has release 1.0's SIZE and the same
+391 PIN sections. The chip's floorplan, bump lattice and routing to the block need
+no change. The timing models are release 1.2's but for the small changes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (g3)
+     - Release 1.3 (metal7)
+   * - Masks that change
+     - 
+     - M1 to M5, V1 to V4
+   * - Cells added, removed, moved or resized
+     - 
+     - none; 26 of the 468 spare cells now serve the change
+   * - Nets new, tapped, rerouted
+     - 
+     - 26, 17, 14 (57, against a ceiling of 63)
+   * - ctl_clk skew allowance against core_clk, early and late (``make views``, FF)
+     - 55.9 and 32.6 ps
+     - 55.9 and 32.9 ps
+   * - Mean clock arrival core / ctl / acq, SS
+     - 286.5 / 294.0 / 145.8 ps
+     - 286.5 / 294.1 / 145.8 ps
+   * - Port arcs of the timing models against the budgets
+     - 4,440 of 4,440 within
+     - 4,440 of 4,440 within; the scan_in arcs of core_clk chains up to 4.2 ps
+       longer, because two chain heads have a spare buffer for hold
+   * - Hold at FF at sign-off, func and shift
+     - +5.4 and +1.9 ps
+     - +10.4 and +8.9 ps (run m13)
+   * - Power on the workload, TT (an estimate: macro models)
+     - 72.56 mW (run grec)
+     - 72.57 mW (run m13)
+   * - Static drop from the bumps (worst rail)
+     - 1.75%
+     - 1.75% (run m13)
+
+The spare cells that the change leaves unused stay tied as before. The reach that
+remains to a spare of each kind is up to 28.7 um, beyond the floorplan's 25 um at a
+few points near the used clusters (Alkes-DDC floorplan, section Spare cells, run
+m13own).
+
+The timing models, the LEF and the constraints of release 1.3 are built by ``make
+metal-views`` into ``build/metal/views``, and the committed LEF and models are in
+``views/release-1.3``.
