@@ -974,3 +974,15 @@ reading (runs holdshift5 and holdshift1). The gap is therefore not a fault of ei
 timing. The flow reads the layout more favourably for hold than the sign-off does in
 two ways, and on g3 the two together cost the paths from the ports in shift up to
 8.1 ps of the flow's 10 ps margin.
+
+Release 1.3 puts a spare buffer of the grade (BUFx2, clusters 4_1 and 0_2) into the
+scan inputs of the two worst paths, ``u_band_filter.even_sample[48]`` and
+``u_input_capture.cap_data[1]``, as part of its metal-only change. The sign-off then
+reads +8.9 ps in shift at FF and +10.4 ps in func at FF (run m13), against +1.9 and
++5.4 ps on g3. The worst path in shift is now the third of the table, from
+``scan_in[3]``, and the fourth, from ``scan_in[6]``, follows at +10.0 ps. Both come
+over nets of about 90 um that use M6, and a buffer on either would reroute the whole
+net and change the frozen M6 and V5 masks (the first layout run of the change,
+metal4, failed the sign-off's frozen layers on exactly these two nets). They keep
+the gap, which the table explains. The band inputs behind them keep about 10 ps,
+and a buffer there would cost about 40 ps of their 60 ps of setup at SS.
