@@ -6,7 +6,11 @@ metal-only change on its routed layout g3 (Release 1.3 ECO). The function came
 first: the interface and specification sections, then the model, RTL and bench
 patches (commits e0a75dc and 85e65d3), then the equivalence reference (dd63c09), and
 the edit list with the sign-off configuration and its goals (49362db) before the
-recorded layout runs. The release commit is d41e17f.
+recorded layout runs. Three trial runs of the layout step, metal1 to metal3, came
+before that commit, while the step was being written: the first way of ending a
+branch on the tapped net's own wiring left four branch pins without an access point
+(DRT-0073), a tie net that kept only its tie cell stopped the second at the step's
+wire check, and the third completed without the hold fixes. None was signed off. The release commit is d41e17f.
 
 The change
 ----------

@@ -71,3 +71,14 @@ drcg3s14,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layou
 drcg3s15,db089d6,final,not run,not run,not run,0,0,7229.1,"DRC only, grade layout g3 as rebuilt by release12, --seed 15 -j 3: PASS in 1810 s; 20330 markers lie in 13 rules that stock blocks break too (not judged)"
 drcwin1,a60ffcf,final,not run,not run,not run,not run,0,7229.1,"make drc-windows on the DRC samples of g3 (release12, release12r, drcg3s3 to drcg3s15): 188 of the 260 windows read by passing runs; make check-drc-windows-fault refuses a run with a window file removed and a report without a drc verdict"
 ci5,d9571fe,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME: 8 of 8 steps pass in 17.3 minutes, alone on the machine"
+holdshift1,0410fbd,final,+33.4,0,+1.9,not run,not run,7229.1,"signoff --only timing on g3: shift hold at FF +1.92 ps on scan_in[1] to even_sample[48]/SI; with runs holdshift2 to holdshift7 (layout sessions) it gives the cause of the gap to the flow's +10.0 ps (clocking document, section Hold in shift at FF)"
+kitviews1,b8551c5,final,not run,not run,not run,not run,not run,not run,"make check-kit-views on flow8, eco1 and g3: 1, 1 and 0 router markers at block shapes with the kit's views (the register file's VDD stripe on flow8 and eco1), none with the copies; none of a view's own"
+metal1,none,eco,not run,not run,not run,not run,not run,7229.1,"trial of the release 1.3 layout step with uncommitted scripts on 0410fbd, before its configuration was committed: DRT-0073, four branch pins on held wires of other nets without an access point"
+metal2,none,eco,not run,not run,not run,not run,not run,7229.1,"trial as metal1 with each tapped net's wiring held by its branch: routed, then stopped at its wire check on a tie net that kept only its driver"
+metal3,none,eco,+25.2,0,+10.0,not run,not run,7229.1,"trial as metal2, without hold fixes: completed; flow's timing after the change, shift hold FF +10.0 ps"
+metal4,49362db,eco,+25.2,0,+11.1,not run,0,7229.1,"first recorded layout run of release 1.3: 63 nets rerouted; signoff --only frozen (m13a) FAIL layer M6 and V5 on net2697 and net2700, the scan nets of two hold fixes rerouted whole"
+metal5,12581cd,eco,+25.2,0,+11.1,not run,18,7229.1,"two hold fixes dropped: frozen, equiv, rtl, structure, crossings PASS (m13b); the router's check finds 18 overlap markers of branch pieces on the tapped nets' own wires"
+metal6,ecf8e1a,eco,+25.2,0,+11.1,not run,0,7229.1,"pieces on the tapped nets' own wires dropped or cut back: the router's check of the joined wires finds no marker; in build/metal6"
+metal7,ecf8e1a,eco,+25.2,0,+11.1,not run,0,7229.1,"make GRADE=1g25 metal-final: the release 1.3 layout, DEF c7b09208 and netlist fc71e434 as metal6; 26 new, 17 tapped, 14 rerouted nets; flow's timing"
+m13,4de3eca,signoff,+33.4,0,+8.9,not run,0,7229.1,"signoff --record on metal7: SIGNOFF PASS, 30 checks; hold FF func +10.4 shift +8.9 ps; 0 cells added, removed, moved, resized; 57 nets rerouted; 72.57 mW; drop 1.61/1.75%; mutants 27/30, 19/20"
+m13own,4de3eca,checks,not run,not run,not run,not run,0,7229.1,"make metal-own-checks on metal7: every own check passes, three spare flops stitched, 16 chains shift, clip bench 44 reads, kit views no marker at block shapes, 26 spares used, remaining reach up to 28.7 um"
