@@ -127,3 +127,48 @@ no difference was seen. Survivor 8 is left free, because the interface bounds th
 table response and no exact slot follows from it. Both bars are met, and the row of
 the mutant bar was removed from the pending list. Run m1 left out every other
 check, gatesim among them, so the figure for a whole run is still to come.
+
+Release 1.3
+-----------
+
+The sign-off of release 1.3 (run m13) draws the same mutants on release 1.3's
+sources and catches 27 of 30 and 19 of 20. Mutant 91 is now caught, by the impulse
+run, which also holds the clip tests; which of its checks fails was not looked at.
+Survivors 8, 15, 16 and 103 were looked at again for a test from the specification.
+Each mutated copy ran in lockstep with the unchanged RTL through the twelve runs and
+a longer stress run of table writes, resets and retunes at every word phase, with
+all twelve output ports compared at every clock edge and counters on the cycles in
+which the mutation takes effect (run mut13, scratch benches only). These are
+simulations, not proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What the lockstep runs showed
+   * - 8
+     - channel 1's NCO table read moves from slot 9 to slot 11
+     - only the cycle of NCO table responses during a run (40 differences on the
+       AXI4-Lite read channel in spans, a write response two core cycles early in
+       rotate), which the interface bounds by 2R + 16 cycles without fixing it, and
+       which value is used around a table write during a run, which it leaves free
+   * - 15
+     - the NCO angle also loads during a core reset
+     - none at the ports: the angle is loaded again at slot 0 of every frame,
+       before its read at slot 8 or 9, and no table fetch used an angle loaded in
+       reset
+   * - 16
+     - the band-select first tag loses its reset
+     - none at the ports: the core reset lasts at least two edges, so the tag is 0
+       again when the reset ends, and its only user is reset too
+   * - 103 (control)
+     - the LO table snoop ignores the write flag
+     - unreachable: the run stops 4 core edges after the swap, and the earliest
+       following write reaches the table at edge 9, so no write was pending while
+       the data path read its copy in 64 tries at every word phase
+
+None of the four has an effect at the ports that the specification fixes, so the
+bench gained no test for them, and they stay listed. The mode in which scan_mode
+cuts a core reset to one edge was not simulated for survivor 16; the interface
+leaves the state after it to what is shifted in.
