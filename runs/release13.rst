@@ -248,3 +248,40 @@ DRC of the changed metal
 or via and 20 at the pin edges of the six instances of the three edited views (four
 windows are both). Further samples (``--only drc --seed N``, runs drcm13sN) were run
 until each listed window was read by a passing run, or 20 samples were reached.
+
+Fault cases
+-----------
+
+Each check that the change brought or extended was seen to refuse a bad input. Run
+faults13 made the fault targets on layout metal7 and the tree of commit d41e17f
+(the stitch cases use a test layout made from g3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Refused with
+   * - ``check-spares-used-fault``
+     - a used spare's input left open, and moved to an undriven net
+     - ``FAIL 1 used spare inputs on no net`` and ``... on a net that nothing
+       drives``
+   * - ``check-kit-views-fault``
+     - a block wire 40 nm from the pin-side end of the register file's VDD stripe,
+       and a missing view copy
+     - ``FAIL kit views copy: markers at block shapes, ...`` and ``FAIL missing
+       input``
+   * - ``check-clip-fault``
+     - a clear that wins over a new clip, and a clip held one core cycle only
+     - ``CLIP FAIL: CLIP reads 0, expected 1``
+   * - ``check-metal-reference-fault``
+     - a changed unlisted source, renamed cone inputs, an unlisted changed register
+     - the reference step stops with the cause
+   * - ``check-drc-changed-windows-fault``
+     - a net added to g3, every window against one sample, another layout's run
+     - the added net's window listed; the other two refused
+   * - ``check-stitch``
+     - a spare flop stitched on the mux's functional input, a mux select off
+       scan_en, a spare flop's clock left on its tie
+     - the floorplan check's chain trace, the chain report, the scan shift and the
+       targets check each fail with their FAIL line
