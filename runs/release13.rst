@@ -246,8 +246,30 @@ DRC of the changed metal
 
 ``make drc-changed-windows`` lists 38 windows on metal7: 22 that hold a changed wire
 or via and 20 at the pin edges of the six instances of the three edited views (four
-windows are both). Further samples (``--only drc --seed N``, runs drcm13sN) were run
-until each listed window was read by a passing run, or 20 samples were reached.
+windows are both). Further samples (``--only drc --seed N``, runs drcm13s1 to
+drcm13s20 without s15) were run on metal7 until 20 samples stood with the default
+sample of run m13. Every one passed. ``make check-drc-changed-windows`` on the 20
+(run drcwin13):
+
+.. code-block:: none
+
+   windows read by passing runs: 198 of 260
+   window 0 5 UNREAD: routing of 3 nets +16 -3 shapes (net5970 scan_hold_1 spare_0_2_low)
+   window 7 8 UNREAD: pins of u_band_filter.u_nco_table.u_macro
+   window 7 9 UNREAD: pins of u_band_filter.u_nco_table.u_macro
+   window 11 2 UNREAD: pins of u_band_filter.u_history_1.u_macro; pins of u_band_filter.u_taps_1.u_macro
+   window 11 19 UNREAD: pins of u_band_filter.u_taps_0.u_macro
+   listed windows read by passing runs: 33 of 38
+   drc_windows: 5 of 38 listed windows read by no passing run
+
+The sample draws windows with more wiring more often, and 20 samples did not draw
+these five. Window 0 5, at the west edge, holds part of the route of the hold
+buffer ``spare_0_2_buf0`` to the scan input of ``u_input_capture.cap_data[1]``;
+its other windows, 0 6 and 1 5, were read. The other four lie at the pin edges of
+the NCO table, of the history and tap tables of band 1 and of the tap table of band
+0, where the change drew no wire; g3's fifteen samples did not draw them either. The
+five stay listed. Every sample's markers lie only in the rules that stock blocks
+break too, as on g3.
 
 Fault cases
 -----------
@@ -285,3 +307,42 @@ faults13 made the fault targets on layout metal7 and the tree of commit d41e17f
        scan_en, a spare flop's clock left on its tie
      - the floorplan check's chain trace, the chain report, the scan shift and the
        targets check each fail with their FAIL line
+
+Release run
+-----------
+
+Run release13 is ``make signoff THREADS=8`` at commit d41e17f, cloned into an empty
+folder, with an empty build folder and an empty HOME. It builds releases 1.0 to 1.2
+as before, then release 1.3's tree, synthesis, reference, layout and views, and
+signs off each release with its own checks. It ended with rc 0 after 9,204 s (153
+minutes, beside DRC samples and the landing checks on the same machine):
+
+.. code-block:: none
+
+   SIGNOFF PASS alkes_ddc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS alkes_ddc-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS alkes_ddc_1g25: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS alkes_ddc_1g25_eco: 31 passed; not applicable: antenna, levels, faults
+   make signoff rc=0 after 9204 s
+
+Release 1.3's 31 checks are the 30 of run m13 and the record check, which passed
+with all 17 figures. Every own check of the four layouts passed. The four layouts
+rebuilt bit for bit: the DEFs and final netlists have the SHA-256 sums of flow8
+(e0ba67c1..., c5c30c31...), eco1 (a31be277..., cff0e3c2...), g3 (8c6fca37...,
+d5462eb5...) and metal7 (c7b09208..., fc71e434...), and release 1.3's reference
+netlist and LEF equal those of the working build. The views that the ``rebuilt``
+check holds passed in all four configurations.
+
+Run release13r is ``signoff run signoff/alkes_ddc_1g25_eco.toml --release`` on the
+build of release13, started once its release 1.3 layout, views and reference stood,
+with its own --out:
+
+.. code-block:: none
+
+   SIGNOFF PASS alkes_ddc_1g25_eco: 31 passed; not applicable: antenna, levels, faults
+   release rc=0 after 1661 s
+
+It catches 27 of 30 mutants and 19 of 20 of the control ones, as m13 did. Run ci6
+is ``.ci/run`` in a fresh clone at commit 1f69aa9 (whose build inputs are those of
+d41e17f) with only PATH and an empty HOME: 11 of 11 steps passed in 2,570 s, at low
+priority beside the release build.

@@ -82,3 +82,28 @@ metal6,ecf8e1a,eco,+25.2,0,+11.1,not run,0,7229.1,"pieces on the tapped nets' ow
 metal7,ecf8e1a,eco,+25.2,0,+11.1,not run,0,7229.1,"make GRADE=1g25 metal-final: the release 1.3 layout, DEF c7b09208 and netlist fc71e434 as metal6; 26 new, 17 tapped, 14 rerouted nets; flow's timing"
 m13,4de3eca,signoff,+33.4,0,+8.9,not run,0,7229.1,"signoff --record on metal7: SIGNOFF PASS, 30 checks; hold FF func +10.4 shift +8.9 ps; 0 cells added, removed, moved, resized; 57 nets rerouted; 72.57 mW; drop 1.61/1.75%; mutants 27/30, 19/20"
 m13own,4de3eca,checks,not run,not run,not run,not run,0,7229.1,"make metal-own-checks on metal7: every own check passes, three spare flops stitched, 16 chains shift, clip bench 44 reads, kit views no marker at block shapes, 26 spares used, remaining reach up to 28.7 um"
+drcm13s1,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 1: PASS in 687 s, beside other runs; 19459 markers lie in 12 rules that stock blocks break too (not judged)"
+drcm13s2,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 2: PASS in 1013 s, beside other runs; 19060 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s3,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 3: PASS in 776 s, beside other runs; 19887 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s4,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 4: PASS, beside other runs; 20152 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s5,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 5: PASS in 647 s, beside other runs; 20278 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s6,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 6: PASS in 698 s, beside other runs; 20614 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s7,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 7: PASS in 684 s, beside other runs; 18298 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s8,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 8: PASS in 1301 s, beside other runs; 19838 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s9,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 9: PASS in 657 s, beside other runs; 19954 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s10,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 10: PASS in 752 s, beside other runs; 20374 markers lie in 14 rules that stock blocks break too (not judged)"
+drcm13s11,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 11: PASS in 462 s, beside other runs; 19261 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s12,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 12: PASS in 480 s, beside other runs; 20995 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s13,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 13: PASS in 2561 s, at low priority beside other runs; 20522 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s14,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 14: PASS in 674 s, beside other runs; 20270 markers lie in 14 rules that stock blocks break too (not judged)"
+drcm13s16,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 16: PASS in 837 s, beside other runs; 19390 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s17,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 17: PASS in 712 s, beside other runs; 19466 markers lie in 13 rules that stock blocks break too (not judged)"
+drcm13s18,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 18: PASS in 431 s, beside other runs; 18658 markers lie in 14 rules that stock blocks break too (not judged)"
+drcm13s19,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 19: PASS in 1022 s, beside other runs; 20455 markers lie in 12 rules that stock blocks break too (not judged)"
+drcm13s20,d41e17f,final,not run,not run,not run,0,0,7229.1,"DRC only, release 1.3 layout metal7, --seed 20: PASS in 1269 s, beside other runs; 21257 markers lie in 14 rules that stock blocks break too (not judged)"
+drcwin13,1f69aa9,final,not run,not run,not run,not run,0,7229.1,"make drc-changed-windows and check-drc-changed-windows on metal7: 38 listed windows (22 of changed wiring, 20 at the edited SRAM views' pin edges); 20 passing samples (m13 and drcm13s1 to s20 but s15) read 33 of them and 198 of the die's 260; unread: 0 5 (scan_hold_1 wiring), 7 8 and 7 9 (NCO table), 11 2 (history_1, taps_1), 11 19 (taps_0)"
+faults13,d41e17f,checks,not run,not run,not run,not run,not run,not run,"fault targets on metal7: check-spares-used-fault, check-kit-views-fault, check-clip-fault, check-metal-reference-fault, check-drc-changed-windows-fault and check-stitch each refuse their bad inputs"
+mut13,d41e17f,checks,not run,not run,not run,not run,not run,not run,"mutant survivors 8, 15, 16 and 103 of m13 in lockstep with the RTL through the twelve runs and a stress run: no effect at the ports that the specification fixes (runs/mutants.rst)"
+release13,d41e17f,signoff,+33.4,0,+8.9,not run,0,7229.1,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME: rc 0 after 9204 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31) and 1.3 (31); every own check passes; flow8, eco1, g3 and metal7 rebuilt bit for bit"
+release13r,d41e17f,signoff,+33.4,0,+8.9,not run,0,7229.1,"signoff run signoff/alkes_ddc_1g25_eco.toml --release on release13's build: SIGNOFF PASS, 31 checks, 1661 s; mutants 27/30 and 19/20"
+ci6,1f69aa9,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME: 11 of 11 steps pass in 2570 s, at low priority beside the release build"
