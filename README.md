@@ -9,9 +9,25 @@ the two bands at the crossover, scales and requantizes to 16-bit I and Q, and
 streams the words through a two-clock FIFO to a 64-bit AXI4-Stream master. A
 32-bit AXI4-Lite port loads the registers and tables. It is one flat block,
 `alkes_ddc`, in the ASAP7 kit at a 1.2 GHz core clock, with two complex MAC units
-and eight SRAM macros, and a 1.25 GHz grade of the same block on the same outline.
+and eight SRAM macros, and a 1.25 GHz grade of the same block on the same outline,
+whose metal-only revision adds a clip indicator.
 
 ![layout](runs/layout.png)
+
+**Release 1.3, a metal-only change on the 1.25 GHz grade, is commit d41e17f, and it
+is signed off.** It adds STATUS[4] CLIP, a sticky flag set by every output whose
+requantization saturates, and CONFIG[7:4] REVISION, which reads 1 (see the interface
+document, section Clip), to the grade's routed layout g3 on its spare cells: 26
+spares wired, no cell added, removed, moved or resized, fill as it was, every
+standing wire held, and only M1 to M5 and V1 to V4 changed (`make metal-final`,
+`eco/release-1.3`). Built from a clean checkout with `make signoff` (run
+`release13`), releases 1.0, 1.1 and 1.2 and release 1.3's ECO configuration each end
+**SIGNOFF PASS** (30, 31, 31 and 31 checks), every one of the project's own
+checks passes on the four layouts, and the four layouts rebuilt bit for bit (flow8,
+eco1, g3 and metal7). Release 1.3 under the release bars, `signoff run --release` on
+the same build (run `release13r`), also ends SIGNOFF PASS. The record is in
+`runs/release13.rst`, and the picture of the layout with only the changed wiring
+drawn, from layout metal7, in `runs/layout_1g25_eco.png`.
 
 **Release 1.2, the 1.25 GHz grade, is commit db089d6, and it is signed off.** It is release 1.1's
 design laid out again for a core clock of 1.25 GHz (ctl_clk 625 MHz) on release 1.0's
@@ -63,42 +79,49 @@ Release 1.2: run `grec` at commit 19b7201 on layout `g3` (the grade's sign-off a
 its figure record), with the project's own checks on g3 (`make GRADE=1g25
 own-checks`); run `release12` at commit db089d6 rebuilt g3 bit
 for bit and repeated every figure of the column, with the record check passing.
+Release 1.3: run `m13` at commit 4de3eca on the ECO's layout `metal7` (its sign-off
+with `--record`), with the project's own checks on metal7 (`make metal-own-checks`,
+run `m13own`); run `release13` at commit
+d41e17f rebuilt metal7 bit for bit and repeated every figure of the column, with
+the record check passing.
 
-| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met |
-| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) |
-| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 |
-| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps |
-| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | |
-| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | |
-| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) |
-| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS |
-| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 |
-| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 |
-| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass |
-| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown |
-| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets |
-| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
-| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um |
-| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) |
+|---|---|---|---|---| --- |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met |
+| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) |
+| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 |
+| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used |
+| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) |
+| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged |
+| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) |
+| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS |
+| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) |
+| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 |
+| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) |
+| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown |
+| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 |
+| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
+| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs |
+| Router markers at block shapes against the kit's SRAM views (own check) | none in release 1.3 | 1 (register file, reported) | 1 (reported) | 0 | 0 |
+| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) |
+| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
@@ -160,13 +183,50 @@ fixed outline; the core reset's settling time at SS fell to 153.3 ps (10 time
 constants, about one unresolved first edge in two years at one reset a minute),
 because the worst reset path now ends at the FIFO's read pointer synchronizer at the
 east edge, which the clocking document accepts for a reset and lists; hold at FF in
-shift mode keeps only +1.9 ps at sign-off (the flow repairs to 10 ps, and the
-sign-off reads scan paths a few picoseconds worse); the grade reads run-time copies
+shift mode keeps only +1.9 ps at sign-off (the flow repairs to 10 ps; the cause of
+the gap, the flow's port reference and its extraction, is given in the clocking
+document, section Hold in shift at FF, and release 1.3 lifts it to +8.9 ps); the grade reads run-time copies
 of the 256x32 and 128x64 SRAM views (below).
 
-Also open in both releases: mutant survivors 8, 15 and 16 (all modules) and 91 and
-103 (control) remain under the bars, as described in the run record of the mutant
-survivors.
+Closed for release 1.3, the metal-only change on the grade: STATUS[4] CLIP and
+CONFIG[7:4] REVISION specified (interface, section Clip, with the read window, the
+collisions and the resets), the model, RTL and bench patches in `eco/release-1.3`
+(the clip tests in the impulse run, so the bench keeps twelve runs, and a unit
+bench, `make check-clip`), the equivalence reference from the synthesis of the
+patched RTL with the grade's cones elsewhere (`make metal-reference`), the edit list
+on 26 spare cells of layout g3 with every standing wire held and only branches of
+17 tapped nets routed (`make metal-final`, Release 1.3 ECO), its configuration with
+the frozen base layers, pins, outline, clock tree and layers M6 to M9 and V5 to V8
+and goals set before the layout runs, two spare buffers that lift shift hold at FF
+from +1.9 to +8.9 ps at sign-off (clocking document, section Hold in shift at FF,
+which gives the cause of the grade's gap), the own checks made ready for used
+spares (chain trace through a spare mux, the layout's own chain report, spare flops
+in the targets check, used spares in the spare check, all three kit SRAM views in
+the kit-view check), the views in `views/release-1.3`, the design review rows MR-1
+to MR-5, and every sign-off check and own check on layout metal7 (runs m13 and
+m13own). The release build of all four releases from a clean checkout
+(runs release13 and release13r) closes it.
+
+Open or listed for release 1.3: two scan inputs (from `scan_in[3]` and
+`scan_in[6]`) keep the grade's hold gap at FF in shift (+8.9 and +10.0 ps at
+sign-off), because a buffer on them would reroute nets that use the frozen M6
+(the first layout run, metal4, failed the frozen layers on them); after the change
+the reach to the unused spares of each kind but the AOI gate exceeds the floorplan's
+25 um near the used clusters (up to 28.7 um); the flow's own path check reads the
+band enable outputs' hold at FF 9.1 ps lower than on g3, because its port reference
+register moved, while the sign-off's func hold at FF is +10.4 ps; the per-leaf
+arrival at the existing sinks of the two touched clock leaves was not reported
+apart (the groups' insertion and skew moved by at most 0.1 ps); the core reset's
+settling at SS is 151.2 ps (153.3 ps on g3, listed as there); the sign-off's DRC
+reads 52 windows a sample, and 20 samples of layout metal7 read 33 of the 38
+windows that hold a changed wire or via or lie at the pin edges of the three edited
+SRAM views, all passing; the five that no sample drew, four at SRAM pin edges
+without changed wiring and one with part of a hold buffer's route at the west edge,
+are listed (run record release13).
+
+Also open in every release: mutant survivors 8, 15 and 16 (all modules) and 103
+(control) remain under the bars (91 is caught in release 1.3's bench), as described
+in the run record of the mutant survivors.
 
 Weaknesses of release 1.1 (run record `eco1`): the LEF keeps its size and pins but
 its obstruction shapes differ from release 1.0's where the new cells lie; the new
@@ -194,7 +254,8 @@ they still rebuild bit for bit.
 
 What the checks leave out: the DRC deck ran on 52 of the die's 260 windows (on the
 grade, 13 more samples and the release runs read 188 of the 260, all passing: runs
-drcg3s3 to drcg3s15 and drcwin1 in the run record release12), and the
+drcg3s3 to drcg3s15 and drcwin1 in the run record release12; on release 1.3, 20
+samples read 198 of the 260, run drcwin13 in the run record release13), and the
 rules that stock blocks also break are not judged (20,240 markers in 14 such rules
 in full5, none of them M8.S.6 or M8.S.8). The flow and the sign-off read a copy of the
 kit's fakeregfile_128x64 LEF with its M4 supply stripes moved from 0.048 to 0.096 um,
@@ -226,19 +287,22 @@ the nearest coarse LO.
 ## Using it
 
 ```
-make test        # landing checks: function of releases 1.0 and 1.1, the grade's bench, flow through placement, equivalence, early sign-off, floorplan
+make test        # landing checks: function of releases 1.0, 1.1 and 1.3, the grade's bench, the clip bench, flow through placement, equivalence, early sign-off, floorplan
 make final views # release 1.0: layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
 make eco-final eco-views # release 1.1: the drop count ECO on release 1.0's database, and its views in build/eco
 make refresh-views refresh-eco-views # copy the LEF and the timing models into views/ and views/release-1.1/
 make own-checks eco-own-checks # the project's own checks on each layout
 make GRADE=1g25 final views own-checks # release 1.2: the 1.25 GHz grade in build/grade_1g25
 make GRADE=1g25 refresh-views # copy its LEF and timing models into views/release-1.2/
+make GRADE=1g25 metal-final metal-views metal-reference # release 1.3: the metal-only change on the grade in build/metal
+make metal-own-checks metal-refresh-views # its own checks, and its LEF and models into views/release-1.3/
 make signoff     # every release to GDS, the sign-off command and the own checks of each
 ```
 
 `make signoff` runs `signoff/alkes_ddc.toml` on release 1.0,
-`signoff/alkes_ddc_eco.toml` on release 1.1 and `signoff/alkes_ddc_1g25.toml` on
-release 1.2, each followed by its own checks, and fails if any step did.
+`signoff/alkes_ddc_eco.toml` on release 1.1, `signoff/alkes_ddc_1g25.toml` on
+release 1.2 and `signoff/alkes_ddc_1g25_eco.toml` on release 1.3, each followed by
+its own checks, and fails if any step did.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
 scripts, and the synthesis, layout, simulation and equivalence tools named in
@@ -246,11 +310,12 @@ scripts, and the synthesis, layout, simulation and equivalence tools named in
 is where everything is built; it is not part of the repository.
 
 The hand-off LEF and the six timing models are committed in `views/` (release 1.0),
-`views/release-1.1/` and `views/release-1.2/`, generated by `make views`, `make
-eco-views` and `make GRADE=1g25 views` and copied by `make refresh-views`, `make
-refresh-eco-views` and `make GRADE=1g25 refresh-views`; each sign-off configuration
-holds its own to each rebuild. The GDS, netlists and SPEF are built, never
-committed. The integration notes say what releases 1.1 and 1.2 change for the chip.
+`views/release-1.1/`, `views/release-1.2/` and `views/release-1.3/`, generated by
+`make views`, `make eco-views`, `make GRADE=1g25 views` and `make metal-views` and
+copied by `make refresh-views`, `make refresh-eco-views`, `make GRADE=1g25
+refresh-views` and `make metal-refresh-views`; each sign-off configuration holds its
+own to each rebuild. The GDS, netlists and SPEF are built, never committed. The
+integration notes say what releases 1.1 to 1.3 change for the chip.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
 collisions and resets), the band filter, the floorplan, clocking and the skew
