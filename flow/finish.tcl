@@ -20,6 +20,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_parasitics $build_dir/6_final.spef
+if {[info exists constraints_after_wires] && $constraints_after_wires} {
+  read_sdc -mode func [dict get $::mode_sdc func]
+  set_mode shift
+  read_sdc -mode shift [dict get $::mode_sdc shift]
+  set_mode func
+}
 foreach corner [dict keys $corners] {
   report_clock_latency -corner $corner
   report_clock_skew -corner $corner

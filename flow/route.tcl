@@ -14,6 +14,16 @@ foreach {layer adjustment} $layer_adjustments {
 hook route
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read. Read again with the wires loaded, they
+# choose it as the sign-off does.
+if {[info exists constraints_after_wires] && $constraints_after_wires} {
+  read_sdc -mode func [dict get $::mode_sdc func]
+  set_mode shift
+  read_sdc -mode shift [dict get $::mode_sdc shift]
+  set_mode func
+}
 report_stage 5_global_route
 
 # repair on global routes

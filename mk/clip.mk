@@ -3,10 +3,11 @@
 # which the top-level testbench cannot aim at
 CLIP_SOURCES ?= $(METAL_TREE)
 CLIP_CASES := $(METAL_BUILD)/checks/cases
+CLIP_WORK ?= $(METAL_BUILD)/checks/clip
 
 .PHONY: check-clip check-clip-fault
 check-clip: $(if $(filter $(METAL_TREE),$(CLIP_SOURCES)),metal-tree)
-	CLIP_WORK=$(METAL_BUILD)/checks/clip scripts/clip.sh $(CLIP_SOURCES)
+	CLIP_WORK=$(CLIP_WORK) scripts/clip.sh $(CLIP_SOURCES)
 
 # the bench must refuse a clear that wins over a new clip, and a clip held for
 # one core_clk cycle only
