@@ -1,7 +1,8 @@
 #!/bin/bash
-# landing checks: function of release 1.0, of the patched sources of releases
-# 1.1 and 1.3 and of the 1.25 GHz grade's bench, the clip bench, flow through
-# global placement, equivalence, early constraint check and floorplan targets
+# landing checks: the bench on the sources of every release, coverage and
+# mutants on the newest sources only (the older ones differ from them only by
+# the later patches), the clip bench, flow through global placement,
+# equivalence, early constraint check and floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,9 +15,10 @@ step() {
   local name=$1
   shift
   echo "== $name: $*"
+  local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "   pass"
+    echo "   pass, $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -25,12 +27,14 @@ step() {
   fi
 }
 
-step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,bench --out build/ci/signoff-function
 step eco-sources make eco-tree
-step signoff-eco-function signoff run signoff/alkes_ddc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco-function
+step signoff-eco-function signoff run signoff/alkes_ddc_eco.toml --only lock,design,bench --out build/ci/signoff-eco-function
 step signoff-grade-bench signoff run signoff/alkes_ddc_1g25.toml --only lock,design,bench --out build/ci/signoff-grade-bench
 step metal-sources make metal-tree
-step signoff-metal-function signoff run signoff/alkes_ddc_1g25_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-metal-function
+step signoff-metal-function signoff run signoff/alkes_ddc_1g25_eco.toml --only lock,design,bench --out build/ci/signoff-metal-function
+step lp-sources make lp-tree
+step signoff-lp-function signoff run signoff/alkes_ddc_1g25_lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-lp-function
 step clip make check-clip
 step flow make ci-flow
 step equivalence make equivalence
@@ -39,5 +43,5 @@ step floorplan make check-floorplan
 
 echo
 echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
