@@ -110,8 +110,8 @@ transition that the chip delivers there. The SDC files keep the drivers and load
      - func, shift
      - ``check-targets``
 
-The GDS holds the SRAM macros by reference to their names, because the kit has no
-layouts for them. The netlist is the routed netlist with scan chains, without tap and
+The kit has no layouts of the SRAM macros, so the GDS holds each of them as a cell
+drawn from the shapes of the view that the layout read. The netlist is the routed netlist with scan chains, without tap and
 fill cells. The SDC files are the block's constraints as the timer reads them, with
 each port budget on a reference register near the mean clock arrival.
 
@@ -583,62 +583,95 @@ SRAM views
 ----------
 
 The kit's LEF views of fakeregfile_128x64, fakeram7_256x32 and fakeram7_128x64
-start their M4 supply stripes at 0.048 um, which leaves 24 nm between a stripe's
-end and some signal pins (all pins of the register file, 19 of the 256x32's and 34
-of the 128x64's), against the 40 nm of rule M4.S.2. No wire can reach such a pin
-within the rule, and the marker between a view's own pin and its own stripe is the
-view's, whatever the block draws. The layouts read run-time copies of these views
-with the stripes moved to start at 0.096 um (``KIT_COPIES`` in the Makefile, built
-in the layout folder's ``kit/``), and the sign-off of each release reads the same
-copies. The chip does not need the macros' LEFs to place the block. Any chip step
-that does read them, such as a GDS merge or a check on abstract views, must read
-the same copies.
+start their M4 supply stripes at 0.048 um, and their signal pins end at 0.024 um. A
+pin that lies level with a stripe is therefore 24 nm from the stripe's end, against
+the 40 nm of rule M4.S.2. This holds for 52 of the register file's 210 signal pins,
+19 of the 256x32's 75 and 34 of the 128x64's 138. The gap lies between a pin and a
+stripe of the same view. It is a property of the kit's views and shows at the
+macro's pin edge whatever the block draws, so no wire can remove it. The layouts
+read run-time copies of these views with the stripes moved to start at 0.096 um
+(``KIT_COPIES`` in the Makefile, built in the layout folder's ``kit/``). The GDS
+merge and the sign-off of each release read the same views as its layout.
+
+The chip does not need the macros' LEFs to place the block. A chip step that does
+read them, such as a GDS merge or a check on abstract views, may read the views
+below for each release.
 
 .. list-table::
    :header-rows: 1
 
    * - Release (layout)
-     - Views read in the layout and the sign-off
+     - Views read by the layout, the GDS merge and the sign-off
+     - Views that a chip step may read
    * - 1.0 (flow8) and 1.1 (eco1)
-     - the copy of the register file's view; the kit's views of the 256x32 and the
-       128x64
+     - the copy of the register file's view, and the kit's views of the 256x32 and
+       the 128x64
+     - the same views
    * - 1.2 (g3) and 1.3 (metal7)
      - the copies of all three views
+     - the kit's views or the copies
+   * - 1.4 (``make GRADE=1g25lp``)
+     - the copies of all three views
+     - the kit's views or the copies
 
-``make check-kit-views`` runs the router's check on the routed layout once with the
-kit's own views and once with the copies, and classes each marker as the view's own
-(between two shapes of one view) or as one at a shape that the block draws (a wire,
-a via or fill). It fails on the second kind. The router's check finds no marker of
-the first kind on any layout, because it does not check a macro's shapes against
-each other. The counts below are from the check's runs on each layout. Releases 1.0
-to 1.2 are reported as released and not changed.
+``make check-kit-views`` runs the router's check on the routed layout twice, once
+with the kit's views of all three SRAMs and once with the views that the layout
+read. It classes each marker as one of a view (between two shapes of one view) or as
+one at a shape that the block draws (a wire, a via or fill), and fails on the second
+kind. The router's check does not check a macro's shapes against each other, so it
+finds no marker of the first kind on any layout, and the 24 nm gaps above are not
+in its counts. Releases 1.0 to 1.2 are reported as released and not changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
-     - Kit's views: own, at block shapes
-     - Copies: own, at block shapes
+     - Markers at block shapes, kit's views
+     - Markers at block shapes, the layout's views
+     - Run
    * - flow8 (release 1.0)
-     - 0, 1 (register file)
-     - 0, 0
+     - 1 (register file)
+     - 0
+     - kitviews1
    * - eco1 (release 1.1)
-     - 0, 1 (register file)
-     - 0, 0
+     - 1 (register file)
+     - 0
+     - kitviews1
    * - g3 (release 1.2)
-     - 0, 0
-     - 0, 0
+     - 0
+     - 0
+     - kitviews1
    * - metal7 (release 1.3)
-     - 0, 0
-     - 0, 0
+     - 0
+     - 0
+     - m13own
 
 The one marker of releases 1.0 and 1.1 is an M4 spacing marker between the register
 file's VDD stripe and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's
 west edge, where 65 nm stand against the 72 nm that the rule asks beside a wide
-stripe (run record regfile_view). The block's own shapes of releases 1.2 and 1.3
-keep the rules against the kit's views as well as against the copies. The
-sign-off's DRC reads the GDS, which holds no layout of the SRAMs, so the views'
-stripes are not in it.
+stripe (run record regfile_view). It lies in the block's wiring, so a chip step on
+these two releases that reads the kit's view of the register file will report it,
+and must read the copy instead. The block's shapes of releases 1.2 and 1.3 keep the
+rules against the kit's views as well as against the copies, so a chip step on
+these releases finds no marker in the block's wiring with either.
+
+Release 1.4 keeps the same property as releases 1.2 and 1.3. It is shown by the
+same check run on release 1.4's routed layout
+(``make GRADE=1g25lp check-kit-views``, one of the release's own checks), which
+fails on any marker at a block shape with the kit's views or with the copies.
+
+A chip step that checks the macros' shapes themselves, such as a DRC deck run on a
+GDS merged with the kit's views, will also see the 24 nm gaps, as M4.S.2 markers at
+the pin edges of the register file, of the NCO table (256x32) and of the four
+history and tap tables (128x64), on the layout of every release. These markers lie
+inside the macros, between a pin and a stripe of the kit's view, and not in the
+block's wiring. Because the kit has no layouts for the SRAMs, the merge writes each
+SRAM cell from the view that it reads. The GDS of releases 1.0 and 1.1 therefore
+holds the kit's stripes of the 256x32 and the 128x64. The default window sample of
+their sign-off held none of these pins, and a DRC run on release 1.0's layout with
+another sample (run drc10s2) found 30 such markers, all at pins of the NCO table and
+of one history table. The GDS of releases 1.2 to 1.4 is merged with the copies of
+all three views and holds none of the gaps.
 
 Start-up
 --------

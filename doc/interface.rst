@@ -146,7 +146,8 @@ return 0.
      - R
      - 
      - [1:0] MAC_UNITS, the number of complex MAC units (2 or 3); [7:4] REVISION,
-       the metal revision, 1 in release 1.3 (release 1.3; 0 in releases 1.0 to 1.2)
+       the revision of the function, 1 in releases 1.3 and 1.4 (release 1.3; 0 in
+       releases 1.0 to 1.2)
    * - 0x0020
      - BAND_SEL
      - RW, S
@@ -461,8 +462,10 @@ cycles after that edge are still formed and set CLIP. The outputs behind them ar
 discarded before requantization and set nothing, so CLIP can be cleared while ENABLE
 is 0 without a new clip.
 
-CONFIG.REVISION gives the metal revision of the block, 1 in release 1.3. CLIP and
-REVISION read 0 in releases 1.0 to 1.2.
+CONFIG.REVISION counts revisions of the block's function and reads 1 in release 1.3.
+A layout revision that keeps the function keeps REVISION, so release 1.4, the
+low-power revision of the 1.25 GHz grade that gates the macro clocks, also reads 1.
+CLIP and REVISION read 0 in releases 1.0 to 1.2.
 
 Scan mode
 ---------

@@ -54,8 +54,11 @@ stripe. With the copy the stripes start at 111.508 um, 113 nm from the pads, so 
 flow's check is clean. Against the kit's view, two of the register file's 210 signal
 pins would need their vias 7 nm further west or on another row.
 
-What this leaves unchecked: the register file has no layout in the kit, so the
-merged GDS holds no stripes for the sign-off's DRC deck to see, and this router check
-against the LEF is the only check of that edge. The router checks its own rules from
+What this leaves unchecked: the register file has no layout in the kit. The GDS
+merge draws its cell from the shapes of the view that the layout reads, so the
+sign-off's DRC deck sees the copy's stripes, and this router check against the
+kit's LEF is the only check of that edge against the kit's view. (An earlier
+version of this record said that the merged GDS holds no stripes, which is
+wrong.) The router checks its own rules from
 the technology LEF, not the deck. Whether the macro's real layout has the stripes
 where the kit's view puts them is not known here.
