@@ -548,8 +548,9 @@ eco-own-checks: eco-tree
 
 # Full sign-off from a clean build: release 1.0 to GDS and its views, the
 # sign-off command and the own checks, then the same for release 1.1's ECO, for
-# the 1.25 GHz grade (release 1.2) and for its metal-only ECO (release 1.3).
-# Every step runs, and the target fails if any of them did.
+# the 1.25 GHz grade (release 1.2), for its metal-only ECO (release 1.3) and
+# for its low-power revision (release 1.4). Every step runs, and the target
+# fails if any of them did.
 signoff: final views eco-final eco-views eco-reference
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
@@ -562,6 +563,9 @@ signoff: final views eco-final eco-views eco-reference
 	$(MAKE) GRADE=1g25 metal-final metal-views metal-reference || status=1; \
 	signoff run signoff/$(DESIGN)_1g25_eco.toml --out build/signoff/$(DESIGN)_1g25_eco || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) GRADE=1g25lp final views || status=1; \
+	signoff run signoff/$(DESIGN)_1g25_lp.toml --out build/signoff/$(DESIGN)_1g25_lp || status=1; \
+	$(MAKE) GRADE=1g25lp own-checks || status=1; \
 	exit $$status
 
 # distinct DRC windows read by the sign-off runs named in DRC_RUNS (output
