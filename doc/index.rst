@@ -24,3 +24,4 @@ failing test, and is recorded with that reason.
    integration
    design_review
    offset_limit
+   power
