@@ -26,4 +26,5 @@ DROP_COUNT_SOURCES := $(LP_TREE)
 CLIP_SOURCES := $(LP_TREE)
 CLIP_WORK := $(CHECKS)/clip
 check-drop-count check-clip check-xprop check-mac-units: lp-tree
+check-xprop: export XPROP_DESIGN := $(CHECK_DESIGN)
 endif

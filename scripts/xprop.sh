@@ -14,7 +14,8 @@ stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 # the make include of the tools sets SIMULATE, a command that takes -f LIST and --top NAME
 [ -n "${SIMULATE:-}" ] || fail "SIMULATE names no simulator"
-[ -r design.json ] || fail "no design.json"
+design=${XPROP_DESIGN:-design.json}
+[ -r "$design" ] || fail "no $design"
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -22,14 +23,17 @@ mkdir -p "$work"
 cells=$work/cells.v
 scripts/cell_models.sh "$stdcell" "$cells" || fail "no cell models could be made from $stdcell"
 
-files=$(python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json lists no files"
+# a design file of a patched tree names its sources in the build; they are
+# taken from the same place under the sources given
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design lists no files"
 {
   echo "$cells"
   for file in "$sources"/models/*.sv; do
     echo "$file"
   done
   for file in $files; do
+    case $file in */rtl/*) file=rtl/${file##*/rtl/} ;; esac
     [ -r "$sources/$file" ] || fail "no source $sources/$file"
     echo "$sources/$file"
   done

@@ -1,0 +1,39 @@
+# Release 1.4's macro clock gates in the twelve runs of the bench, on the
+# patched RTL with the wrappers' assertions, and on a netlist with a check of
+# each gate bound by its flat name. The netlist is the grade's final one
+# unless MACRO_GATES_NETLIST names another.
+MACRO_GATES_LAYOUT := build/grade_1g25lp
+MACRO_GATES_NETLIST ?= $(MACRO_GATES_LAYOUT)/6_final.v
+MACRO_GATES_CHECKS := $(MACRO_GATES_LAYOUT)/checks
+MACRO_GATES_THREADS ?= 4
+macro_gates = MACRO_GATES_DESIGN=$(GRADE_DESIGN_1g25lp) MACRO_GATES_THREADS=$(MACRO_GATES_THREADS) \
+  MACRO_GATES_WORK=$(MACRO_GATES_CHECKS)/$(1) scripts/macro_gates.sh $(2) $(3)
+
+.PHONY: check-macro-gates check-macro-gates-fault
+check-macro-gates: lp-tree
+	@status=0; \
+	$(call macro_gates,macro_gates/rtl,rtl,$(LP_TREE)) || status=1; \
+	$(call macro_gates,macro_gates/netlist,netlist,$(MACRO_GATES_NETLIST)) || status=1; \
+	exit $$status
+
+# The RTL runs must refuse SRAM gates that miss accesses at even addresses, and
+# the netlist runs a gate whose enable is tied low and a gate that was renamed.
+MACRO_GATES_CASES := $(MACRO_GATES_CHECKS)/cases
+check-macro-gates-fault: lp-tree
+	@test -r $(MACRO_GATES_NETLIST) || { echo "FAIL macro gates: no netlist $(MACRO_GATES_NETLIST)"; exit 1; }
+	@mkdir -p $(MACRO_GATES_CASES)
+	tests/cases/macro_gate_misses.sh $(LP_TREE) $(MACRO_GATES_CASES)/macro_gate_misses
+	! $(call macro_gates,cases/macro_gates_misses,rtl,$(MACRO_GATES_CASES)/macro_gate_misses) \
+	  > $(MACRO_GATES_CASES)/macro_gates_misses.log 2>&1
+	grep -E "^macro gates: run test_[a-z_]+: wrapper assertion failed: .*u_band_filter\.u_(history|taps)_[01]\.enabled_edge_passes" \
+	  $(MACRO_GATES_CASES)/macro_gates_misses.log
+	$(PYTHON_EXE) tests/cases/macro_gate_netlist_faults.py tie $(MACRO_GATES_NETLIST) $(MACRO_GATES_CASES)/macro_gate_tied.v
+	! $(call macro_gates,cases/macro_gates_tied,netlist,$(MACRO_GATES_CASES)/macro_gate_tied.v) \
+	  > $(MACRO_GATES_CASES)/macro_gates_tied.log 2>&1
+	grep -E "^macro gates: run test_[a-z_]+: gate check failed: .*macro gate alkes_ddc_tb\.dut\.history_0_gate: enabled at the edge at [0-9.]+ ns, but the gate is closed \(ENA 0, SE 0\)" \
+	  $(MACRO_GATES_CASES)/macro_gates_tied.log
+	$(PYTHON_EXE) tests/cases/macro_gate_netlist_faults.py rename $(MACRO_GATES_NETLIST) $(MACRO_GATES_CASES)/macro_gate_renamed.v
+	! $(call macro_gates,cases/macro_gates_renamed,netlist,$(MACRO_GATES_CASES)/macro_gate_renamed.v) \
+	  > $(MACRO_GATES_CASES)/macro_gates_renamed.log 2>&1
+	grep -E "^macro gates: .* names u_band_filter\.u_nco_table\.u_clock_gate\.u_icg 0 times, not once" \
+	  $(MACRO_GATES_CASES)/macro_gates_renamed.log
