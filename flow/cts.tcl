@@ -11,14 +11,53 @@ estimate_parasitics -placement
 # the registers to 10 ps after them. Their clock pins come off the net now
 # and get a tree of their own once the register tree stands.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+      # a gated pin stays on its gate, whose clock pin comes off instead
+      if {[info exists macro_clock_gate_master]} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $macro_clock_gate_master} {
+          set gate_clock [[$driver getInst] findITerm CLK]
+          lappend macro_clocks $gate_clock [$gate_clock getNet]
+          dict set macro_gates $gate_clock $iterm
+          $gate_clock disconnect
+          continue
+        }
+      }
       lappend macro_clocks $iterm [$iterm getNet]
       $iterm disconnect
     }
   }
+}
+
+# macro clock gates
+# Each gate stands beside its macro's clock pin, on the pin side of the
+# macro, as the last driver of the pin. Repair must neither size the gate
+# nor buffer the gated net, since a buffer behind the gate would add its
+# delay to the macro pin alone.
+if {[info exists macro_clock_gate_master]} {
+  set core [[ord::get_db_block] getCoreArea]
+  set halo [ord::microns_to_dbu $macro_halo]
+  dict for {gate_clock pin} $macro_gates {
+    set gate [$gate_clock getInst]
+    set macro [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found x y
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    if {$x - [$macro xMin] < [$macro xMax] - $x} {
+      set x [expr {[$macro xMin] - $halo - $width}]
+    } else {
+      set x [expr {[$macro xMax] + $halo}]
+    }
+    set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$pin getNet] setDoNotTouch 1
+  }
+  detailed_placement
 }
 
 # clock tree
@@ -91,6 +130,23 @@ dict for {root pins} $branches {
   $buffer setPlacementStatus PLACED
   lappend branch_nets [$net getName]
 }
+
+# gated branches
+# The gates are kept once their clock pins are on a branch. A branch to a
+# single gate gets no tree: its root buffer drives the gate alone, where the
+# tree builder would add a level that no delay buffer can take back.
+if {[info exists macro_clock_gate_master]} {
+  dict for {gate_clock pin} $macro_gates {
+    [$gate_clock getInst] setDoNotTouch 1
+  }
+  set trees [lmap name $branch_nets {
+    if {[llength [[$block findNet $name] getITerms]] <= 2} continue
+    set name
+  }]
+  if {[llength $trees]} {
+    set branch_nets $trees
+  }
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $branch_nets {*}$cts_options
 estimate_parasitics -placement
 
@@ -133,8 +189,26 @@ proc scheduled_offset {iterm} {
   error "cts: [pin_name $iterm] has no offset in the skew schedule"
 }
 
+# late slew at a pin, the larger of both edges
+proc pin_slew {iterm corner} {
+  with_output_to_variable text {
+    report_slews -scenes $corner -digits 3 [get_pins [pin_name $iterm]]
+  }
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "cts: no slew at [pin_name $iterm]"
+  }
+  expr {max($rise, $fall)}
+}
+
 set register_means {}
 foreach {iterm root} $macro_clocks {
+  # A gated pin is measured at the macro behind its gate, and its delay
+  # buffers go ahead of the gate.
+  set gate_clock ""
+  if {[dict exists $macro_gates $iterm]} {
+    set gate_clock $iterm
+    set iterm [dict get $macro_gates $iterm]
+  }
   set clock [net_clock_port $root]
   if {![dict exists $register_means $clock]} {
     dict set register_means $clock [mean_clock_arrival $clock slow]
@@ -142,7 +216,11 @@ foreach {iterm root} $macro_clocks {
   set offset [scheduled_offset $iterm]
   set target [expr {[dict get $register_means $clock] + $offset}]
   set arrival [clock_arrival $iterm slow]
-  set driver_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  if {$gate_clock ne ""} {
+    set driver_input $gate_clock
+  } else {
+    set driver_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  }
   set step 15.0
   set count 0
   while {$target - $arrival > $step / 2 && $count < 8} {
@@ -152,6 +230,12 @@ foreach {iterm root} $macro_clocks {
     set arrival [clock_arrival $iterm slow]
     set step [expr {max($arrival - $earlier, 1.0)}]
     incr count
+  }
+  if {$gate_clock ne ""} {
+    puts [format "cts: %s at %+.1f ps from the %s registers (scheduled %+d), after %d delay buffers, gate %.1f ps, slew %.1f ps at SS" \
+      [pin_name $iterm] [expr {$arrival - $target + $offset}] $clock $offset $count \
+      [expr {$arrival - [clock_arrival $gate_clock slow]}] [pin_slew $iterm slow]]
+    continue
   }
   puts [format "cts: %s at %+.1f ps from the %s registers (scheduled %+d), after %d delay buffers" \
     [pin_name $iterm] [expr {$arrival - $target + $offset}] $clock $offset $count]
