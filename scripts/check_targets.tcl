@@ -27,6 +27,9 @@ set utilization_tolerance 3
 set slvt_limit 32
 set hold_area_limit 8
 
+# the cell kit's slew limit, held at every macro clock pin
+set macro_clock_slew_limit 320
+
 set failures 0
 set figures {}
 set lines {}
@@ -37,6 +40,8 @@ proc report_figure {name value unit limit passed {detail ""}} {
     set shown "unread"
     set value ""
     set passed 0
+  } elseif {$unit eq "pins"} {
+    set shown "[format %.0f $value] $unit"
   } else {
     set shown "[format %.1f $value] $unit"
   }
@@ -44,7 +49,8 @@ proc report_figure {name value unit limit passed {detail ""}} {
   if {!$passed} {
     incr failures
   }
-  set line [string trimright [format "%-40s %12s   %-30s %s   %s" $name $shown $limit $verdict $detail]]
+  set width [expr {max(12 - max([string length $name] - 40, 0), [string length $shown])}]
+  set line [string trimright [format "%-40s %*s   %-30s %s   %s" $name $width $shown $limit $verdict $detail]]
   puts $line
   lappend lines $line
   lappend figures [list $name $value $unit $limit $verdict $detail]
@@ -200,6 +206,28 @@ proc schedule_rows {file} {
   return $result
 }
 
+# buffer, inverter, clock gate or other, from the cell's Liberty view
+set cell_kinds {}
+proc cell_kind {inst} {
+  global cell_kinds
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cell_kinds $master]} {
+    set kind other
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne ""} {
+      if {[get_property $cell is_buffer]} {
+        set kind buffer
+      } elseif {[get_property $cell is_inverter]} {
+        set kind inverter
+      } elseif {[get_property $cell is_clock_gate]} {
+        set kind gate
+      }
+    }
+    dict set cell_kinds $master $kind
+  }
+  return [dict get $cell_kinds $master]
+}
+
 # the clock port that feeds a clock pin in functional mode, through buffers,
 # inverters, clock gates and the functional input of the clock mux
 proc functional_clock {iterm} {
@@ -252,7 +280,7 @@ proc clock_sinks {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    if {![[$inst getMaster] isBlock] && ![dict exists $idle_spares [$inst getName]]} {
+    if {![[$inst getMaster] isBlock] && [cell_kind $inst] ne "gate" && ![dict exists $idle_spares [$inst getName]]} {
       lappend pins $pin
     }
   }
@@ -274,6 +302,7 @@ proc clock_sinks {} {
     set late [get_property $pin arrival_max_rise]
     set sink [dict create \
       name [get_full_name $pin] \
+      object $pin \
       instance [get_full_name $inst] \
       pin $port \
       macro [[$db_inst getMaster] isBlock] \
@@ -355,6 +384,215 @@ proc report_spare {sink group members insertion_limit {offset ""} {intent ""}} {
     report_figure "$name offset" $offset ps "intent $intent, |x| <= $offset_limit" [expr {abs($offset) <= $offset_limit}] \
       "group $group"
   }
+}
+
+# clock pins below a net, through its buffers and inverters
+proc clock_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[cell_kind $inst] ni {buffer inverter}} {
+        lappend loads $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# nets from a clock net up through buffers and inverters, ending at the
+# first one that neither drives (the root)
+proc clock_path {net} {
+  set nets [list $net]
+  while {[llength $nets] < 64} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [cell_kind [$driver getInst]] ni {buffer inverter}} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# a macro clock pin by its wrapper, as the skew schedule names it
+proc macro_label {sink} {
+  set path [split [dict get $sink instance] .]
+  if {[lindex $path end] eq "u_macro" && [llength $path] > 1} {
+    set path [lrange $path 0 end-1]
+  }
+  return "[lindex $path end]/[dict get $sink pin]"
+}
+
+proc middle_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# A macro gate is on the macro branch when its clock pin is reached from
+# the clock's root net (the clock mux output) through at least one buffer,
+# and no net between the root and the pin reaches any clock pin other than
+# macro pins and their gates.
+proc report_macro_clocks {sinks} {
+  global macro_clock_slew_limit macro_clock_pins
+  set macros [lmap sink $sinks {
+    if {![dict get $sink macro]} continue
+    set sink
+  }]
+
+  # the gate in front of each macro clock pin, and any buffer between them
+  set gates {}
+  foreach sink $macros {
+    set path [clock_path [[dict get $sink iterm] getNet]]
+    set driver [driver_of [lindex $path end]]
+    if {$driver ne "NULL" && [cell_kind [$driver getInst]] eq "gate"} {
+      dict set gates [$driver getInst] $sink
+      if {[llength $path] > 1} {
+        report_problem "macro clock pin [dict get $sink name] is driven by\
+[[[driver_of [lindex $path 0]] getInst] getName], not directly by its gate [[$driver getInst] getName]"
+      }
+    } elseif {[info exists ::macro_clock_gate_master]} {
+      report_problem "macro clock pin [dict get $sink name] has no clock gate in front of it"
+    }
+  }
+
+  dict for {gate sink} $gates {
+    set name "gate [macro_label $sink] on the macro branch"
+    set clock_pin [$gate findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      report_problem "clock gate [$gate getName] of [dict get $sink name] has no clock"
+      continue
+    }
+    set path [clock_path [$clock_pin getNet]]
+    set root [lindex $path end]
+    set root_driver [driver_of $root]
+    set path [lrange $path 0 end-1]
+
+    # the lowest net of the path that reaches other clock pins
+    set joined ""
+    set registers {}
+    foreach net [expr {[llength $path] ? $path : [list $root]}] {
+      set registers [lmap iterm [clock_loads $net] {
+        if {[dict exists $gates [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in $macro_clock_pins} continue
+        set iterm
+      }]
+      if {[llength $registers]} {
+        set joined $net
+        break
+      }
+    }
+
+    set master [[$gate getMaster] getName]
+    if {![llength $path]} {
+      report_figure $name [llength $registers] pins "= 0" 0 "[$gate getName] ($master) on the root net [$root getName]"
+    } elseif {$joined ne ""} {
+      set first [lindex $registers 0]
+      report_figure $name [llength $registers] pins "= 0" 0 \
+        "[$gate getName] ($master), net [$joined getName] on its clock path also clocks\
+[[$first getInst] getName]/[[$first getMTerm] getName]"
+    } elseif {$root_driver ne "NULL" && [cell_kind [$root_driver getInst]] eq "gate"} {
+      report_figure $name 0 pins "= 0" 0 "[$gate getName] ($master), branch starts behind the clock gate\
+[[$root_driver getInst] getName]"
+    } else {
+      set branch [[[driver_of [lindex $path end]] getInst] getName]
+      set gate_clock [get_pins "[get_full_name [sta::db_to_sta_inst $gate]]/CLK"]
+      set delay [middle_arrival $gate_clock]
+      set delay [expr {$delay eq "" ? "unread" : [format "%.1f ps" [expr {[dict get $sink middle] - $delay}]]}]
+      report_figure $name 0 pins "= 0" 1 "[$gate getName] ($master) from $branch, delay $delay"
+    }
+  }
+
+  # The kit's limit holds in the standard cells' slew thresholds (10 to 90%),
+  # and the timer gives the slew at a macro pin in those of the macro's view
+  # (20 to 80%), so the figure is converted back to the driver's.
+  foreach sink $macros {
+    set pin [dict get $sink object]
+    set driver [driver_of [[dict get $sink iterm] getNet]]
+    if {$driver eq "NULL"} {
+      report_figure "slew [macro_label $sink]" "" ps "<= $macro_clock_slew_limit" 0 "undriven"
+      continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    set driver_measure [slew_measure [liberty_file [sta::db_to_sta_inst [$driver getInst]]]]
+    set pin_measure [slew_measure [liberty_file [get_property $pin instance]]]
+    set slew ""
+    if {$driver_measure ne "" && $pin_measure ne ""} {
+      foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {![string is double -strict $value]} {
+          set slew ""
+          break
+        }
+        set value [expr {$value * [dict get $driver_measure $edge] / [dict get $pin_measure $edge]}]
+        if {$slew eq "" || $value > $slew} {
+          set slew $value
+        }
+      }
+    }
+    report_figure "slew [macro_label $sink]" $slew ps "<= $macro_clock_slew_limit" \
+      [expr {$slew ne "" && $slew <= $macro_clock_slew_limit}] "driven by $driver_master"
+  }
+}
+
+proc liberty_file {instance} {
+  set cell [get_property $instance liberty_cell]
+  if {$cell eq ""} {
+    return ""
+  }
+  get_property [get_property $cell library] filename
+}
+
+# Span of the slew thresholds of each edge over the derate, from the header
+# of a Liberty file
+set slew_measures {}
+proc slew_measure {file} {
+  global slew_measures
+  if {$file eq ""} {
+    return ""
+  }
+  if {![dict exists $slew_measures $file]} {
+    set channel [open $file rb]
+    if {[file extension $file] eq ".gz"} {
+      zlib push gunzip $channel
+    }
+    set found {}
+    while {[gets $channel line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+      if {[regexp {slew_(lower|upper)_threshold_pct_(rise|fall)\s*:\s*([0-9.]+)} $line -> bound edge value]} {
+        dict set found $bound$edge $value
+      } elseif {[regexp {slew_derate_from_library\s*:\s*([0-9.]+)} $line -> value]} {
+        dict set found derate $value
+      }
+    }
+    close $channel
+    set measure {}
+    if {[dict size $found] == 5} {
+      foreach edge {rise fall} {
+        dict set measure $edge [expr {([dict get $found upper$edge] - [dict get $found lower$edge]) / [dict get $found derate]}]
+      }
+    } else {
+      report_problem "no slew thresholds read from $file"
+    }
+    dict set slew_measures $file $measure
+  }
+  return [dict get $slew_measures $file]
 }
 
 # starting utilization: cells, taps and macros over the core, on the floorplan
@@ -473,6 +711,7 @@ if {$part eq "shift"} {
       }
     }
   }
+  report_macro_clocks $sinks
   finish
 }
 
@@ -601,6 +840,8 @@ foreach entry $spare_sinks {
   set offset [expr {[dict get $sink middle] - [dict get $register_means [dict get $offset_reference $clock]]}]
   report_spare $sink $group $members [dict get $insertion_limits $clock] $offset $intent
 }
+
+report_macro_clocks $sinks
 
 # every clock pin belongs to some group of the schedule
 set unscheduled [lmap sink $sinks {
