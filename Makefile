@@ -16,7 +16,7 @@ GRADE_BASE_1g25lp := 1g25
 GRADE_VIEWS_1g25lp := views/release-1.4
 GRADE_SOURCES_1g25lp := build/lp/tree
 GRADE_DESIGN_1g25lp := eco/release-1.4/design.json
-GRADE_CHECKS_1g25lp := check-clip check-macro-gates
+GRADE_CHECKS_1g25lp := check-clip check-macro-gates clock-trial
 
 ifneq ($(GRADE),)
 BUILD := build/grade_$(GRADE)
