@@ -27,6 +27,10 @@ models=("$sources"/models/*.sv)
 {
   echo "$cells"
   printf '%s\n' "${models[@]}"
+  # release 1.4 puts a clock gate wrapper in front of each macro
+  if [ -r "$sources/rtl/ddc_macro_clock_gate.sv" ]; then
+    echo "$sources/rtl/ddc_macro_clock_gate.sv"
+  fi
   for file in ddc_sync ddc_clock_gate ddc_regfile_128x64 ddc_output_stage ddc_regfile; do
     [ -r "$sources/rtl/$file.sv" ] || fail "no source $sources/rtl/$file.sv"
     echo "$sources/rtl/$file.sv"
