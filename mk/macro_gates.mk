@@ -16,8 +16,9 @@ check-macro-gates: lp-tree
 	$(call macro_gates,macro_gates/netlist,netlist,$(MACRO_GATES_NETLIST)) || status=1; \
 	exit $$status
 
-# The RTL runs must refuse SRAM gates that miss accesses at even addresses, and
-# the netlist runs a gate whose enable is tied low and a gate that was renamed.
+# The RTL runs must refuse SRAM gates that miss accesses at even addresses, the
+# netlist runs a gate whose enable is tied low and a gate that was renamed, and
+# both the NCO table's gate with its enable tied high.
 MACRO_GATES_CASES := $(MACRO_GATES_CHECKS)/cases
 check-macro-gates-fault: lp-tree
 	@test -r $(MACRO_GATES_NETLIST) || { echo "FAIL macro gates: no netlist $(MACRO_GATES_NETLIST)"; exit 1; }
@@ -37,3 +38,13 @@ check-macro-gates-fault: lp-tree
 	  > $(MACRO_GATES_CASES)/macro_gates_renamed.log 2>&1
 	grep -E "^macro gates: .* names u_band_filter\.u_nco_table\.u_clock_gate\.u_icg 0 times, not once" \
 	  $(MACRO_GATES_CASES)/macro_gates_renamed.log
+	$(PYTHON_EXE) tests/cases/macro_gate_open.py rtl $(LP_TREE) $(MACRO_GATES_CASES)/macro_gate_open
+	! $(call macro_gates,cases/macro_gates_open,rtl,$(MACRO_GATES_CASES)/macro_gate_open) \
+	  > $(MACRO_GATES_CASES)/macro_gates_open.log 2>&1
+	grep -E "^macro gates: run test_[a-z_]+: gate check failed: .*macro gate alkes_ddc_tb\.dut\.u_band_filter\.u_nco_table\.u_gate_check: disabled at the edge at [0-9.]+ ns, but the edge passed \(GCLK 1, macro clock 1\)" \
+	  $(MACRO_GATES_CASES)/macro_gates_open.log
+	$(PYTHON_EXE) tests/cases/macro_gate_open.py netlist $(MACRO_GATES_NETLIST) $(MACRO_GATES_CASES)/macro_gate_open.v
+	! $(call macro_gates,cases/macro_gates_open_netlist,netlist,$(MACRO_GATES_CASES)/macro_gate_open.v) \
+	  > $(MACRO_GATES_CASES)/macro_gates_open_netlist.log 2>&1
+	grep -E "^macro gates: run test_[a-z_]+: gate check failed: .*macro gate alkes_ddc_tb\.dut\.nco_table_gate: disabled at the edge at [0-9.]+ ns, but the edge passed \(GCLK 1, macro clock 1\)" \
+	  $(MACRO_GATES_CASES)/macro_gates_open_netlist.log

@@ -172,3 +172,86 @@ None of the four has an effect at the ports that the specification fixes, so the
 bench gained no test for them, and they stay listed. The mode in which scan_mode
 cuts a core reset to one edge was not simulated for survivor 16; the interface
 leaves the state after it to what is shifted in.
+
+Release 1.4
+-----------
+
+The sign-off of release 1.4 (run lp1, the first layout of the level
+alkes_ddc_1g25_lp) draws the mutants on release 1.4's sources, which add a clock
+gate at every macro clock pin. It catches 26 of 30 and 19 of 20, and both bars are
+met.
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 407 s
+         all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+         control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   12,all,survived,,"rtl/ddc_macro_clock_gate.sv:10: u_band_filter.u_nco_table.u_clock_gate.enable stuck at 1 at pin ENA of u_band_filter.u_nco_table.u_clock_gate.u_icg"
+
+The draw over all modules matches release 1.3's up to mutant 11. Mutant 12 is new,
+on the NCO table's gate, and release 1.3's mutants 12 to 29 follow as 13 to 30, so
+release 1.3's mutant 30 (caught) is no longer drawn. The control draw is
+unchanged. The survivors compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.3
+     - Change
+     - Now
+   * - 8
+     - 8
+     - channel 1's NCO table read moves from slot 9 to slot 11
+     - survives
+   * - 12
+     - none
+     - the NCO table's gate enable stuck at 1
+     - caught by the macro gate check
+   * - 16
+     - 15
+     - the NCO angle also loads during a core reset
+     - survives
+   * - 17
+     - 16
+     - the band-select first tag loses its reset
+     - survives
+   * - 103 (control)
+     - 103
+     - the LO table snoop ignores the write flag (now line 63)
+     - survives
+
+Under mutant 12 the NCO table's macro is clocked at every core edge. At an edge
+with its enable low the macro does nothing in the project's model, and no logic
+reads its output later than the cycle after an enabled edge, so every port behaves
+as before and only the power of the macro clock pin grows. The bench cannot see
+that, and the sign-off's mutant step runs only the bench, so mutant 12 stays a
+survivor in its count.
+
+The macro gate check (make GRADE=1g25lp check-macro-gates) now also counts the
+closed edges of each gate, at which the macro's enable and scan_en are both low,
+and fails a run when the gate output or the macro clock pin is not low while the
+clock is high after such an edge. An unknown level counts as a passed edge. On the
+unchanged RTL and on the final netlist of lp1 every gate passes none of its closed
+edges (156,086 to 245,545 a gate over the twelve runs). The fault target
+(check-macro-gates-fault) builds mutant 12 as a copy of the patched tree, with the
+gate enable in the 256x32 wrapper tied to 1 (only the NCO table uses that
+wrapper), and the same fault at the gate's ENA pin in a copy of the netlist. Both
+fail all twelve runs, while the bench passes in each of them:
+
+.. code-block:: none
+
+   macro gates: run test_workload: gate check failed: ERROR: tests/macro_gate_check.sv:81: macro gate alkes_ddc_tb.dut.u_band_filter.u_nco_table.u_gate_check: disabled at the edge at 2.400 ns, but the edge passed (GCLK 1, macro clock 1)
+   macro gates: alkes_ddc_tb.dut.u_band_filter.u_nco_table.u_gate_check: 247208 edges, 11015 enabled, 0 missed, 236145 closed, 236145 passed while closed in 12 runs; ...
+   FAIL macro gates: 12 of 12 runs failed on the rtl (13 s)
+   macro gates: alkes_ddc_tb.dut.nco_table_gate: 247208 edges, 11015 enabled, 0 missed, 236145 closed, 236145 passed while closed in 12 runs; ...
+   FAIL macro gates: 12 of 12 runs failed on the netlist (181 s)
+
+Survivors 8, 16, 17 and 103 keep release 1.3's analysis. The patch leaves
+ddc_slot_sequencer.sv, ddc_nco.sv and ddc_input_capture.sv unchanged. In
+ddc_lo_table.sv it adds only the scan_en port, which moves the snoop from line 62
+to 63, and the test enable of the two table wrappers. The gates pass every enabled
+edge (0 missed in the macro gate check), so each macro sees the accesses of
+release 1.3. The lockstep runs mut13 were not repeated on release 1.4's sources.
+No run of the bench gives a gate an edge at which scan_en is high and the macro's
+enable is low, so that case of the gate is not exercised.

@@ -135,9 +135,10 @@ wait
 
 # A run passes with status 0, BENCH PASS as its last bench line, no failed
 # assertion of a wrapper or gate check, and one summary from each gate check.
-summary='^macro gate .*: [0-9]+ edges, [0-9]+ enabled, [0-9]+ missed'
+summary='^macro gate .*: [0-9]+ edges, [0-9]+ enabled, [0-9]+ missed, [0-9]+ closed, [0-9]+ passed while closed'
 wrapper_assertions='enabled_(write_|read_)?edge_passes'
-gate_checks='macro gate .*: enabled at the edge at'
+missed_edges='macro gate .*: enabled at the edge at'
+passed_edges='macro gate .*: disabled at the edge at'
 failed=0
 for index in "${!runs[@]}"; do
   [ -r "$work/runs/$index.status" ] || fail "run ${runs[$index]} left no status"
@@ -150,9 +151,11 @@ for index in "${!runs[@]}"; do
   if grep -qE "$wrapper_assertions" "$log"; then
     reasons+=("wrapper assertion failed: $(grep -m 1 -B 1 -E "$wrapper_assertions" "$log" | tr -s ' \n' ' ')")
   fi
-  if grep -qE "$gate_checks" "$log"; then
-    reasons+=("gate check failed: $(grep -m 1 -E "$gate_checks" "$log")")
-  fi
+  for pattern in "$missed_edges" "$passed_edges"; do
+    if grep -qE "$pattern" "$log"; then
+      reasons+=("gate check failed: $(grep -m 1 -E "$pattern" "$log")")
+    fi
+  done
   if [ "$status" -ne 0 ]; then
     reasons+=("the simulation ended with status $status")
   fi
@@ -173,7 +176,7 @@ for index in "${!runs[@]}"; do
   fi
 done
 
-# each gate over all runs: edges, misses, and what was unknown
+# each gate over all runs: edges, misses, closed edges, and what was unknown
 { grep -hE "$summary" "$work"/runs/*.log || true; } | awk '
   {
     name = $3
@@ -186,20 +189,25 @@ done
     edges[name] += value[1]
     enabled[name] += value[2]
     missed[name] += value[3]
-    if (value[4] > unknown[name]) unknown[name] = value[4]
-    if (value[5] > until[name]) until[name] = value[5]
-    reads[name] += value[7]
+    closed[name] += value[4]
+    passed[name] += value[5]
+    if (value[6] > unknown[name]) unknown[name] = value[6]
+    if (value[7] > until[name]) until[name] = value[7]
+    reads[name] += value[9]
   }
   END {
     for (name in runs)
-      printf "macro gates: %s: %d edges, %d enabled, %d missed in %d runs; enable unknown at up to %d edges (until %.3f ns), read data unknown after %d reads\n",
-        name, edges[name], enabled[name], missed[name], runs[name], unknown[name], until[name], reads[name]
+      printf "macro gates: %s: %d edges, %d enabled, %d missed, %d closed, %d passed while closed in %d runs; enable unknown at up to %d edges (until %.3f ns), read data unknown after %d reads\n",
+        name, edges[name], enabled[name], missed[name], closed[name], passed[name], runs[name], unknown[name], until[name], reads[name]
   }' | sort > "$work/gates.txt"
 cat "$work/gates.txt"
 gate_count=$(wc -l < "$work/gates.txt")
 [ "$gate_count" -eq 9 ] || fail "$gate_count gate checks reported, not 9"
 if grep -qE ': [0-9]+ edges, 0 enabled' "$work/gates.txt"; then
   fail "a gate was never enabled in any run, so its check proves nothing"
+fi
+if grep -qE ', 0 closed, ' "$work/gates.txt"; then
+  fail "a gate was never closed in any run, so its check proves nothing"
 fi
 
 elapsed=$((SECONDS - started))

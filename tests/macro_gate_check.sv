@@ -11,9 +11,13 @@ module macro_gate_check (
   input logic read_data_unknown
 );
 
+  localparam int REPORTED_PASSES = 10;
+
   int      edges = 0;
   int      enabled_edges = 0;
   int      missed_edges = 0;
+  int      closed_edges = 0;
+  int      passed_closed_edges = 0;
   int      unknown_enables = 0;
   int      unknown_clocks = 0;
   int      unknown_reads = 0;
@@ -21,6 +25,7 @@ module macro_gate_check (
   realtime first_unknown_read = 0;
   realtime last_unknown_read = 0;
   bit      expect_edge = 1'b0;
+  bit      expect_closed = 1'b0;
   bit      expect_read = 1'b0;
   bit      edge_missed = 1'b0;
   realtime edge_time;
@@ -40,6 +45,7 @@ module macro_gate_check (
     edges++;
     edge_time = $realtime;
     expect_edge = rising.enable === 1'b1;
+    expect_closed = rising.enable === 1'b0 && rising.test_enable === 1'b0;
     expect_read = expect_edge && rising.read === 1'b1;
     edge_missed = 1'b0;
     if (expect_edge) begin
@@ -64,6 +70,23 @@ module macro_gate_check (
       $error("macro gate %m: enabled at the edge at %0.3f ns, but the edge did not pass (GCLK %b, macro clock %b)",
              edge_time, falling.gated_clk, falling.macro_clk);
     end
+
+    // a closed edge counts once it is checked, and an unknown gated clock
+    // counts as a passed edge
+    if (expect_closed) begin
+      closed_edges++;
+      if (falling.gated_clk !== 1'b0 || falling.macro_clk !== 1'b0) begin
+        passed_closed_edges++;
+        if (passed_closed_edges <= REPORTED_PASSES) begin
+          $error("macro gate %m: disabled at the edge at %0.3f ns, but the edge passed (GCLK %b, macro clock %b)",
+                 edge_time, falling.gated_clk, falling.macro_clk);
+        end
+        if (passed_closed_edges == REPORTED_PASSES) begin
+          $display("macro gate %m: later closed edges that pass are only counted");
+        end
+      end
+    end
+
     if (expect_read && falling.read_data_unknown) begin
       if (unknown_reads == 0) begin
         first_unknown_read = edge_time;
@@ -75,15 +98,16 @@ module macro_gate_check (
       missed_edges++;
     end
     expect_edge = 1'b0;
+    expect_closed = 1'b0;
     expect_read = 1'b0;
     edge_missed = 1'b0;
   end
 
   // one line for each gate, which the script counts
   final begin
-    $display("macro gate %m: %0d edges, %0d enabled, %0d missed, enable unknown at %0d (last at %0.3f ns), gated clock unknown at %0d, read data unknown after %0d reads (%0.3f to %0.3f ns)",
-             edges, enabled_edges, missed_edges, unknown_enables, last_unknown_enable, unknown_clocks,
-             unknown_reads, first_unknown_read, last_unknown_read);
+    $display("macro gate %m: %0d edges, %0d enabled, %0d missed, %0d closed, %0d passed while closed, enable unknown at %0d (last at %0.3f ns), gated clock unknown at %0d, read data unknown after %0d reads (%0.3f to %0.3f ns)",
+             edges, enabled_edges, missed_edges, closed_edges, passed_closed_edges, unknown_enables,
+             last_unknown_enable, unknown_clocks, unknown_reads, first_unknown_read, last_unknown_read);
   end
 
 endmodule
