@@ -119,7 +119,7 @@ $(BUILD)/4_cts.sum: FORCE | $(BUILD)/3_place.odb
 	$(call content_sum,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl)
 
 $(BUILD)/5_route.sum: FORCE | $(BUILD)/4_cts.odb
-	$(call content_sum,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl)
+	$(call content_sum,$(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl flow/kit_keepouts.tcl)
 
 $(BUILD)/6_final.sum: FORCE | $(BUILD)/5_route.odb
 	$(call content_sum,$(BUILD)/5_route.odb $(FLOW_COMMON) flow/finish.tcl)

@@ -42,4 +42,14 @@ report_stage 5_repaired
 
 # detailed route
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt
+if {[info exists kit_stripe_keepouts] && $kit_stripe_keepouts} {
+  # The keep-outs come in only for a second pass, because the register
+  # file's pins end 24 nm from them and the first pass cannot reach those
+  # pins within the rules. The second pass moves only the wires that break
+  # a rule against them.
+  source $flow_dir/kit_keepouts.tcl
+  set keepouts [add_kit_stripe_keepouts]
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt
+  remove_kit_stripe_keepouts $keepouts
+}
 save_stage 5_route
