@@ -986,3 +986,178 @@ net and change the frozen M6 and V5 masks (the first layout run of the change,
 metal4, failed the sign-off's frozen layers on exactly these two nets). They keep
 the gap, which the table explains. The band inputs behind them keep about 10 ps,
 and a buffer there would cost about 40 ps of their 60 ps of setup at SS.
+
+Low-power revision
+------------------
+
+Release 1.4 puts a clock gate in front of each of the nine macro clock pins, so that
+a macro sees only the edges at which it is enabled (Alkes-DDC power). The gate is an
+ICGx8DC of the low threshold flavour in a wrapper of its own
+(``ddc_macro_clock_gate``). The register clock gates hold an ICGx1, which into a
+macro pin of about 25 fF gives about 200 ps of delay and a slew over the kit's
+320 ps at SS. The gate's enable is the macro's own enable, and its test enable is
+``scan_en``, as for the register gates.
+
+Macro branch behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock step takes the gates' clock pins off the register trees together with any
+ungated macro pin, and builds the early branch of each clock to the gates, from a
+root buffer beside the clock mux (``sram_root_core_clk``, ``sram_root_acq_clk``).
+Each gate is placed beside its macro's clock pin, 2.6 um from it, and is the last
+driver of the pin, with no buffer behind it. Delay buffers go ahead of the gate and
+take the macro pin's name (``clock_delay_<instance>_<pin>``). The offset is measured
+at the macro pin behind its gate, from the mean arrival of the registers at SS, as
+for every other group. The branch reaches the gates 78 to 83 ps ahead of the core
+registers, and a gate takes 36 to 40 ps at SS, so the table pins land at -40 ps
+without delay buffers and the schedule keeps its intents.
+
+The clock-tree trial (``make GRADE=1g25lp clock-trial``) reads the first placement
+with its tree (run lptrial1, commit d8ec018). Times are in ps, and the enable slack
+is that of the gate's clock-gating setup check at ENA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Slew SS / FF
+     - Gate delay SS / FF
+     - Offset SS (intent)
+     - Enable slack SS / FF
+   * - ``u_history_0``, ``u_history_1``
+     - 33.9 / 17.1, 34.0 / 17.2
+     - 38.6 / 20.2, 39.1 / 20.6
+     - -41.3, -41.7 (-40)
+     - 269.0 / 531.8, 334.4 / 550.0
+   * - ``u_nco_table``
+     - 33.9 / 17.1
+     - 38.8 / 20.3
+     - -44.3 (-40)
+     - 256.1 / 514.8
+   * - ``u_taps_0``, ``u_taps_1``
+     - 34.0 / 17.2, 33.8 / 17.1
+     - 38.8 / 20.4, 38.0 / 19.6
+     - -39.8, -41.4 (-40)
+     - 158.6 / 453.1, 150.9 / 444.9
+   * - ``u_lo_table_0``, ``u_lo_table_1``
+     - 34.0 / 17.1, 33.8 / 17.0
+     - 38.7 / 20.3, 38.1 / 19.7
+     - -40.1, -40.1 (-40)
+     - 143.6 / 452.1, 121.4 / 439.7
+   * - ``u_out_fifo_ram`` wclk
+     - 35.2 / 19.0
+     - 37.5 / 19.5
+     - -7.9 (0)
+     - 139.7 / 465.7
+   * - ``u_out_fifo_ram`` rclk
+     - 33.4 / 16.9
+     - 36.0 / 19.2
+     - -6.9 (0)
+     - 357.4 / 505.9
+
+The own target check follows the clock through each gate on the final layout. It
+fails on a macro pin slew over 320 ps, measured as the cell kit measures it (10% to
+90%; the SRAM views give 20% to 80%), on a gate whose clock pin hangs on a register
+tree, on a buffer between a gate and its pin and on an ungated macro pin.
+
+Enable budget
+~~~~~~~~~~~~~
+
+The gate's latch must hold the enable before the gate's clock rises, and the gate's
+clock leads the registers by the schedule's offset and the gate's own delay. The
+budget of the enable path at a gate is therefore the period less the setup
+uncertainty (25 ps), the gate's clock lead, the gate's enable setup (87 to 100 ps
+for the ICGx8DC at SS) and the clock-to-output of the launching register. The
+table gives it at SS for the trial's layout; the path is the enable logic's own
+delay and the margin is the budget less the path. The margin reads about 30 ps more
+than the slack, because the slack also counts the launching register's own clock
+arrival and the timer's reconvergence credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Lead
+     - Setup
+     - Launch
+     - Budget
+     - Path
+     - Margin
+     - Launched by
+   * - ``u_history_0``
+     - 78.6
+     - 98.9
+     - 97.4
+     - 500.1
+     - 200.3
+     - 299.9
+     - ``history_ce[0]`` of the slot sequencer
+   * - ``u_history_1``
+     - 79.1
+     - 100.3
+     - 131.9
+     - 463.6
+     - 98.2
+     - 365.4
+     - ``history_ce[1]``
+   * - ``u_nco_table``
+     - 78.8
+     - 99.3
+     - 114.3
+     - 482.7
+     - 193.8
+     - 288.9
+     - ``tab_ack``
+   * - ``u_taps_0``
+     - 78.8
+     - 99.3
+     - 117.3
+     - 479.6
+     - 293.3
+     - 186.3
+     - ``request_target[0]``
+   * - ``u_taps_1``
+     - 78.0
+     - 97.2
+     - 114.3
+     - 485.6
+     - 304.1
+     - 181.4
+     - ``tab_ack``
+   * - ``u_lo_table_0``
+     - 78.7
+     - 99.2
+     - 109.4
+     - 487.7
+     - 314.9
+     - 172.8
+     - ``request_set`` of the LO table
+   * - ``u_lo_table_1``
+     - 78.1
+     - 98.0
+     - 109.4
+     - 489.5
+     - 338.9
+     - 150.6
+     - ``request_set``
+   * - FIFO write gate
+     - 37.5
+     - 92.8
+     - 116.5
+     - 528.2
+     - 347.0
+     - 181.2
+     - ``write_ptr[5]``
+   * - FIFO read gate (1,250 ps)
+     - 36.0
+     - 87.0
+     - 563.0
+     - 539.0
+     - 152.5
+     - 386.5
+     - port ``m_axis_tready`` (input delay)
+
+Every enable, the LO table's access request and the NCO grant among them, keeps at
+least 150 ps of margin with the macro's own enable term, so none is computed a cycle
+earlier, and every macro sees exactly the edges of release 1.3 at which it is
+enabled.
