@@ -17,7 +17,10 @@ same way, which gave the rows marked RR. Release 1.1's routed layout, timed at t
 grade's clocks before the grade's first layout, gave DR-28 to DR-30. The plan for
 release 1.3, a metal-only change on the grade that adds STATUS.CLIP and
 CONFIG.REVISION on spare cells, was reviewed before its first layout run, which gave
-the rows marked MR.
+the rows marked MR. The plan for release 1.4, a low-power layout of the grade that
+gates the clock of every SRAM macro, was reviewed against the grade's RTL, clock step
+and run records and the kit's SRAM and clock-gate views before its RTL was patched,
+which gave the rows marked LP.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
 violation in normal use, medium when it costs a stated capability or a target, and
@@ -459,3 +462,57 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        20 samples did not draw is listed.
      - the window count of the passing DRC samples on the ECO's layout (``make
        check-drc-changed-windows``, run record release13)
+   * - LP-1
+     - The register clock-gate wrapper holds an ICGx1. Into a 25 fF macro clock pin
+       it gives about 196 ps of delay and a slew of 357 to 427 ps at SS, over the
+       kit's 320 ps, and its enable check misses by about 75 ps on the LO table's
+       enables.
+     - high
+     - The macro gates are ICGx8DC gates of the low threshold flavour in a wrapper
+       of their own (``ddc_macro_clock_gate``). The enable budget at each gate is
+       written out (Alkes-DDC clocking, section Enable budget), and a clock-tree
+       trial on the first placement reports each pin's slew, each gate's delay and
+       the enable checks at SS and FF before the layout run.
+     - the clock-tree trial (run lptrial1: slews 33.4 to 35.2 ps, gate delays 36.0
+       to 39.6 ps, enable slack at least 121.4 ps at SS), ``make check-targets`` on
+       the final layout with its slew fault (``make check-targets-gates-fault``),
+       and the sign-off's slew and clock-gating checks (run lp2)
+   * - LP-2
+     - The clock step takes each macro pin off its net and builds the early branch
+       from that net, which behind a gate is the gate's output, so the gate stays on
+       the register tree and the macro pin arrives at least 80 ps late against an
+       intent of -40 ps. It also names one branch buffer per root net and expects a
+       buffer as the last driver.
+     - high
+     - Where the level sets a gate master, the clock step takes the gates' clock
+       pins off the register trees with the macro pins, builds the branch to the
+       gates, puts delay buffers ahead of each gate and names them by the macro pin.
+       The branch's lead less the gate's delay brings the table pins to -40 ps, so
+       the intent stands.
+     - the clock step's log and the clock-tree trial (offsets -39.8 to -44.3 ps at
+       SS), ``make check-targets`` on the final layout (every gate on the macro
+       branch) and its fault of a gate hung on a register leaf
+   * - LP-3
+     - The plan said a disabled macro holds its read data in the kit's model, but
+       the kit's models of the 256x32 SRAM and the register file make the read data
+       unknown at every edge with the enable low. A gate enable computed a cycle
+       earlier as a superset could hide a missing edge.
+     - medium
+     - The plan states what gating removes: only edges at which the macro's enable
+       is low. Each gate takes the macro's own enable, and each macro wrapper asserts
+       that its gate is enabled at every edge at which the macro is.
+     - ``make check-macro-gates``: the twelve bench runs on the RTL with the
+       wrappers' assertions and on the final netlist with a check bound to each
+       gate, which also fails on an edge that passes a closed gate; its fault cases
+       (a gate that misses accesses, a tied enable, a renamed gate, a gate held open)
+   * - LP-4
+     - The first estimate left out the history and tap tables and took the FIFO
+       ports as enabled twice as often as they are, so the saving from gating was
+       put at 8 to 11 mW, and a goal of 66.0 mW would have asked for a third of it.
+     - medium
+     - The goal is power on the workload at TT of at most 60.0 mW, set in the
+       locked limits. The measured breakdown of g3 came first and replaces the
+       estimate (Alkes-DDC power).
+     - the sign-off's power figure on the new layout (run lp2), with the breakdown
+       of g3 and of the new layout side by side in Alkes-DDC power and the run
+       record of release 1.4

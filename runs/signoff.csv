@@ -59,3 +59,18 @@ alkes_ddc_1g25_eco,setup_slack_ns,0.03344
 alkes_ddc_1g25_eco,synth_cells,42558
 alkes_ddc_1g25_eco,timed_endpoints,33145
 alkes_ddc_1g25_eco,wire_length_um,334271
+alkes_ddc_1g25_lp,bench_clocks_per_output,16
+alkes_ddc_1g25_lp,bench_input_samples_per_clock,8
+alkes_ddc_1g25_lp,cell_area_um2,7133.51
+alkes_ddc_1g25_lp,core_area_um2,22561
+alkes_ddc_1g25_lp,die_area_um2,23232.6
+alkes_ddc_1g25_lp,excepted_endpoints,52
+alkes_ddc_1g25_lp,exceptions,10
+alkes_ddc_1g25_lp,hold_slack_ns,0.012508
+alkes_ddc_1g25_lp,max_delays_ns,0.8
+alkes_ddc_1g25_lp,period_ns,0.8
+alkes_ddc_1g25_lp,power_mw,47.6509
+alkes_ddc_1g25_lp,setup_slack_ns,0.030652
+alkes_ddc_1g25_lp,synth_cells,41885
+alkes_ddc_1g25_lp,timed_endpoints,33169
+alkes_ddc_1g25_lp,wire_length_um,326040
