@@ -884,3 +884,359 @@ gating are the following.
 
 ``POWER_SIGNALS`` names the register of CONTROL.ENABLE by its synthesized name. A
 new netlist that names it otherwise needs the new name there.
+
+Release 1.4
+-----------
+
+Release 1.4 gates every macro clock pin with the macro's own enable (Alkes-DDC
+clocking, section Low-power revision). Its sign-off on layout lp2 (run lp2, commit
+6e9ec3f) reads 47.65 mW on the same workload, against 72.56 mW on g3 and the goal
+of 60.0 mW. The saving of 24.91 mW is the one that the breakdown of g3 predicted for
+the macro clock pins (24.985 mW): the standard cells stay within 0.07 mW of g3's, and
+the nine gates take 0.036 mW between them. The tables below come from ``make
+power-breakdown`` with g3's folder first and release 1.4's second, so that the last
+column is the change from g3.
+
+.. list-table:: Power by type (sign-off figures)
+   :header-rows: 1
+
+   * - Type
+     - mW, g3 (release13)
+     - share (%), g3 (release13)
+     - mW, release 1.4, lp2
+     - share (%), release 1.4, lp2
+     - change in mW
+   * - internal
+     - 40.308
+     - 55.5
+     - 15.467
+     - 32.5
+     - -24.841
+   * - switching
+     - 6.143
+     - 8.5
+     - 6.069
+     - 12.7
+     - -0.074
+   * - leakage
+     - 1.113
+     - 1.5
+     - 1.115
+     - 2.3
+     - +0.002
+   * - fixed macro adder
+     - 25.000
+     - 34.5
+     - 25.000
+     - 52.5
+     - +0.000
+   * - total
+     - 72.563
+     - 100.0
+     - 47.651
+     - 100.0
+     - -24.913
+
+The fixed macro adder is power_mw less the internal, switching and leakage figures. It equals macro_power_mw less the macros' own power in the instance report, and the limits' macro_mw summed over the macros.
+
+.. list-table:: Power by group (sign-off figures)
+   :header-rows: 1
+
+   * - Group
+     - mW, g3 (release13)
+     - share (%), g3 (release13)
+     - mW, release 1.4, lp2
+     - share (%), release 1.4, lp2
+     - change in mW
+   * - clock network
+     - 3.720
+     - 5.1
+     - 3.788
+     - 7.9
+     - +0.068
+   * - registers
+     - 8.299
+     - 11.4
+     - 8.341
+     - 17.5
+     - +0.043
+   * - combinational
+     - 5.189
+     - 7.2
+     - 5.144
+     - 10.8
+     - -0.045
+   * - standard cells
+     - 17.208
+     - 23.7
+     - 17.273
+     - 36.2
+     - +0.066
+   * - macros, Liberty views
+     - 30.356
+     - 41.8
+     - 5.378
+     - 11.3
+     - -24.978
+   * - macros, fixed adder
+     - 25.000
+     - 34.5
+     - 25.000
+     - 52.5
+     - +0.000
+   * - total
+     - 72.563
+     - 100.0
+     - 47.651
+     - 100.0
+     - -24.913
+
+The clock network, registers and combinational cells of the instance report, grouped as in power/clocks.log, match these figures within 0.001 mW.
+
+.. list-table:: Macro clock pins
+   :header-rows: 1
+
+   * - Pin
+     - clock
+     - edges (MHz), g3 (release13)
+     - internal (mW), g3 (release13)
+     - edges (MHz), release 1.4, lp2
+     - internal (mW), release 1.4, lp2
+     - change in internal (mW)
+   * - u_band_filter.u_history_0.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 229.7
+     - 0.618
+     - -2.744
+   * - u_band_filter.u_history_1.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 229.7
+     - 0.618
+     - -2.744
+   * - u_band_filter.u_nco_table.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 83.1
+     - 0.224
+     - -3.139
+   * - u_band_filter.u_taps_0.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 233.3
+     - 0.627
+     - -2.735
+   * - u_band_filter.u_taps_1.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 233.3
+     - 0.627
+     - -2.735
+   * - u_lo_table.u_lo_table_0.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 0.0
+     - 0.000
+     - -3.362
+   * - u_lo_table.u_lo_table_1.u_macro.clk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 474.1
+     - 1.275
+     - -2.087
+   * - u_out_fifo.u_out_fifo_ram.u_macro.rclk
+     - acq_clk
+     - 799.9
+     - 2.152
+     - 14.4
+     - 0.039
+     - -2.113
+   * - u_out_fifo.u_out_fifo_ram.u_macro.wclk
+     - core_clk
+     - 1250.0
+     - 3.362
+     - 14.4
+     - 0.039
+     - -3.324
+   * - total
+     - 
+     - -
+     - 29.052
+     - -
+     - 4.067
+     - -24.985
+
+Each pin's internal power is its toggle rate times the mean of its Liberty rise and fall energy. The register file's two clock pins are split this way, and what is left of its internal power belongs to its other pins.
+
+.. list-table:: Macro enables and clock gating
+   :header-rows: 1
+
+   * - Pin
+     - enable
+     - duty (%), g3 (release13)
+     - pin (mW), g3 (release13)
+     - saving (mW), g3 (release13)
+     - duty (%), release 1.4, lp2
+     - pin (mW), release 1.4, lp2
+     - saving (mW), release 1.4, lp2
+     - change in pin (mW)
+   * - u_band_filter.u_history_0.u_macro.clk
+     - ce_in
+     - 18.4
+     - 3.362
+     - 2.744
+     - 18.4
+     - 0.618
+     - -0.000
+     - -2.744
+   * - u_band_filter.u_history_1.u_macro.clk
+     - ce_in
+     - 18.4
+     - 3.362
+     - 2.744
+     - 18.4
+     - 0.618
+     - -0.000
+     - -2.744
+   * - u_band_filter.u_nco_table.u_macro.clk
+     - ce_in
+     - 6.6
+     - 3.362
+     - 3.139
+     - 6.6
+     - 0.224
+     - 0.000
+     - -3.139
+   * - u_band_filter.u_taps_0.u_macro.clk
+     - ce_in
+     - 18.7
+     - 3.362
+     - 2.735
+     - 18.7
+     - 0.627
+     - 0.000
+     - -2.735
+   * - u_band_filter.u_taps_1.u_macro.clk
+     - ce_in
+     - 18.7
+     - 3.362
+     - 2.735
+     - 18.7
+     - 0.627
+     - 0.000
+     - -2.735
+   * - u_lo_table.u_lo_table_0.u_macro.clk
+     - ce_in
+     - 0.0
+     - 3.362
+     - 3.362
+     - 0.0
+     - 0.000
+     - 0.000
+     - -3.362
+   * - u_lo_table.u_lo_table_1.u_macro.clk
+     - ce_in
+     - 37.9
+     - 3.362
+     - 2.087
+     - 37.9
+     - 1.275
+     - -0.000
+     - -2.087
+   * - u_out_fifo.u_out_fifo_ram.u_macro.rclk
+     - ren_in
+     - 1.8
+     - 2.152
+     - 2.113
+     - 1.8
+     - 0.039
+     - 0.000
+     - -2.113
+   * - u_out_fifo.u_out_fifo_ram.u_macro.wclk
+     - wen_in
+     - 1.2
+     - 3.362
+     - 3.324
+     - 1.2
+     - 0.039
+     - 0.000
+     - -3.324
+   * - total
+     - 
+     - -
+     - 29.052
+     - 24.985
+     - -
+     - 4.067
+     - 0.000
+     - -24.985
+
+The duty is the static probability of the enable over the workload. Edges kept is the pin's edge rate over its clock's. Gated is the pin's power if it toggled only on enabled edges, and the saving is the pin's power less that. The gates' own power is not counted.
+
+.. list-table:: Clock network by kind
+   :header-rows: 1
+
+   * - Kind
+     - cells, g3 (release13)
+     - total (mW), g3 (release13)
+     - cells, release 1.4, lp2
+     - total (mW), release 1.4, lp2
+     - change in total (mW)
+   * - root and trunk buffers
+     - 33
+     - 0.428
+     - 41
+     - 0.503
+     - +0.076
+   * - leaf buffers
+     - 483
+     - 2.843
+     - 517
+     - 2.976
+     - +0.133
+   * - macro branch buffers
+     - 16
+     - 0.288
+     - 6
+     - 0.121
+     - -0.167
+   * - delay buffers
+     - 16
+     - 0.027
+     - 3
+     - 0.007
+     - -0.020
+   * - register clock gates
+     - 60
+     - 0.126
+     - 60
+     - 0.135
+     - +0.009
+   * - macro clock gates
+     - 0
+     - 0.000
+     - 9
+     - 0.036
+     - +0.036
+   * - clock muxes and other cells
+     - 3
+     - 0.009
+     - 3
+     - 0.010
+     - +0.001
+   * - total
+     - 611
+     - 3.720
+     - 639
+     - 3.788
+     - +0.068
+
+The clock network is the clock group of power/clocks.log. Gates are found by cell (ICG*), macro clock gates being those under a macro's wrapper. Buffers are sorted by name: delay buffers hold 'delay', macro branch buffers 'sram' or 'macro', leaf buffers 'leaf'.
