@@ -645,6 +645,14 @@ in its counts. Releases 1.0 to 1.2 are reported as released and not changed.
      - 0
      - 0
      - m13own
+   * - lp1 (first layout of release 1.4, not released)
+     - 2 (register file)
+     - 0
+     - lp1own
+   * - lp2 (release 1.4)
+     - 0
+     - 0
+     - lp2own
 
 The one marker of releases 1.0 and 1.1 is an M4 spacing marker between the register
 file's VDD stripe and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's
@@ -658,7 +666,11 @@ these releases finds no marker in the block's wiring with either.
 Release 1.4 keeps the same property as releases 1.2 and 1.3. It is shown by the
 same check run on release 1.4's routed layout
 (``make GRADE=1g25lp check-kit-views``, one of the release's own checks), which
-fails on any marker at a block shape with the kit's views or with the copies.
+fails on any marker at a block shape with the kit's views or with the copies. Its
+first layout, lp1, had two such markers at the register file, where the router had
+put via pads against the stripe ends that only the kit's view has. The route step
+of release 1.4 therefore runs a second detailed route with keep-outs where the
+kit's views have those stripe ends, and removes them before the database is saved.
 
 A chip step that checks the macros' shapes themselves, such as a DRC deck run on a
 GDS merged with the kit's views, will also see the 24 nm gaps, as M4.S.2 markers at
@@ -911,3 +923,59 @@ m13own).
 The timing models, the LEF and the constraints of release 1.3 are built by ``make
 metal-views`` into ``build/metal/views``, and the committed LEF and models are in
 ``views/release-1.3``.
+
+Release 1.4, the low-power revision of the grade
+------------------------------------------------
+
+Release 1.4 is a new layout of the 1.25 GHz grade with the function, the register
+map and REVISION (1) of release 1.3. A clock gate in front of each of the nine macro
+clock pins passes only the edges at which the macro is enabled, which takes the
+power on the workload from 72.6 to 47.7 mW (Alkes-DDC power, section Release 1.4).
+Every mask changes. The footprint, the pins and their layers and order are release
+1.0's, and the LEF (``views/release-1.4/alkes_ddc.lef``) has release 1.0's SIZE and
+the same 391 PIN sections, so the chip's floorplan, bump lattice and routing to the
+block need no change. The timing models are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (metal7)
+     - Release 1.4 (lp2)
+   * - Masks that change
+     - M1 to M5, V1 to V4
+     - all
+   * - Macro clock branches
+     - end in a buffer of the tree
+     - end in a clock gate (ICGx8DC) beside each macro pin, enabled by the macro's
+       own enable or by ``scan_en``
+   * - Mean clock arrival core / ctl / acq, SS
+     - 286.5 / 294.1 / 145.8 ps
+     - 269.7 / 274.4 / 151.6 ps
+   * - Port arcs of the timing models against the budgets
+     - 4,440 of 4,440 within
+     - 4,440 of 4,440 within
+   * - Hold at FF at sign-off, func and shift
+     - +10.4 and +8.9 ps
+     - +12.5 and +12.5 ps (run lp2)
+   * - Power on the workload, TT (an estimate: macro models)
+     - 72.57 mW
+     - 47.65 mW (run lp2)
+   * - Static drop from the bumps, VDD / VSS
+     - 1.61% / 1.75%
+     - 0.95% / 1.02% (run lp2)
+   * - Router markers at block shapes with the kit's SRAM views / with the copies
+     - 0 / 0
+     - 0 / 0 (run lp2own)
+
+A macro's read data after a disabled edge is what the kit's model gives at such an
+edge, unknown for the 256x32 SRAM and the register file, as in every earlier
+release: no logic of the block reads it. A chip-level simulation with the kit's
+macro models therefore sees the same unknowns as before, and only at the same
+cycles. In scan shift the gates are open, so the macros see every scan_clk edge as
+before. The kit-view check holds release 1.4's layout to the same property as g3
+and metal7: no marker at a block shape with the kit's views or with the copies.
+
+The timing models, the LEF and the constraints of release 1.4 are built by ``make
+GRADE=1g25lp views`` into ``build/grade_1g25lp/views``, and the committed LEF and
+models are in ``views/release-1.4``.
