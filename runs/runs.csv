@@ -107,3 +107,11 @@ mut13,d41e17f,checks,not run,not run,not run,not run,not run,not run,"mutant sur
 release13,d41e17f,signoff,+33.4,0,+8.9,not run,0,7229.1,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME: rc 0 after 9204 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31) and 1.3 (31); every own check passes; flow8, eco1, g3 and metal7 rebuilt bit for bit"
 release13r,d41e17f,signoff,+33.4,0,+8.9,not run,0,7229.1,"signoff run signoff/alkes_ddc_1g25_eco.toml --release on release13's build: SIGNOFF PASS, 31 checks, 1661 s; mutants 27/30 and 19/20"
 ci6,1f69aa9,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME: 11 of 11 steps pass in 2570 s, at low priority beside the release build"
+power13,b5a18d0,checks,not run,not run,not run,not run,not run,7229.1,"make power-breakdown on release13's sign-off of g3: 72.56 mW = 25.0 fixed macro adder + 29.05 on the nine macro clock pins + 17.2 standard cells (+ other macro pins and leakage); enable duties 0 to 37.9%; expected saving from gating 24.99 mW"
+lpsynth1,ab3ebc9,synth,not run,not run,not run,not run,not run,11009.9,"make GRADE=1g25lp synth: 41893 cells, nine ICGx8DC macro gates; bench on the patched RTL with signoff --only design,bench (run lp-bench1): PASS, 18 of 18"
+lptrial1,d8ec018,cts,+17.2,0,+15.0,not run,not run,not kept,"clock step for gated pins and make GRADE=1g25lp clock-trial on 4_cts: macro pin slew 33.4-35.2 ps SS, gate delay 36.0-39.6 ps SS, offsets -39.8 to -44.3 ps (intent -40), FIFO -7.9/-6.9 (0), enable slack >= 121.4 ps SS, >= 439.7 ps FF; an earlier try left rclk at +14.2 ps behind an extra tree level"
+lp1,d8ec018,final,+30.7,0,+12.5,0,0,7133.5,"first layout of release 1.4 (make GRADE=1g25lp final): SIGNOFF PASS, 30 checks, power 47.65 mW; own checks: kit views FAIL with 2 markers at the register file against the kit's view (lp1own), drop count bench lacked the gate wrapper (fixed in 2c1636a)"
+lpko1,none,route,not run,not run,not run,0,512,not kept,"trial in a copy: M4 keep-outs of the kit's stripe ends before the only detailed route: 512 router markers at 105 register file pins; not kept"
+lp2,6e9ec3f,final,+30.7,0,+12.5,0,0,7133.5,"release 1.4 layout: second detailed route with the kit stripe keep-outs (f2fefaa); signoff --record: SIGNOFF PASS, 30 checks; power 47.65 mW (goal <= 60.0); hold FF func/shift +12.5/+12.5 (goals >= 8); drop 0.95/1.02%; mutants 26/30, 19/20; coverage 99.8/98.5"
+lp2own,6e9ec3f,checks,not run,not run,not run,not run,0,7133.5,"make GRADE=1g25lp own-checks on lp2: all pass; kit views 0/0; targets through the gates (offsets -47.3/-47.3/-49.0, FIFO -13.8/-7.7 ps SS; pin slew 42.9-43.8 ps); macro gates 24 runs, 0 missed, 0 passed while closed; core reset settling 203.6 ps"
+lp1own,d8ec018,checks,not run,not run,not run,not run,2,7133.5,"make GRADE=1g25lp own-checks on lp1: all pass but check-kit-views (2 markers at block shapes with the kit's register file view, 0 with the copy) and check-drop-count (its file list lacked the gate wrapper)"
