@@ -10,9 +10,24 @@ streams the words through a two-clock FIFO to a 64-bit AXI4-Stream master. A
 32-bit AXI4-Lite port loads the registers and tables. It is one flat block,
 `alkes_ddc`, in the ASAP7 kit at a 1.2 GHz core clock, with two complex MAC units
 and eight SRAM macros, and a 1.25 GHz grade of the same block on the same outline,
-whose metal-only revision adds a clip indicator.
+whose metal-only revision adds a clip indicator and whose low-power revision gates
+the clock of every SRAM macro.
 
 ![layout](runs/layout.png)
+
+**Release 1.4, the low-power revision of the 1.25 GHz grade, is commit 32f7c6b.**
+It lays out the grade again with release 1.3's function, register map and REVISION,
+and puts a clock gate (ICGx8DC) in front of each of the nine SRAM macro clock pins,
+enabled by the macro's own enable, so that a macro sees only the edges at which it
+is enabled (`eco/release-1.4`, `make GRADE=1g25lp`). Power on the sign-off's
+workload at TT falls from 72.56 mW (g3) to 47.65 mW against the goal of 60.0 mW
+(Alkes-DDC power). The layout, lp2, drops into release 1.0's place with the same
+pins and outline, and its sign-off with `--record` (run `lp2`, commit 6e9ec3f) ends
+**SIGNOFF PASS** with 30 checks, hold at FF +12.5 ps in both modes without an ECO,
+and every own check passing (run `lp2own`). The release build of releases 1.0 to
+1.4 from a clean checkout at 32f7c6b (run `release14`) was started at 23:19 UTC;
+its result is recorded below when it ends. The run record is `runs/release14.rst`
+and the layout picture `runs/layout_1g25_lp.png`.
 
 **Release 1.3, a metal-only change on the 1.25 GHz grade, is commit d41e17f, and it
 is signed off.** It adds STATUS[4] CLIP, a sticky flag set by every output whose
@@ -83,45 +98,48 @@ Release 1.3: run `m13` at commit 4de3eca on the ECO's layout `metal7` (its sign-
 with `--record`), with the project's own checks on metal7 (`make metal-own-checks`,
 run `m13own`); run `release13` at commit
 d41e17f rebuilt metal7 bit for bit and repeated every figure of the column, with
-the record check passing.
+the record check passing. Release 1.4: run `lp2` at commit 6e9ec3f on layout `lp2`
+(its sign-off with `--record`), with the project's own checks on lp2 (`make
+GRADE=1g25lp own-checks`, run `lp2own`).
 
-| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) |
-|---|---|---|---|---| --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met |
-| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) |
-| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 |
-| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used |
-| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) |
-| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged |
-| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) |
-| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS |
-| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) |
-| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 |
-| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) |
-| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown |
-| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 |
-| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
-| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs |
-| Router markers at block shapes against the kit's SRAM views (own check) | none in release 1.3 | 1 (register file, reported) | 1 (reported) | 0 | 0 |
-| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) |
-| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) |
+|---|---|---|---|---| --- | --- |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met | all met; macro pins 42.9 to 43.8 ps behind their gates |
+| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) |
+| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 | 8 |
+| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged | unchanged |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) | release 1.0's outline (frozen ports, pins, pin order, outline) |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used | 47,369 + 572 spare and tie cells + 2,742 taps |
+| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) | |
+| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged | |
+| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) | 52.4% |
+| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% | 13.7% |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) | 3.4% (2,988 cells) |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps | 298.4 / 298.2 / 167.1 ps |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps | 307.8 / 269.6 / 231.5 ps |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps | at most 16.5 ps |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +1.7 ps; tables −47.3 / −47.3 / −49.0 ps at the macro pins behind their gates |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS | 0.95% VDD, 1.02% VSS |
+| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW | 47.65 mW (goal ≤ 60.0 mW in release 1.4's limits) |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) | 0, 0, clean |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) | 0, 0 |
+| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` | proved, against the synthesis of the patched RTL |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% | 99.8% / 98.5% |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) |
+| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) | 16 chains pass |
+| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown |
+| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 | 4,440 of 4,440 |
+| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
+| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs |
+| Router markers at block shapes against the kit's SRAM views (own check) | none in releases 1.3 and 1.4 | 1 (register file, reported) | 1 (reported) | 0 | 0 | 0 (2 on the first layout lp1, moved by the route step's second pass) |
+| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) | 0.99% (468 and 104 tie cells); within 22.3 um |
+| Macro clock gates: enabled edges missed, disabled edges passed, twelve runs on RTL and final netlist (own check) | 0, 0 | | | | | 0, 0 at each of the nine gates |
+| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) | 203.6 / 760.0 / 581.7 ps |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
@@ -224,9 +242,35 @@ SRAM views, all passing; the five that no sample drew, four at SRAM pin edges
 without changed wiring and one with part of a hold buffer's route at the west edge,
 are listed (run record release13).
 
+Closed for release 1.4, the low-power revision of the grade: the power breakdown
+of g3 measured before any change (Alkes-DDC power: 25.0 mW fixed macro adder, 29.05
+mW on the nine macro clock pins, 17.2 mW in standard cells, so no standard-cell
+measure is taken), the RTL patch in `eco/release-1.4` with a gate of its own in
+front of every macro clock pin and an assertion in each macro wrapper, the macro
+gate check on RTL and netlist (`make check-macro-gates`), which also catches mutant
+survivor 12 (a gate held open), the clock step for gated branches and the
+clock-tree trial before the layout (clocking document, section Low-power revision,
+with the enable budget of each gate), the targets check through the gates, the
+shift hold gap fixed in the flow (the constraints read again after global routing
+and a 15 ps hold margin: +12.5 ps at FF in both modes at sign-off, goals of 8 ps),
+a second detailed route that keeps the wiring clear of the kit's SRAM stripe ends
+(0 kit-view markers), the views in `views/release-1.4`, the design review rows LP-1
+to LP-4, the integration notes, and every sign-off check and own check on layout
+lp2 (runs lp2, lp2own and faults14).
+
+Open or listed for release 1.4: the release build from a clean checkout (run
+release14) is running at the time of writing; the SRAM models are typical-only, so
+the 47.65 mW and the macro paths are estimates, as in every release; DRC was judged
+on the sign-off's default sample of 52 windows of lp2, with no further samples; the
+lockstep runs of mutant survivors 8, 16, 17 and 103 were not repeated, since their
+units are unchanged; no bench run gives a gate an edge with scan_en high and its
+macro disabled.
+
 Also open in every release: mutant survivors 8, 15 and 16 (all modules) and 103
-(control) remain under the bars (91 is caught in release 1.3's bench), as described
-in the run record of the mutant survivors.
+(control) remain under the bars (91 is caught in release 1.3's bench; in release
+1.4's draw they are 8, 16, 17 and 103, beside the new survivor 12, which only the
+project's macro gate check catches), as described in the run record of the mutant
+survivors.
 
 Weaknesses of release 1.1 (run record `eco1`): the LEF keeps its size and pins but
 its obstruction shapes differ from release 1.0's where the new cells lie; the new
@@ -287,7 +331,7 @@ the nearest coarse LO.
 ## Using it
 
 ```
-make test        # landing checks: function of releases 1.0, 1.1 and 1.3, the grade's bench, the clip bench, flow through placement, equivalence, early sign-off, floorplan
+make test        # landing checks: the bench on every release's sources, coverage and mutants on release 1.4's, the clip bench, flow through placement, equivalence, early sign-off, floorplan
 make final views # release 1.0: layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
 make eco-final eco-views # release 1.1: the drop count ECO on release 1.0's database, and its views in build/eco
 make refresh-views refresh-eco-views # copy the LEF and the timing models into views/ and views/release-1.1/
@@ -296,13 +340,17 @@ make GRADE=1g25 final views own-checks # release 1.2: the 1.25 GHz grade in buil
 make GRADE=1g25 refresh-views # copy its LEF and timing models into views/release-1.2/
 make GRADE=1g25 metal-final metal-views metal-reference # release 1.3: the metal-only change on the grade in build/metal
 make metal-own-checks metal-refresh-views # its own checks, and its LEF and models into views/release-1.3/
+make GRADE=1g25lp final views own-checks # release 1.4: the low-power revision of the grade in build/grade_1g25lp
+make GRADE=1g25lp clock-trial refresh-views # its clock-tree trial, and its LEF and models into views/release-1.4/
+make power-breakdown POWER_RUN=FOLDER [POWER_COMPARE=FOLDER] # power by class, unit, macro pin and clock tree from sign-off runs
 make signoff     # every release to GDS, the sign-off command and the own checks of each
 ```
 
 `make signoff` runs `signoff/alkes_ddc.toml` on release 1.0,
 `signoff/alkes_ddc_eco.toml` on release 1.1, `signoff/alkes_ddc_1g25.toml` on
-release 1.2 and `signoff/alkes_ddc_1g25_eco.toml` on release 1.3, each followed by
-its own checks, and fails if any step did.
+release 1.2, `signoff/alkes_ddc_1g25_eco.toml` on release 1.3 and
+`signoff/alkes_ddc_1g25_lp.toml` on release 1.4, each followed by its own checks,
+and fails if any step did.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
 scripts, and the synthesis, layout, simulation and equivalence tools named in
@@ -310,13 +358,15 @@ scripts, and the synthesis, layout, simulation and equivalence tools named in
 is where everything is built; it is not part of the repository.
 
 The hand-off LEF and the six timing models are committed in `views/` (release 1.0),
-`views/release-1.1/`, `views/release-1.2/` and `views/release-1.3/`, generated by
-`make views`, `make eco-views`, `make GRADE=1g25 views` and `make metal-views` and
-copied by `make refresh-views`, `make refresh-eco-views`, `make GRADE=1g25
-refresh-views` and `make metal-refresh-views`; each sign-off configuration holds its
-own to each rebuild. The GDS, netlists and SPEF are built, never committed. The
-integration notes say what releases 1.1 to 1.3 change for the chip.
+`views/release-1.1/`, `views/release-1.2/`, `views/release-1.3/` and
+`views/release-1.4/`, generated by `make views`, `make eco-views`, `make GRADE=1g25
+views`, `make metal-views` and `make GRADE=1g25lp views` and copied by `make
+refresh-views`, `make refresh-eco-views`, `make GRADE=1g25 refresh-views`, `make
+metal-refresh-views` and `make GRADE=1g25lp refresh-views`; each sign-off
+configuration holds its own to each rebuild. The GDS, netlists and SPEF are built,
+never committed. The integration notes say what releases 1.1 to 1.4 change for the
+chip.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
 collisions and resets), the band filter, the floorplan, clocking and the skew
-schedule, integration notes, the design review and the reachable offset.
+schedule, power, integration notes, the design review and the reachable offset.
