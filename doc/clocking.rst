@@ -1055,6 +1055,12 @@ is that of the gate's clock-gating setup check at ENA.
      - -6.9 (0)
      - 357.4 / 505.9
 
+On the release layout lp2 the target check reads the table groups at -47.3 (LO),
+-47.3 (history and tap) and -49.0 ps (NCO) at SS, and the FIFO's write and read pins
+at -13.8 and -7.7 ps, each within 20 ps of intent, with gate delays of 35.1 to
+38.2 ps and pin slews of 42.9 to 43.8 ps. Hold repair after the tree moves the
+registers' mean, which the trial's figures predate.
+
 The own target check follows the clock through each gate on the final layout. It
 fails on a macro pin slew over 320 ps, measured as the cell kit measures it (10% to
 90%; the SRAM views give 20% to 80%), on a gate whose clock pin hangs on a register
@@ -1161,3 +1167,17 @@ Every enable, the LO table's access request and the NCO grant among them, keeps 
 least 150 ps of margin with the macro's own enable term, so none is computed a cycle
 earlier, and every macro sees exactly the edges of release 1.3 at which it is
 enabled.
+
+Hold at FF without an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 removes both terms of the gap in Hold in shift at FF in the flow itself.
+The route step reads the constraints of both modes again once the global routes are
+loaded, so the port budgets count from the register that the sign-off chooses with
+the wires, and the flow repairs hold to 15 ps, the grade's 10 ps and the 4.5 ps by
+which the layout tool's extraction reads the worst port path better than the
+sign-off's. On layout lp2 the constraints read again took the flow's hold at global
+route from its repaired margin to -9.8 ps, and the repair brought it back to
++15.0 ps. The sign-off reads +12.5 ps at FF in both modes (run lp2), on a path
+between two scan flops, so no scan input is the worst path any longer. The repair
+costs no hold-buffer area against g3 (3.4% of the cell area against 4.0%).
