@@ -7,7 +7,8 @@ Low-power revision). The power breakdown of g3 came first (Alkes-DDC power, run
 release13 at d41e17f, commit b5a18d0), then the RTL patch, the level's settings and
 the sign-off configuration with its goals (commit ab3ebc9, before any layout run),
 the clock step for gated pins with its trial (d8ec018), and the layout runs. The
-sign-off of the release layout is run lp2, at commit 6e9ec3f.
+sign-off of the release layout is run lp2, at commit 6e9ec3f. The release commit is
+32f7c6b.
 
 Power
 -----
@@ -274,3 +275,55 @@ estimates. DRC was judged on the sign-off's default sample of windows. The
 lockstep runs of the mutant survivors were not repeated, since their units are
 unchanged (Mutant survivors, section Release 1.4). No bench run gives a gate an
 edge with scan_en high and its macro disabled.
+
+Release build
+-------------
+
+Run release14: ``make signoff THREADS=8`` in a fresh clone at 32f7c6b with an empty
+build folder and an empty HOME ended with rc 0 after 9,641 s. Each release ended
+SIGNOFF PASS, the record check passing with its 17 figures in each, and every own
+check passed on the five layouts, which rebuilt bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Configuration
+     - Verdict
+     - Layout
+     - DEF / netlist (SHA-256, first 8)
+   * - 1.0
+     - alkes_ddc
+     - PASS, 30 checks
+     - flow8
+     - e0ba67c1 / c5c30c31
+   * - 1.1
+     - alkes_ddc_eco
+     - PASS, 31 checks
+     - eco1
+     - a31be277 / cff0e3c2
+   * - 1.2
+     - alkes_ddc_1g25
+     - PASS, 31 checks
+     - g3
+     - 8c6fca37 / d5462eb5
+   * - 1.3
+     - alkes_ddc_1g25_eco
+     - PASS, 31 checks
+     - metal7
+     - c7b09208 / fc71e434
+   * - 1.4
+     - alkes_ddc_1g25_lp
+     - PASS, 31 checks
+     - lp2
+     - 041a0a9d / 58ecb63b
+
+Run release14r, ``signoff run signoff/alkes_ddc_1g25_lp.toml --release`` with its
+own --out on the same build, ended SIGNOFF PASS with 31 checks in 1,272 s, with the
+same mutant survivors (8, 12, 16, 17 and 103) as run lp2.
+
+.. code-block:: none
+
+   make signoff rc=0 after 9641 s
+   SIGNOFF PASS alkes_ddc_1g25_lp: 31 passed; not applicable: antenna, levels, faults
+   release rc=0 after 1272 s

@@ -116,3 +116,5 @@ lp2,6e9ec3f,final,+30.7,0,+12.5,0,0,7133.5,"release 1.4 layout: second detailed 
 lp2own,6e9ec3f,checks,not run,not run,not run,not run,0,7133.5,"make GRADE=1g25lp own-checks on lp2: all pass; kit views 0/0; targets through the gates (offsets -47.3/-47.3/-49.0, FIFO -13.8/-7.7 ps SS; pin slew 42.9-43.8 ps); macro gates 24 runs, 0 missed, 0 passed while closed; core reset settling 203.6 ps"
 lp1own,d8ec018,checks,not run,not run,not run,not run,2,7133.5,"make GRADE=1g25lp own-checks on lp1: all pass but check-kit-views (2 markers at block shapes with the kit's register file view, 0 with the copy) and check-drop-count (its file list lacked the gate wrapper)"
 faults14,32f7c6b,checks,not run,not run,not run,not run,not run,not run,"fault targets of the new and extended checks on lp2: check-targets-gates-fault (ICGx1 slew 380.7 ps, gate on a register leaf), clock-trial-fault (gate removed, pin open, enable open), check-macro-gates-fault (misses, tied, renamed, held open), check-kit-views-fault, check-power-breakdown-fault, check-xprop-fault, check-drop-count-fault and check-clip-fault each refuse their bad inputs"
+release14,32f7c6b,signoff,+30.7,0,+12.5,not run,0,7133.5,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME: rc 0 after 9641 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31) and 1.4 (31); every own check passes; flow8, eco1, g3, metal7 and lp2 rebuilt bit for bit"
+release14r,32f7c6b,signoff,+30.7,0,+12.5,not run,0,7133.5,"signoff run signoff/alkes_ddc_1g25_lp.toml --release on release14's build: SIGNOFF PASS, 31 checks, 1272 s; mutants 26/30 and 19/20"
