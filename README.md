@@ -15,7 +15,8 @@ the clock of every SRAM macro.
 
 ![layout](runs/layout.png)
 
-**Release 1.4, the low-power revision of the 1.25 GHz grade, is commit 32f7c6b.**
+**Release 1.4, the low-power revision of the 1.25 GHz grade, is commit 32f7c6b, and
+it is signed off.**
 It lays out the grade again with release 1.3's function, register map and REVISION,
 and puts a clock gate (ICGx8DC) in front of each of the nine SRAM macro clock pins,
 enabled by the macro's own enable, so that a macro sees only the edges at which it
@@ -24,10 +25,14 @@ workload at TT falls from 72.56 mW (g3) to 47.65 mW against the goal of 60.0 mW
 (Alkes-DDC power). The layout, lp2, drops into release 1.0's place with the same
 pins and outline, and its sign-off with `--record` (run `lp2`, commit 6e9ec3f) ends
 **SIGNOFF PASS** with 30 checks, hold at FF +12.5 ps in both modes without an ECO,
-and every own check passing (run `lp2own`). The release build of releases 1.0 to
-1.4 from a clean checkout at 32f7c6b (run `release14`) was started at 23:19 UTC;
-its result is recorded below when it ends. The run record is `runs/release14.rst`
-and the layout picture `runs/layout_1g25_lp.png`.
+and every own check passing (run `lp2own`). Built from a clean checkout with `make
+signoff` (run `release14`), releases 1.0 to 1.4 each end **SIGNOFF PASS** (30, 31,
+31, 31 and 31 checks), every one of the project's own checks passes on the five
+layouts, and the five layouts rebuilt bit for bit (flow8, eco1, g3, metal7 and lp2).
+Release 1.4 under the release bars, `signoff run --release` on the same build (run
+`release14r`), also ends SIGNOFF PASS. The commits after 32f7c6b change only
+documents and run records. The run record is `runs/release14.rst` and the layout
+picture `runs/layout_1g25_lp.png`.
 
 **Release 1.3, a metal-only change on the 1.25 GHz grade, is commit d41e17f, and it
 is signed off.** It adds STATUS[4] CLIP, a sticky flag set by every output whose
@@ -100,11 +105,13 @@ run `m13own`); run `release13` at commit
 d41e17f rebuilt metal7 bit for bit and repeated every figure of the column, with
 the record check passing. Release 1.4: run `lp2` at commit 6e9ec3f on layout `lp2`
 (its sign-off with `--record`), with the project's own checks on lp2 (`make
-GRADE=1g25lp own-checks`, run `lp2own`).
+GRADE=1g25lp own-checks`, run `lp2own`); run `release14` at commit 32f7c6b rebuilt
+lp2 bit for bit and repeated every figure of the column, with the record check
+passing.
 
 | Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) |
 |---|---|---|---|---| --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) |
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) |
 | Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) |
 | Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) |
@@ -256,10 +263,10 @@ and a 15 ps hold margin: +12.5 ps at FF in both modes at sign-off, goals of 8 ps
 a second detailed route that keeps the wiring clear of the kit's SRAM stripe ends
 (0 kit-view markers), the views in `views/release-1.4`, the design review rows LP-1
 to LP-4, the integration notes, and every sign-off check and own check on layout
-lp2 (runs lp2, lp2own and faults14).
+lp2 (runs lp2, lp2own and faults14), and the release build of all five releases
+from a clean checkout (runs release14 and release14r).
 
-Open or listed for release 1.4: the release build from a clean checkout (run
-release14) is running at the time of writing; the SRAM models are typical-only, so
+Open or listed for release 1.4: the SRAM models are typical-only, so
 the 47.65 mW and the macro paths are estimates, as in every release; DRC was judged
 on the sign-off's default sample of 52 windows of lp2, with no further samples; the
 lockstep runs of mutant survivors 8, 16, 17 and 103 were not repeated, since their
