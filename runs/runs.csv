@@ -118,3 +118,4 @@ lp1own,d8ec018,checks,not run,not run,not run,not run,2,7133.5,"make GRADE=1g25l
 faults14,32f7c6b,checks,not run,not run,not run,not run,not run,not run,"fault targets of the new and extended checks on lp2: check-targets-gates-fault (ICGx1 slew 380.7 ps, gate on a register leaf), clock-trial-fault (gate removed, pin open, enable open), check-macro-gates-fault (misses, tied, renamed, held open), check-kit-views-fault, check-power-breakdown-fault, check-xprop-fault, check-drop-count-fault and check-clip-fault each refuse their bad inputs"
 release14,32f7c6b,signoff,+30.7,0,+12.5,not run,0,7133.5,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME: rc 0 after 9641 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31) and 1.4 (31); every own check passes; flow8, eco1, g3, metal7 and lp2 rebuilt bit for bit"
 release14r,32f7c6b,signoff,+30.7,0,+12.5,not run,0,7133.5,"signoff run signoff/alkes_ddc_1g25_lp.toml --release on release14's build: SIGNOFF PASS, 31 checks, 1272 s; mutants 26/30 and 19/20"
+ci7,74036d2,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 13 of 13 steps pass in 970 s (bench on every release's sources 43-48 s each, release 1.4's bench, coverage and mutants 180 s, flow through placement 370 s, early sign-off 169 s)"

@@ -288,7 +288,10 @@ ctl reset are reached only by the unit bench, not at the ports. The landing chec
 which now also run the function checks of the patched sources and the grade's
 bench, passed in 17.2 minutes from a fresh clone at commit db089d6 with an empty
 HOME (run `ci4`, 8 of 8 steps, with the release build of run release12 beside them
-on the same machine), and again in 17.3 minutes at commit d9571fe (run `ci5`).
+on the same machine), and again in 17.3 minutes at commit d9571fe (run `ci5`). They
+now run the bench on every release's sources and coverage and mutants only on
+release 1.4's, which hold every earlier patch, and passed 13 of 13 steps in 16.2
+minutes at commit 74036d2 with nothing else running on the machine (run `ci7`).
 
 A weakness of releases 1.0 and 1.1 found on the grade: the kit's views of the
 fakeram7_256x32 and fakeram7_128x64 SRAMs end an M4 supply stripe 24 nm from 19 and
