@@ -18,11 +18,19 @@ GRADE_SOURCES_1g25lp := build/lp/tree
 GRADE_DESIGN_1g25lp := eco/release-1.4/design.json
 GRADE_CHECKS_1g25lp := check-clip check-macro-gates clock-trial
 
+# Release 1.5, the three-MAC derivative, is a block of its own at release 1.0's
+# clocks on release 1.4's sources and flow settings: make GRADE=mac3 ...
+GRADE_FILES_mac3 := constraints/func.sdc flow/grade_1g25.tcl flow/grade_1g25lp.tcl flow/grade_mac3.tcl
+GRADE_VIEWS_mac3 := views/release-1.5
+GRADE_SOURCES_mac3 := build/mac3/tree
+GRADE_DESIGN_mac3 := eco/release-1.5/design.json
+GRADE_CHECKS_mac3 := check-clip check-macro-gates clock-trial
+
 ifneq ($(GRADE),)
 BUILD := build/grade_$(GRADE)
 export FLOW_GRADE := $(GRADE)
 GRADE_BASE := $(GRADE_BASE_$(GRADE))
-GRADE_FILES := constraints/func_$(or $(GRADE_BASE),$(GRADE)).sdc $(if $(GRADE_BASE),flow/grade_$(GRADE_BASE).tcl) flow/grade_$(GRADE).tcl
+GRADE_FILES := $(or $(GRADE_FILES_$(GRADE)),constraints/func_$(or $(GRADE_BASE),$(GRADE)).sdc $(if $(GRADE_BASE),flow/grade_$(GRADE_BASE).tcl) flow/grade_$(GRADE).tcl)
 CHECK_SOURCES := $(or $(GRADE_SOURCES_$(GRADE)),build/eco/tree)
 CHECK_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),grade/design_$(GRADE).json)
 CHECKS := $(BUILD)/checks
@@ -530,8 +538,9 @@ check-drop-count-fault: eco-tree
 	grep -q "^DROP COUNT FAIL: DROP_COUNT reads" $(CHECKS)/cases/drop_count/simulation.log
 
 # the impulse run at the other MAC_UNITS value
+MAC_UNITS_OTHER ?= 3
 check-mac-units:
-	MAC_UNITS_WORK=$(CHECKS)/mac_units_3 tests/run_mac_units.sh 3 $(CHECK_DESIGN)
+	MAC_UNITS_WORK=$(CHECKS)/mac_units_$(MAC_UNITS_OTHER) tests/run_mac_units.sh $(MAC_UNITS_OTHER) $(CHECK_DESIGN)
 
 # full sign-off from a clean build: the layout to GDS and its views, the
 # sign-off command, then the project's own checks
