@@ -13,6 +13,7 @@ set corner [setting CHECK_CORNER ""]
 set output_dir [setting CHECK_OUTPUT build/checks]
 set final_db [setting CHECK_DB $build_dir/6_final.odb]
 set final_spef [setting CHECK_SPEF $build_dir/6_final.spef]
+set parasitics [setting CHECK_PARASITICS spef]
 set groups_file [setting CHECK_GROUPS scripts/path_groups.tcl]
 
 set failures 0
@@ -54,7 +55,15 @@ if {$corner ni [dict keys $corners]} {
   set corner unknown
   finish
 }
-foreach file [list $final_db $final_spef $groups_file {*}[dict values $mode_sdc]] {
+if {$parasitics ni {spef placement}} {
+  report_problem "CHECK_PARASITICS must be spef or placement"
+  finish
+}
+set inputs [list $final_db $groups_file {*}[dict values $mode_sdc]]
+if {$parasitics eq "spef"} {
+  lappend inputs $final_spef
+}
+foreach file $inputs {
   require_file $file
 }
 source $groups_file
@@ -96,15 +105,40 @@ foreach file $libraries {
 # again after them; the first read gives the tree arrivals from which the
 # port budgets take their reference.
 read_db $final_db
-read_spef -corner $corner $final_spef
-set ::clock_tree_built 1
-read_sdc [dict get $mode_sdc func]
-read_spef -corner $corner $final_spef
+if {$parasitics eq "spef"} {
+  read_spef -corner $corner $final_spef
+  set ::clock_tree_built 1
+  read_sdc [dict get $mode_sdc func]
+  read_spef -corner $corner $final_spef
+} else {
+  # a placed database has no clock tree and no extraction
+  source $platform_dir/setRC.tcl
+  read_sdc [dict get $mode_sdc func]
+  estimate_parasitics -placement
+}
 
 # registers and macros by their flat names
 set registers {}
 foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] $inst
+}
+
+# groups of a third MAC unit, after the MAC groups, unless the groups file
+# lists them already
+if {[dict size [dict filter $registers key {u_band_filter.g_unit\[2\].*}]]} {
+  if {![info exists three_unit_groups]} {
+    report_problem "the design has a third MAC unit, and $groups_file sets no three_unit_groups"
+    finish
+  }
+  set listed [lmap {group mode from to} $path_groups {set group}]
+  set after [lsearch -exact $listed "MAC operand to product"]
+  set position [expr {$after < 0 ? [llength $path_groups] : 4 * ($after + 1)}]
+  foreach {group mode from to} $three_unit_groups {
+    if {$group ni $listed} {
+      set path_groups [linsert $path_groups $position $group $mode $from $to]
+      incr position 4
+    }
+  }
 }
 
 # The objects that a point list names; every pattern must match something.
@@ -247,7 +281,7 @@ foreach {group mode from to} $path_groups {
   }
 }
 
-note "worst $check path of each group at [dict get $corners $corner], slack in ps"
+note "worst $check path of each group at [dict get $corners $corner], slack in ps[expr {$parasitics eq "placement" ? ", wires estimated from the placement, clocks ideal" : ""}]"
 note [format "%-48s %-58s %-58s %9s" group start end slack]
 
 foreach {group mode from to} $path_groups {
@@ -306,9 +340,14 @@ set shift_groups [lmap {group mode from to} $path_groups {
 }]
 set_mode shift
 define_scene shift_$corner -mode shift -liberty $libraries
-read_spef -corner shift_$corner $final_spef
-read_sdc -mode shift [dict get $mode_sdc shift]
-read_spef -corner shift_$corner $final_spef
+if {$parasitics eq "spef"} {
+  read_spef -corner shift_$corner $final_spef
+  read_sdc -mode shift [dict get $mode_sdc shift]
+  read_spef -corner shift_$corner $final_spef
+} else {
+  read_sdc -mode shift [dict get $mode_sdc shift]
+  estimate_parasitics -placement
+}
 note ""
 foreach entry $shift_groups {
   report_group {*}$entry

@@ -23,7 +23,7 @@ set skew_limit 80
 set offset_limit 150
 set intent_tolerance 20
 set utilization_start 52
-set utilization_tolerance 3
+set utilization_tolerance [expr {[info exists start_utilization_tolerance] ? $start_utilization_tolerance : 3}]
 set slvt_limit 32
 set hold_area_limit 8
 

@@ -7,7 +7,7 @@ fail() {
   exit 1
 }
 
-# the patched sources of release 1.3, or a copy laid out alike
+# a patched tree of release 1.3 or later, or a copy laid out alike
 sources=${1:-build/metal/tree}
 work=${CLIP_WORK:-build/metal/checks/clip}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -15,6 +15,16 @@ stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 [ -n "${SIMULATE:-}" ] || fail "SIMULATE names no simulator"
 [ -d "$sources/rtl" ] || fail "no patched sources in $sources (make metal-tree)"
 [ -r tests/clip_tb.sv ] || fail "no tests/clip_tb.sv"
+
+# The register file is built with the default unit count of the sources' top.
+# CONFIG must read the same count unless CLIP_EXPECTED_UNITS gives another,
+# which only the fault case does.
+top=$sources/rtl/alkes_ddc.sv
+[ -r "$top" ] || fail "no source $top"
+units=$(sed -nE 's/^[[:space:]]*parameter[[:space:]]+int[[:space:]]+MAC_UNITS[[:space:]]*=[[:space:]]*([0-9]+)[[:space:]]*,?[[:space:]]*$/\1/p' "$top")
+[ "$(echo "$units" | grep -c .)" -eq 1 ] || fail "$top gives no single default of MAC_UNITS (found '$(echo $units)')"
+[ "$units" -eq 2 ] || [ "$units" -eq 3 ] || fail "$top sets MAC_UNITS to $units, not 2 or 3"
+expected=${CLIP_EXPECTED_UNITS:-$units}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -25,6 +35,7 @@ scripts/cell_models.sh "$stdcell" "$cells" || fail "no cell models could be made
 models=("$sources"/models/*.sv)
 [ -r "${models[0]}" ] || fail "no macro models in $sources/models"
 {
+  echo "+define+CLIP_MAC_UNITS=$units"
   echo "$cells"
   printf '%s\n' "${models[@]}"
   # release 1.4 puts a clock gate wrapper in front of each macro
@@ -38,9 +49,9 @@ models=("$sources"/models/*.sv)
   echo tests/clip_tb.sv
 } > "$work/files.f"
 
-echo "clip: sources in $sources"
+echo "clip: sources in $sources, MAC_UNITS $units by default in $top"
 status=0
-timeout 600 $SIMULATE -f "$work/files.f" --top clip_tb > "$work/simulation.log" 2>&1 || status=$?
+timeout 600 $SIMULATE -f "$work/files.f" --top clip_tb +mac_units="$expected" > "$work/simulation.log" 2>&1 || status=$?
 grep -E '^(clip:|CLIP)' "$work/simulation.log" || true
 [ "$status" -eq 0 ] || fail "the simulation ended with status $status (log in $work/simulation.log)"
 ! grep -q "^CLIP FAIL" "$work/simulation.log" || fail "the bench failed (log in $work/simulation.log)"

@@ -46,3 +46,15 @@ set path_groups {
     {}
     {pins {*/SI} ports {scan_out[*]}}
 }
+
+# Groups of the three-unit derivative. The check puts them after the MAC
+# groups where the design has a third unit, since a two-unit design has
+# nothing for them to match.
+set three_unit_groups {
+  {third unit channel and half select} func
+    {cells {u_band_filter.g_operand*.sample_held* u_band_filter.g_operand*.taps_held*}}
+    {cells {u_band_filter.g_unit\\[2\\].u_mac.operand_*}}
+  {holding-register adds} func
+    {cells {u_band_filter.g_unit*.u_mac.acc_re\\[* u_band_filter.g_unit*.u_mac.acc_im\\[* u_band_filter.g_shared_sum.part_*}}
+    {cells {u_band_filter.g_hold*.held_*}}
+}

@@ -4,8 +4,14 @@ module clip_tb;
 
   localparam logic [15:0] STATUS = 16'h0008;
   localparam logic [15:0] CONFIG = 16'h001C;
-  localparam int MAC_UNITS = 2;
   localparam int REVISION = 1;
+
+  // The register file is built with the unit count of the sources' top, which
+  // the run script reads and defines. CONFIG is held to the count that the
+  // plusarg gives, so a run with the wrong count fails.
+  localparam int MAC_UNITS = `CLIP_MAC_UNITS;
+  int          expected_units = 0;
+  logic [31:0] expected_config;
 
   logic        core_clk = 1'b0;
   logic        ctl_clk = 1'b0;
@@ -168,8 +174,8 @@ module clip_tb;
         end
         if (!cmd_write && cmd_addr == CONFIG) begin
           reads++;
-          if (cmd_rdata !== {24'd0, 4'(REVISION), 2'd0, 2'(MAC_UNITS)}) begin
-            fail($sformatf("CONFIG reads 0x%08h", cmd_rdata));
+          if (cmd_rdata !== expected_config) begin
+            fail($sformatf("CONFIG reads 0x%08h, expected 0x%08h", cmd_rdata, expected_config));
           end
         end
       end
@@ -268,6 +274,14 @@ module clip_tb;
   int start;
 
   initial begin
+    if (!$value$plusargs("mac_units=%d", expected_units) || expected_units < 2 || expected_units > 3) begin
+      $display("CLIP FAIL: +mac_units gives no unit count of 2 or 3");
+      $fatal(1, "clip: no unit count");
+    end
+    expected_config = {24'd0, 4'(REVISION), 2'd0, 2'(expected_units)};
+    $display("clip: MAC_UNITS %0d, register file built with %0d, CONFIG expected 0x%08h",
+             expected_units, MAC_UNITS, expected_config);
+
     plan_reset(0, 16);
     for (int index = 0; index <= 16; index++) begin
       core_reset_plan[index] = 1'b1;
