@@ -539,6 +539,10 @@ scan_mode and scan_en are static in each mode. Only shift is timed, at 100 MHz w
 half the scan_clk period outside the block on every port. A capture cycle (scan_en
 low with scan_mode high) is not timed by the block.
 
+A scan test leaves the registers and the SRAM tables with arbitrary contents, in
+every release. The chip must run the steps of section Start-up after it, writing
+every table again (Alkes-DDC interface, section Scan mode).
+
 Supply
 ------
 

@@ -484,3 +484,13 @@ queued words follow in order. band_enable keeps its value, and the register port
 serves accesses with the register contents held. A reset pin that is low when
 scan_mode falls acts at the first edges of its functional clock, as the section
 Resets describes.
+
+A scan test can also write the tables. In shift and capture the SRAM macros are
+clocked by scan_clk (their clock gates open while scan_en is 1), and their enables
+and write data come from scan flops, so any macro word may change. This holds for
+every release. The block therefore starts again from the steps of Alkes-DDC
+integration notes, section Start-up, after a scan test, with every table written
+again. The macro enables are not held low in scan mode, because the registers lose
+their contents in a scan test anyway, so software configures the block again in any
+case, and a hold term would add a gate to each macro's enable and write paths,
+whose time the macros' early clock (about 40 ps) already shortens.
