@@ -535,3 +535,93 @@ Routing layers
 Signals are routed on M2 to M7, and M1 is used only inside the cells. Clock nets use
 M4 to M7. M8 and M9 carry only the supply grid. Over a macro, whose obstructions cover
 M1 to M4, signals may cross on M5 to M7 between the macro grid straps.
+
+Three-MAC derivative
+--------------------
+
+Release 1.5 (level alkes_ddc_mac3) has a third complex MAC unit and an outline of
+its own, found by the rule of section Area and outline. Its first synthesis with
+scan flops gave 46,775 standard cells of 7,240.8 um² and 82.7 um² of tap cells, so
+
+.. code-block:: none
+
+   A = (7240.8 + 82.7 + 5188.8) / 0.52 = 24,062 um²
+   H = sqrt(1.6 A) = 196.2 um,  W = H / 1.6 = 122.6 um
+
+The core is 727 rows by 2271 sites, 122.634 x 196.290 um (24,071.8 um²), and the die
+with the 1.08 um margin is 124.794 x 198.450 um (24,765.4 um²). The sign-off
+configuration of the level bounds the die at 24,800 um², and the floorplan check
+holds the starting utilization within 0.5 points of 52%. Both move only with a new
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.5
+   * - Cells and taps of the first synthesis with scan flops (um²)
+     - 6,446
+     - 7,323.5
+   * - Core width x height (um)
+     - 118.69 x 190.08
+     - 122.63 x 196.29
+   * - Die width x height (um)
+     - 120.85 x 192.24
+     - 124.79 x 198.45
+   * - Utilization at the floorplan (%)
+     - 52.0
+     - 52.0
+   * - MAC pool between the NCO table and the band tables (um)
+     - 30
+     - 31
+
+The macros stand as in release 1.0, against the corners and edges of the larger
+core, and the MAC pool is scaled with the core width. The FIFO register file stands
+12 nm west of the core edge. Flush with the edge, three of its M4 pins had no access
+that kept the spacing of the kit's view to its supply stripes (layout mac3l1, 7
+markers of the kit-view check), while 12 nm further west every pin has one.
+
+The pins keep release 1.0's edges and order, spread over the spans of the new
+outline by the rules of section Pins.
+
+The third unit reads both channels' operand words, so placement puts it in the
+middle of the east pool, between the two table pairs and east of the NCO table, with
+channel 0's partial-sum register beside it. Each channel's own unit stays next to
+its tables, and the holding registers lie between the units and the output stage.
+The table gives the centre of the registers of each part on layout mac3l2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Centre x, y (um)
+     - Rows spanned, y (um)
+   * - Unit 0 (channel 0)
+     - 369
+     - 103.0, 126.4
+     - 100.2 to 147.2
+   * - Unit 1 (channel 1)
+     - 366
+     - 84.8, 60.3
+     - 44.0 to 125.8
+   * - Unit 2 (shared)
+     - 369
+     - 88.7, 94.8
+     - 77.2 to 129.6
+   * - Channel 0's partial-sum register
+     - 81
+     - 94.1, 92.8
+     - 79.7 to 111.2
+   * - Holding registers, channel 0
+     - 90
+     - 99.5, 114.4
+     - 102.1 to 121.5
+   * - Holding registers, channel 1
+     - 90
+     - 97.2, 62.8
+     - 53.2 to 73.2
+
+The NCO table spans y 78.2 to 120.2 um at x 61.6 to 70.0 um, and the band tables
+x 107.0 to 123.7 um.

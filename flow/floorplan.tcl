@@ -71,7 +71,11 @@ place_one_macro fakeram7_128x64 *u_history_1.* $table_x [expr {$y0 + $table_heig
 set middle_y [expr {($y0 + $y1) / 2}]
 lassign [macro_size fakeregfile_128x64] fifo_width fifo_height
 set fifo_y [expr {$middle_y - $fifo_height / 2}]
-place_one_macro fakeregfile_128x64 *u_out_fifo_ram.* [expr {$x1 - $fifo_width}] $fifo_y R0
+set fifo_x [expr {$x1 - $fifo_width}]
+if {[info exists fifo_east_gap]} {
+  set fifo_x [expr {$fifo_x - $fifo_east_gap}]
+}
+place_one_macro fakeregfile_128x64 *u_out_fifo_ram.* $fifo_x $fifo_y R0
 
 # NCO table on the west side of the MAC pool, turned so that its pins face
 # the pool and the rotation multipliers in it

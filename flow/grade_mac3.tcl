@@ -6,3 +6,16 @@ set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 # floorplan
 set core_sites 2271
 set core_rows 727
+
+# release 1.0's MAC pool, scaled with the core width
+set nco_pool_width 31.0
+
+# the outline holds the starting utilization within the rounding to whole rows
+# and sites
+set start_utilization_tolerance 0.5
+
+# The register file's M4 pins end 24 nm short of the kit's supply stripes.
+# Flush with the core edge, three of its pins found no access that keeps the
+# kit's spacing to them (layout mac3l1, 7 kit-view markers), and 12 nm further
+# west every pin does (trial mac3t1).
+set fifo_east_gap 0.012
