@@ -24,6 +24,7 @@ DROP_COUNT_SOURCES := $(MAC3_TREE)
 CLIP_SOURCES := $(MAC3_TREE)
 CLIP_WORK := $(CHECKS)/clip
 MAC_UNITS_OTHER := 2
+SPARE_GRADE := mac3
 check-drop-count check-clip check-xprop check-mac-units: mac3-tree
 check-xprop: export XPROP_DESIGN := $(CHECK_DESIGN)
 endif

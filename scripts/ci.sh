@@ -34,7 +34,9 @@ step signoff-grade-bench signoff run signoff/alkes_ddc_1g25.toml --only lock,des
 step metal-sources make metal-tree
 step signoff-metal-function signoff run signoff/alkes_ddc_1g25_eco.toml --only lock,design,bench --out build/ci/signoff-metal-function
 step lp-sources make lp-tree
-step signoff-lp-function signoff run signoff/alkes_ddc_1g25_lp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-lp-function
+step signoff-lp-function signoff run signoff/alkes_ddc_1g25_lp.toml --only lock,design,bench --out build/ci/signoff-lp-function
+step mac3-sources make mac3-tree
+step signoff-mac3-function signoff run signoff/alkes_ddc_mac3.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mac3-function
 step clip make check-clip
 step flow make ci-flow
 step equivalence make equivalence
