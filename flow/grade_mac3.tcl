@@ -19,3 +19,9 @@ set start_utilization_tolerance 0.5
 # kit's spacing to them (layout mac3l1, 7 kit-view markers), and 12 nm further
 # west every pin does (trial mac3t1).
 set fifo_east_gap 0.012
+
+# Repair put the ctl mux's scan_clk input behind a BUFx2 32 um north of the
+# pins, with a 121 ps edge, and the ctl registers 354 ps into the shift tree at
+# SS (layout mac3l2). The root net of scan_clk is kept out of repair, as the
+# muxes are.
+set scan_clock_root_net_fixed 1

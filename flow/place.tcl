@@ -8,7 +8,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
+# Where the settings ask for it, repair leaves the scan_clk net to the clock
+# muxes alone, from here and, once the port has its root buffer, behind it.
+# A repair buffer on it can put the muxes at the south pins behind a detour
+# with a slow edge, and their shift trees late.
 set clock_muxes [clock_muxes]
+set scan_clock_fixed [expr {[info exists scan_clock_root_net_fixed] && $scan_clock_root_net_fixed}]
+if {$scan_clock_fixed} {
+  [port_net scan_clk] setDoNotTouch 1
+}
 hook place
 global_placement -timing_driven -density $place_density
 
@@ -41,6 +49,9 @@ stitch_scan_chains
 global_connect
 
 # port buffers
+if {$scan_clock_fixed} {
+  [port_net scan_clk] setDoNotTouch 0
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # buffer_ports passes by the ports that case analysis holds in the functional
@@ -76,6 +87,14 @@ foreach iterm [[port_net scan_clk] getITerms] {
     set buffer [$iterm getInst]
     $buffer swapMaster [$db findMaster $cts_root_buffer]
     $buffer setDoNotTouch 1
+    set scan_clock_root $buffer
+  }
+}
+if {$scan_clock_fixed} {
+  foreach iterm [$scan_clock_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
   }
 }
 
