@@ -7,6 +7,7 @@ POWER_COMPARE_LABEL ?=
 POWER_FORMAT ?= rst
 POWER_OUT ?=
 POWER_LIMITS ?= signoff/$(DESIGN)_1g25.limits.toml
+POWER_COMPARE_LIMITS ?=
 POWER_CASES := build/checks/cases/power_breakdown
 
 # CONTROL.ENABLE's register, whose static probability is the share of the
@@ -20,7 +21,8 @@ power_breakdown = $(PYTHON_EXE) scripts/power_breakdown.py --limits $(POWER_LIMI
 .PHONY: power-breakdown check-power-breakdown-fault
 power-breakdown:
 	$(power_breakdown) $(if $(POWER_LABEL),--label '$(POWER_LABEL)') \
-	  $(if $(POWER_COMPARE),--compare $(POWER_COMPARE) $(if $(POWER_COMPARE_LABEL),--compare-label '$(POWER_COMPARE_LABEL)')) \
+	  $(if $(POWER_COMPARE),--compare $(POWER_COMPARE) $(if $(POWER_COMPARE_LABEL),--compare-label '$(POWER_COMPARE_LABEL)') \
+	    $(if $(POWER_COMPARE_LIMITS),--compare-limits $(POWER_COMPARE_LIMITS))) \
 	  $(if $(POWER_OUT),--output $(POWER_OUT)) $(POWER_RUN)
 
 # The unchanged copy must pass, and a mangled line of the instance report or

@@ -986,6 +986,7 @@ def main():
     parser.add_argument("--label", help="name of the first folder's columns")
     parser.add_argument("--compare-label", help="name of the second folder's columns")
     parser.add_argument("--limits", help="limits file whose [power] macro_mw the fixed adder must match")
+    parser.add_argument("--compare-limits", metavar="FILE", help="the second folder's limits file, if not the first's")
     parser.add_argument("--signal", action="append", default=[], help="pin or port whose activity is listed")
     parser.add_argument("--format", choices=("rst", "plain"), default="rst")
     parser.add_argument("--output", help="file that receives the tables as well")
@@ -995,7 +996,8 @@ def main():
         limits = read_limits(arguments.limits) if arguments.limits else None
         runs = [Run(arguments.folder, arguments.label, limits, arguments.signal)]
         if arguments.compare:
-            runs.append(Run(arguments.compare, arguments.compare_label, limits, arguments.signal))
+            compare_limits = read_limits(arguments.compare_limits) if arguments.compare_limits else limits
+            runs.append(Run(arguments.compare, arguments.compare_label, compare_limits, arguments.signal))
         if len(runs) > 1 and runs[0].label == runs[1].label:
             raise BreakdownError("both folders have the label " + runs[0].label + ", give --label and --compare-label")
         pins_by_run = [run.macro_pins() for run in runs]
