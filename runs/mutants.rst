@@ -154,7 +154,7 @@ simulations, not proofs.
        rotate), which the interface bounds by 2R + 16 cycles without fixing it, and
        which value is used around a table write during a run, which it leaves free
    * - 15
-     - the NCO angle also loads during a core reset
+     - the NCO angle loads at every core edge (its load term held at 1)
      - none at the ports: the angle is loaded again at slot 0 of every frame,
        before its read at slot 8 or 9, and no table fetch used an angle loaded in
        reset
@@ -210,7 +210,7 @@ unchanged. The survivors compare as follows.
      - caught by the macro gate check
    * - 16
      - 15
-     - the NCO angle also loads during a core reset
+     - the NCO angle loads at every core edge (its load term held at 1)
      - survives
    * - 17
      - 16
@@ -255,3 +255,70 @@ edge (0 missed in the macro gate check), so each macro sees the accesses of
 release 1.3. The lockstep runs mut13 were not repeated on release 1.4's sources.
 No run of the bench gives a gate an edge at which scan_en is high and the macro's
 enable is low, so that case of the gate is not exercised.
+
+Release 1.5
+-----------
+
+The derivative's sources differ from release 1.4's only in the default of
+MAC_UNITS, so the mutants are drawn on a three-unit design. The mutant step on
+those sources (run mac3-mut, commit cfac7b3) catches 26 of 30 and 19 of 20, and both
+bars are met. The survivors are release 1.4's, renumbered where the draw moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.4
+     - Change
+     - Lockstep runs at three units (make mutant-lockstep)
+   * - 8
+     - 8
+     - channel 1's NCO table read moves from slot 9 to slot 11
+     - ports equal in 11 runs; in rotate the first difference is the cycle of an
+       NCO table write response, which the interface bounds without fixing it
+   * - 12
+     - 12
+     - the NCO table's gate enable stuck at 1
+     - not run; caught by the macro gate check
+   * - 15
+     - 16
+     - the NCO angle loads at every core edge (its load term held at 1)
+     - ports equal in all 12 runs, the load term different in 247,097 of 251,098
+       core cycles
+   * - 16
+     - 17
+     - the band-select first tag loses its reset
+     - ports equal in all 12 runs, the tag different in one cycle a run, inside
+       the power-on reset
+   * - 104 (control)
+     - 103
+     - the LO table snoop ignores the write flag
+     - ports equal, and the snoop term never different (0 of 251,098 cycles)
+
+The lockstep runs are kept as a project check this time. ``make mutant-lockstep``
+(``tests/mutant_lockstep.sh``) copies the derivative's RTL twice, applies each
+survivor's patch of ``tests/cases/mutants`` to one copy, and runs both side by side
+under the locked bench through its twelve runs, comparing all twelve outputs at
+every edge of the four clocks and counting the core cycles in which the mutated
+signal differs. Until the first difference both copies get the stimulus that the
+mutant would get alone. After it the bench answers only the unchanged copy, so
+later differences are listed but not judged, and the check fails when the first
+difference includes a port that the patch does not name as free. Only mutant 8
+names ports as free (the AXI4-Lite responses, Alkes-DDC interface, section Tables).
+``make mutant-lockstep-fault`` runs caught mutant 96 (the sequencer's run term
+dropped from its reset), which differs on the stream in ctl_reset and fails.
+
+In rotate the copy with mutant 8 accepted 63 fewer register writes than the
+unchanged one after the first difference, tap writes among them, so its later
+stream differences come from the bench answering the other copy. The sign-off's own
+bench passes rotate with this mutant. Mutant 15 changes the angle in at most three
+cycles a run, never in one in which its index or quadrant is read (a one-off probe,
+not kept). No test from the specification can see survivors 8, 15, 16 or 104, so
+none was added, and they stay listed. These are simulations with the bench's
+default seed, not proofs. The case in which scan_mode cuts a core reset to one
+edge was not simulated for survivor 16. Mutant 12 is caught by ``make GRADE=mac3
+check-macro-gates-fault``, as for release 1.4.
+
+The tables of releases 1.3 and 1.4 described mutant 15 (16 in release 1.4) as an
+angle that also loads during a core reset. The mutated netlist holds the load term
+at 1 in every cycle, as run m1 read it, and those rows now say so.

@@ -74,3 +74,18 @@ alkes_ddc_1g25_lp,setup_slack_ns,0.030652
 alkes_ddc_1g25_lp,synth_cells,41885
 alkes_ddc_1g25_lp,timed_endpoints,33169
 alkes_ddc_1g25_lp,wire_length_um,326040
+alkes_ddc_mac3,bench_clocks_per_output,16
+alkes_ddc_mac3,bench_input_samples_per_clock,8
+alkes_ddc_mac3,cell_area_um2,7909.18
+alkes_ddc_mac3,core_area_um2,24071.8
+alkes_ddc_mac3,die_area_um2,24765.4
+alkes_ddc_mac3,excepted_endpoints,52
+alkes_ddc_mac3,exceptions,10
+alkes_ddc_mac3,hold_slack_ns,0.010515
+alkes_ddc_mac3,max_delays_ns,0.833
+alkes_ddc_mac3,period_ns,0.83333
+alkes_ddc_mac3,power_mw,48.4369
+alkes_ddc_mac3,setup_slack_ns,0.029571
+alkes_ddc_mac3,synth_cells,46775
+alkes_ddc_mac3,timed_endpoints,35017
+alkes_ddc_mac3,wire_length_um,367191
