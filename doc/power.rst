@@ -1240,3 +1240,446 @@ The duty is the static probability of the enable over the workload. Edges kept i
      - +0.068
 
 The clock network is the clock group of power/clocks.log. Gates are found by cell (ICG*), macro clock gates being those under a macro's wrapper. Buffers are sorted by name: delay buffers hold 'delay', macro branch buffers 'sram' or 'macro', leaf buffers 'leaf'.
+
+Release 1.5
+-----------
+
+The three-MAC derivative runs at 1.2 GHz with release 1.4's macro clock gates. Its
+sign-off on layout mac3l4 (run mac3l4, commit b5d533b) reads 48.44 mW on the
+workload, against the goal of 55.0 mW and release 1.4's 47.65 mW at 1.25 GHz. The
+lower clock rate takes about 4% off every clocked figure, and the third unit adds
+its own. The history and tap tables are enabled in 12 of the 16 cycles of a frame
+at R = 8 instead of 8, so their clock pins see half as many edges again (enable
+duty 27.0 to 27.7% against 18.4 to 18.7%, 0.26 mW more at each of the four pins).
+The band filter's standard cells take 1.5 mW more. The fixed macro adder is 3.0 mW a
+macro at 1.2 GHz against 3.125 mW at 1.25 GHz, 1.0 mW less in all. The tables below
+come from ``make power-breakdown`` with release 1.4's folder first and release
+1.5's second, so that the last column is the change from release 1.4.
+
+.. list-table:: Power by type (sign-off figures)
+   :header-rows: 1
+
+   * - Type
+     - mW, release 1.4, lp2
+     - share (%), release 1.4, lp2
+     - mW, release 1.5, mac3l4
+     - share (%), release 1.5, mac3l4
+     - change in mW
+   * - internal
+     - 15.467
+     - 32.5
+     - 16.806
+     - 34.7
+     - +1.339
+   * - switching
+     - 6.069
+     - 12.7
+     - 6.520
+     - 13.5
+     - +0.451
+   * - leakage
+     - 1.115
+     - 2.3
+     - 1.110
+     - 2.3
+     - -0.004
+   * - fixed macro adder
+     - 25.000
+     - 52.5
+     - 24.000
+     - 49.5
+     - -1.000
+   * - total
+     - 47.651
+     - 100.0
+     - 48.437
+     - 100.0
+     - +0.786
+
+The fixed macro adder is power_mw less the internal, switching and leakage figures. It equals macro_power_mw less the macros' own power in the instance report, and the limits' macro_mw summed over the macros.
+
+.. list-table:: Power by group (sign-off figures)
+   :header-rows: 1
+
+   * - Group
+     - mW, release 1.4, lp2
+     - share (%), release 1.4, lp2
+     - mW, release 1.5, mac3l4
+     - share (%), release 1.5, mac3l4
+     - change in mW
+   * - clock network
+     - 3.788
+     - 7.9
+     - 3.960
+     - 8.2
+     - +0.172
+   * - registers
+     - 8.341
+     - 17.5
+     - 8.491
+     - 17.5
+     - +0.150
+   * - combinational
+     - 5.144
+     - 10.8
+     - 5.632
+     - 11.6
+     - +0.487
+   * - standard cells
+     - 17.273
+     - 36.2
+     - 18.083
+     - 37.3
+     - +0.810
+   * - macros, Liberty views
+     - 5.378
+     - 11.3
+     - 6.354
+     - 13.1
+     - +0.976
+   * - macros, fixed adder
+     - 25.000
+     - 52.5
+     - 24.000
+     - 49.5
+     - -1.000
+   * - total
+     - 47.651
+     - 100.0
+     - 48.437
+     - 100.0
+     - +0.786
+
+The clock network, registers and combinational cells of the instance report, grouped as in power/clocks.log, match these figures within 0.001 mW.
+
+.. list-table:: Macro clock pins
+   :header-rows: 1
+
+   * - Pin
+     - clock
+     - edges (MHz), release 1.4, lp2
+     - internal (mW), release 1.4, lp2
+     - edges (MHz), release 1.5, mac3l4
+     - internal (mW), release 1.5, mac3l4
+     - change in internal (mW)
+   * - u_band_filter.u_history_0.u_macro.clk
+     - core_clk
+     - 229.7
+     - 0.618
+     - 324.4
+     - 0.873
+     - +0.255
+   * - u_band_filter.u_history_1.u_macro.clk
+     - core_clk
+     - 229.7
+     - 0.618
+     - 324.2
+     - 0.872
+     - +0.254
+   * - u_band_filter.u_nco_table.u_macro.clk
+     - core_clk
+     - 83.1
+     - 0.224
+     - 78.7
+     - 0.212
+     - -0.012
+   * - u_band_filter.u_taps_0.u_macro.clk
+     - core_clk
+     - 233.3
+     - 0.627
+     - 331.6
+     - 0.892
+     - +0.265
+   * - u_band_filter.u_taps_1.u_macro.clk
+     - core_clk
+     - 233.3
+     - 0.627
+     - 331.3
+     - 0.891
+     - +0.264
+   * - u_lo_table.u_lo_table_0.u_macro.clk
+     - core_clk
+     - 0.0
+     - 0.000
+     - 0.0
+     - 0.000
+     - +0.000
+   * - u_lo_table.u_lo_table_1.u_macro.clk
+     - core_clk
+     - 474.1
+     - 1.275
+     - 449.2
+     - 1.208
+     - -0.067
+   * - u_out_fifo.u_out_fifo_ram.u_macro.rclk
+     - acq_clk
+     - 14.4
+     - 0.039
+     - 13.6
+     - 0.037
+     - -0.002
+   * - u_out_fifo.u_out_fifo_ram.u_macro.wclk
+     - core_clk
+     - 14.4
+     - 0.039
+     - 13.6
+     - 0.037
+     - -0.002
+   * - total
+     - 
+     - -
+     - 4.067
+     - -
+     - 5.022
+     - +0.954
+
+Each pin's internal power is its toggle rate times the mean of its Liberty rise and fall energy. The register file's two clock pins are split this way, and what is left of its internal power belongs to its other pins.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - cell
+     - clock pins (mW), release 1.4, lp2
+     - total (mW), release 1.4, lp2
+     - clock pins (mW), release 1.5, mac3l4
+     - total (mW), release 1.5, mac3l4
+     - change in total (mW)
+   * - u_band_filter.u_history_0.u_macro
+     - fakeram7_128x64
+     - 0.618
+     - 0.756
+     - 0.873
+     - 1.007
+     - +0.252
+   * - u_band_filter.u_history_1.u_macro
+     - fakeram7_128x64
+     - 0.618
+     - 0.755
+     - 0.872
+     - 1.007
+     - +0.251
+   * - u_band_filter.u_nco_table.u_macro
+     - fakeram7_256x32
+     - 0.224
+     - 0.357
+     - 0.212
+     - 0.344
+     - -0.012
+   * - u_band_filter.u_taps_0.u_macro
+     - fakeram7_128x64
+     - 0.627
+     - 0.778
+     - 0.892
+     - 1.044
+     - +0.267
+   * - u_band_filter.u_taps_1.u_macro
+     - fakeram7_128x64
+     - 0.627
+     - 0.780
+     - 0.891
+     - 1.059
+     - +0.278
+   * - u_lo_table.u_lo_table_0.u_macro
+     - fakeram7_64x256
+     - 0.000
+     - 0.129
+     - 0.000
+     - 0.129
+     - +0.000
+   * - u_lo_table.u_lo_table_1.u_macro
+     - fakeram7_64x256
+     - 1.275
+     - 1.616
+     - 1.208
+     - 1.560
+     - -0.056
+   * - u_out_fifo.u_out_fifo_ram.u_macro
+     - fakeregfile_128x64
+     - 0.077
+     - 0.208
+     - 0.073
+     - 0.204
+     - -0.004
+   * - fixed macro adder
+     - 
+     - -
+     - 25.000
+     - -
+     - 24.000
+     - -1.000
+   * - total
+     - 
+     - 4.067
+     - 30.378
+     - 5.022
+     - 30.354
+     - -0.024
+
+release 1.4, lp2: the fixed adder is 25.000 mW for 8 macros, as the limits' macro_mw give (25.000 mW). release 1.5, mac3l4: the fixed adder is 24.000 mW for 8 macros, as the limits' macro_mw give (24.000 mW).
+
+.. list-table:: Clock network by kind
+   :header-rows: 1
+
+   * - Kind
+     - cells, release 1.4, lp2
+     - total (mW), release 1.4, lp2
+     - cells, release 1.5, mac3l4
+     - total (mW), release 1.5, mac3l4
+     - change in total (mW)
+   * - root and trunk buffers
+     - 41
+     - 0.503
+     - 72
+     - 0.624
+     - +0.121
+   * - leaf buffers
+     - 517
+     - 2.976
+     - 536
+     - 3.013
+     - +0.037
+   * - macro branch buffers
+     - 6
+     - 0.121
+     - 6
+     - 0.094
+     - -0.027
+   * - delay buffers
+     - 3
+     - 0.007
+     - 13
+     - 0.045
+     - +0.038
+   * - register clock gates
+     - 60
+     - 0.135
+     - 65
+     - 0.135
+     - -0.000
+   * - macro clock gates
+     - 9
+     - 0.036
+     - 9
+     - 0.040
+     - +0.004
+   * - clock muxes and other cells
+     - 3
+     - 0.010
+     - 3
+     - 0.010
+     - +0.000
+   * - total
+     - 639
+     - 3.788
+     - 704
+     - 3.960
+     - +0.172
+
+The clock network is the clock group of power/clocks.log. Gates are found by cell (ICG*), macro clock gates being those under a macro's wrapper. Buffers are sorted by name: delay buffers hold 'delay', macro branch buffers 'sram' or 'macro', leaf buffers 'leaf'.
+
+.. list-table:: Macro enables and clock gating
+   :header-rows: 1
+
+   * - Pin
+     - enable
+     - duty (%), release 1.4, lp2
+     - pin (mW), release 1.4, lp2
+     - saving (mW), release 1.4, lp2
+     - duty (%), release 1.5, mac3l4
+     - pin (mW), release 1.5, mac3l4
+     - saving (mW), release 1.5, mac3l4
+     - change in pin (mW)
+   * - u_band_filter.u_history_0.u_macro.clk
+     - ce_in
+     - 18.4
+     - 0.618
+     - -0.000
+     - 27.1
+     - 0.873
+     - 0.000
+     - +0.255
+   * - u_band_filter.u_history_1.u_macro.clk
+     - ce_in
+     - 18.4
+     - 0.618
+     - -0.000
+     - 27.0
+     - 0.872
+     - 0.000
+     - +0.254
+   * - u_band_filter.u_nco_table.u_macro.clk
+     - ce_in
+     - 6.6
+     - 0.224
+     - 0.000
+     - 6.6
+     - 0.212
+     - 0.000
+     - -0.012
+   * - u_band_filter.u_taps_0.u_macro.clk
+     - ce_in
+     - 18.7
+     - 0.627
+     - 0.000
+     - 27.7
+     - 0.892
+     - 0.000
+     - +0.265
+   * - u_band_filter.u_taps_1.u_macro.clk
+     - ce_in
+     - 18.7
+     - 0.627
+     - 0.000
+     - 27.6
+     - 0.891
+     - -0.000
+     - +0.264
+   * - u_lo_table.u_lo_table_0.u_macro.clk
+     - ce_in
+     - 0.0
+     - 0.000
+     - 0.000
+     - 0.0
+     - 0.000
+     - 0.000
+     - +0.000
+   * - u_lo_table.u_lo_table_1.u_macro.clk
+     - ce_in
+     - 37.9
+     - 1.275
+     - -0.000
+     - 37.5
+     - 1.208
+     - -0.000
+     - -0.067
+   * - u_out_fifo.u_out_fifo_ram.u_macro.rclk
+     - ren_in
+     - 1.8
+     - 0.039
+     - 0.000
+     - 1.7
+     - 0.037
+     - 0.000
+     - -0.002
+   * - u_out_fifo.u_out_fifo_ram.u_macro.wclk
+     - wen_in
+     - 1.2
+     - 0.039
+     - 0.000
+     - 1.1
+     - 0.037
+     - 0.000
+     - -0.002
+   * - total
+     - 
+     - -
+     - 4.067
+     - 0.000
+     - -
+     - 5.022
+     - 0.000
+     - +0.954
+
+The duty is the static probability of the enable over the workload. Edges kept is the pin's edge rate over its clock's. Gated is the pin's power if it toggled only on enabled edges, and the saving is the pin's power less that. The gates' own power is not counted.
+

@@ -317,7 +317,9 @@ def read_instances(folder):
             internal, switching, leakage, total = (float(field) for field in fields[2:])
         except ValueError:
             raise BreakdownError(f"{path}:{number}: a power field is not a number")
-        if min(internal, switching, leakage) < 0 or abs(internal + switching + leakage - total) > 1e-6 * abs(total) + 1e-15:
+        # Liberty internal power may be negative on some arcs, so only the
+        # other two fields must not be
+        if min(switching, leakage) < 0 or abs(internal + switching + leakage - total) > 1e-6 * abs(total) + 1e-15:
             raise BreakdownError(f"{path}:{number}: power fields are negative or do not add up to total_w")
         if name in names:
             raise BreakdownError(f"{path}:{number}: instance {name} is listed twice")
