@@ -983,3 +983,102 @@ and metal7: no marker at a block shape with the kit's views or with the copies.
 The timing models, the LEF and the constraints of release 1.4 are built by ``make
 GRADE=1g25lp views`` into ``build/grade_1g25lp/views``, and the committed LEF and
 models are in ``views/release-1.4``.
+
+Release 1.5, the three-MAC derivative
+-------------------------------------
+
+Release 1.5 (level alkes_ddc_mac3) is a block of its own with three complex MAC
+units, so each band filter takes up to 23 taps at the widest span instead of 15.
+It has the function, register map and REVISION (1) of release 1.3 and the macro
+clock gates of release 1.4, and runs at the specification's clocks (core_clk
+1.2 GHz, ctl_clk 600 MHz, acq_clk 800 MHz, scan_clk 100 MHz). CONFIG[1:0] reads 3,
+and software reads the tap limit from it as for any unit count (Alkes-DDC interface,
+section Register map). It is not a drop-in for release 1.0: the outline is larger,
+so the chip's floorplan, bump lattice and routing to the block change. The ports,
+their edges, layers and order are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (flow8)
+     - Release 1.5 (mac3l4)
+   * - Die width x height (um)
+     - 120.852 x 192.240
+     - 124.794 x 198.450
+   * - West pins, band_* (centres, y in um)
+     - 56.124 to 136.140
+     - 56.124 to 142.332
+   * - North pins, s_axil_* (centres, x in um)
+     - 40.572 to 96.780
+     - 40.620 to 100.716
+   * - East pins, m_axis_*, acq_clk, acq_rst_n (centres, y in um)
+     - 47.964 to 144.252
+     - 48.012 to 150.396
+   * - South pins, clocks, resets, scan_* (centres, x in um)
+     - 40.668 to 96.108
+     - 40.716 to 99.996
+   * - Setup at SS, hold at FF in func and shift (sign-off)
+     - +31.9 ps, +9.9 and +9.9 ps
+     - +29.6 ps, +12.4 and +10.5 ps (run mac3l4)
+   * - Mean clock arrival core / ctl / acq, SS
+     - 267.1 / 261.3 / 147.2 ps (run release14)
+     - 285.6 / 290.0 / 158.3 ps (run mac3l4)
+   * - Port arcs of the timing models against the budgets
+     - 4,440 of 4,440 within
+     - 4,440 of 4,440 within (run mac3l4own)
+   * - Power on the workload, TT (an estimate: macro models)
+     - 69.4 mW (no macro clock gates)
+     - 48.44 mW (run mac3l4)
+   * - Static drop from the bumps, VDD / VSS
+     - 1.57% / 1.69%
+     - 1.19% / 1.18% (run mac3l4)
+   * - Router markers at block shapes with the kit's SRAM views / with the copies
+     - 1 / 0
+     - 0 / 0 (run mac3l4own)
+
+Pin positions follow the rules of Alkes-DDC floorplan, section Pins, on the larger
+spans, and the LEF (``views/release-1.5/alkes_ddc.lef``) gives every shape. The
+chip's bump lattice must be placed over the new outline. The supply feed points of
+the sign-off's drop analysis assume the lattice of section Supply centred on the
+block, as for release 1.0.
+
+The macros keep release 1.0's places relative to the core's corners and edges
+(Alkes-DDC floorplan, section Three-MAC derivative). The eight macros and their
+views are release 1.4's, gated the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower left corner (um, die)
+     - Orientation
+   * - ``u_lo_table.u_lo_table_0``
+     - 1.080, 150.528
+     - MY
+   * - ``u_lo_table.u_lo_table_1``
+     - 1.080, 1.080
+     - R180
+   * - ``u_band_filter.u_taps_0``
+     - 106.994, 175.728
+     - R0
+   * - ``u_band_filter.u_history_0``
+     - 106.994, 152.016
+     - R0
+   * - ``u_band_filter.u_history_1``
+     - 106.994, 24.840
+     - MX
+   * - ``u_band_filter.u_taps_1``
+     - 106.994, 1.080
+     - MX
+   * - ``u_band_filter.u_nco_table``
+     - 61.634, 78.240
+     - MY
+   * - ``u_out_fifo.u_out_fifo_ram``
+     - 115.342, 82.464
+     - R0
+
+The timing models, the LEF and the constraints of release 1.5 are built by ``make
+GRADE=mac3 views`` into ``build/grade_mac3/views`` from release 1.0's constraints,
+and the committed LEF and models are in ``views/release-1.5``. The port budgets are
+release 1.0's.
