@@ -1181,3 +1181,94 @@ route from its repaired margin to -9.8 ps, and the repair brought it back to
 +15.0 ps. The sign-off reads +12.5 ps at FF in both modes (run lp2), on a path
 between two scan flops, so no scan input is the worst path any longer. The repair
 costs no hold-buffer area against g3 (3.4% of the cell area against 4.0%).
+
+Three-MAC derivative
+--------------------
+
+Release 1.5 runs at the specification's clocks with release 1.0's schedule and
+release 1.4's macro clock gates and clock step. Core, ctl and acq registers are at
+offset 0, and the LO, history, tap and NCO macro pins at -40 ps, measured at each
+macro pin behind its gate. The flow reads the constraints again after global routing
+and repairs hold to 15 ps, as release 1.4's does.
+
+The clock-tree trial (``make GRADE=mac3 clock-trial``) on the first placement of
+layout mac3l4 with its tree gives the figures below (run mac3l4own). Times are in ps,
+and the enable slack is that of the gate's clock-gating setup check at ENA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Slew SS / FF
+     - Gate delay SS / FF
+     - Offset SS (intent)
+     - Enable slack SS / FF
+   * - ``u_history_0``, ``u_history_1``
+     - 33.6 / 16.9, 33.7 / 17.0
+     - 36.7 / 18.9, 36.8 / 19.0
+     - -32.0, -30.9 (-40)
+     - 383.1 / 607.2, 387.8 / 600.8
+   * - ``u_nco_table``
+     - 33.7 / 17.0
+     - 36.8 / 19.0
+     - -31.6 (-40)
+     - 237.8 / 533.2
+   * - ``u_taps_0``, ``u_taps_1``
+     - 33.7 / 17.0, 33.7 / 17.0
+     - 36.8 / 18.9, 36.8 / 18.9
+     - -31.3, -31.7 (-40)
+     - 138.5 / 475.4, 86.7 / 435.5
+   * - ``u_lo_table_0``, ``u_lo_table_1``
+     - 33.6 / 16.9, 33.6 / 17.0
+     - 36.8 / 18.9, 36.8 / 18.9
+     - -30.1, -29.5 (-40)
+     - 207.2 / 505.9, 182.5 / 475.0
+   * - ``u_out_fifo_ram`` wclk
+     - 35.2 / 18.9
+     - 37.4 / 19.4
+     - +3.9 (0)
+     - 198.6 / 488.8
+   * - ``u_out_fifo_ram`` rclk
+     - 33.5 / 17.0
+     - 36.1 / 19.2
+     - -6.2 (0)
+     - 372.8 / 506.3
+
+The table pins land about 9 ps later than in release 1.4's trial, since the longer
+core period leaves the delay of the branch as it was but the registers' mean moves
+with the larger outline. They stay within the 20 ps tolerance. On the final layout
+the target check reads the table groups at -33.1 (LO), -33.3 (history and tap) and
+-31.5 ps (NCO) at SS, the FIFO's write and read pins at +3.1 and -6.5 ps, gate
+delays of 35 to 38 ps and pin slews of 43 to 44 ps (run mac3l4own).
+
+.. list-table:: Insertion on layout mac3l4, SS (run mac3l4own)
+   :header-rows: 1
+
+   * - Tree
+     - Insertion (ps)
+     - Limit (ps)
+   * - core_clk
+     - 313.1
+     - 350
+   * - ctl_clk
+     - 314.4
+     - 420
+   * - acq_clk
+     - 171.5
+     - 350
+   * - scan_clk through the core, ctl and acq muxes
+     - 323.4, 268.6, 200.0
+     - 350
+
+On layout mac3l2 the ctl branch of scan_clk read 354.1 ps at SS, over its limit.
+Timing-driven global placement had put a BUFx2 on the scan_clk net 32 um north of
+the pins, which fed the ctl and acq muxes with a 121 ps edge, so the ctl mux passed
+scan_clk 100 ps later than the core mux. The derivative's settings keep the net from
+the scan_clk pin to the muxes, and once the port has its root buffer the net behind
+it, out of repair, as the muxes already are. All three muxes now take the root
+buffer's net directly. The setting is the derivative's alone, so the layouts of
+the earlier releases stay as they were.
+
+The sign-off reads hold at FF of +12.4 ps in func and +10.5 ps in shift on layout
+mac3l4 (run mac3l4), against the goals of 8 ps set in the level's configuration
+before the layout runs.
