@@ -1234,9 +1234,9 @@ and the enable slack is that of the gate's clock-gating setup check at ENA.
      - -6.2 (0)
      - 372.8 / 506.3
 
-The table pins land about 9 ps later than in release 1.4's trial, since the longer
-core period leaves the delay of the branch as it was but the registers' mean moves
-with the larger outline. They stay within the 20 ps tolerance. On the final layout
+The table pins land 8 to 11 ps nearer offset 0 than in release 1.4's trial
+(lptrial1), within the 20 ps tolerance. Why the branch leads the registers by less
+on the larger outline was not examined. On the final layout
 the target check reads the table groups at -33.1 (LO), -33.3 (history and tap) and
 -31.5 ps (NCO) at SS, the FIFO's write and read pins at +3.1 and -6.5 ps, gate
 delays of 35 to 38 ps and pin slews of 43 to 44 ps (run mac3l4own).
