@@ -516,3 +516,55 @@ case at the MAC_UNITS value that the sign-off bench does not use.
      - the sign-off's power figure on the new layout (run lp2), with the breakdown
        of g3 and of the new layout side by side in Alkes-DDC power and the run
        record of release 1.4
+   * - MV-1
+     - A parameter set only at synthesis, or in a generated copy of the top bench,
+       would leave the equivalence check, the bench, coverage and mutants on two
+       units while three are laid out, since the sign-off elaborates the RTL at its
+       defaults and its bench may not override a parameter. The own RTL runs would
+       also run two units.
+     - high
+     - The derivative's patch set sets the default of MAC_UNITS on the top module
+       to 3, and the level's design description points at that tree. There is no
+       synthesis parameter and no bench copy, and every own RTL run takes the
+       derivative's tree at its default (the clip bench reads the unit count from
+       the tree's top).
+     - every bench run of the level printing ``MAC_UNITS 3, taps at R = 8: 23``
+       (runs mac3bench and mac3l4), the sign-off's equivalence, gate-level runs,
+       coverage and mutants on the derivative (run mac3l4), and ``make GRADE=mac3
+       check-clip`` with its unit-count fault (``check-clip-units-fault``)
+   * - MV-2
+     - The sign-off reads cells against twice the estimate and lets synthesis hold
+       1.5 times that in logic cells, so the bound would admit a design several
+       times the size of a three-unit synthesis.
+     - low
+     - The bound stays as locked. The size is held by the starting utilization of
+       52% on an outline fixed from the first synthesis, and by a check that the
+       synthesized netlist holds a third unit.
+     - ``make GRADE=mac3 check-third-unit`` (46,783 cells, 369 registers under
+       ``g_unit[2]``; refuses release 1.4's netlist), the own utilization check
+       (52.0%, run mac3l4own) and the cell counts in the run record of release 1.5
+   * - MV-3
+     - The die area that 52% gives was to go into the level's own configuration
+       before the first layout and be locked only afterwards, so in that window the
+       level's file could move the bound.
+     - low
+     - The goal of 24,800 um² and its calculation were committed before the first
+       placement (commit cfac7b3), the own check holds the starting utilization
+       within 0.5 points of 52%, and the bound moves only with a new synthesis and
+       a reason in the run record.
+     - the commit order of the configuration and the layout runs (run record of
+       release 1.5), the sign-off's goal (die 24,765.4 um², run mac3l4) and the own
+       utilization check (52.0%)
+   * - MV-4
+     - The plan counted 12 history reads plus the write in a frame at R = 8. The
+       new long paths at three units are register to register across the east
+       pool, and the holding-register adds, and both would show only outside the
+       own path check's groups.
+     - none
+     - The history table is enabled in 12 of 16 cycles in all. The own path check
+       has a group for the third unit's channel and half select and one for the
+       holding-register adds, used where the design has a third unit.
+     - ``make GRADE=mac3 check-paths`` on mac3l4 (setup at SS +401.3 and +67.7 ps,
+       hold at FF +43.4 and +31.7 ps; run mac3l4own), ``make
+       check-paths-three-unit-fault``, and the enable duties of the history and
+       tap pins in Alkes-DDC power, section Release 1.5
