@@ -119,3 +119,15 @@ faults14,32f7c6b,checks,not run,not run,not run,not run,not run,not run,"fault t
 release14,32f7c6b,signoff,+30.7,0,+12.5,not run,0,7133.5,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME: rc 0 after 9641 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31) and 1.4 (31); every own check passes; flow8, eco1, g3, metal7 and lp2 rebuilt bit for bit"
 release14r,32f7c6b,signoff,+30.7,0,+12.5,not run,0,7133.5,"signoff run signoff/alkes_ddc_1g25_lp.toml --release on release14's build: SIGNOFF PASS, 31 checks, 1272 s; mutants 26/30 and 19/20"
 ci7,74036d2,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 13 of 13 steps pass in 970 s (bench on every release's sources 43-48 s each, release 1.4's bench, coverage and mutants 180 s, flow through placement 370 s, early sign-off 169 s)"
+mac3bench,cfac7b3,signoff,not run,not run,not run,not run,not run,not run,"signoff run signoff/alkes_ddc_mac3.toml --only lock,design,bench before any layout: lock 3/3, design 14/14, bench 18/18; every run prints MAC_UNITS 3, taps at R = 8: 23"
+mac3-mut,cfac7b3,signoff,not run,not run,not run,not run,not run,not run,"--only coverage,mutants on the derivative's sources: coverage 3/3, mutants 26/30 and 19/20; survivors 8, 12, 15, 16 and 104 (release 1.4's 8, 12, 16, 17 and 103)"
+mac3fp,cfac7b3,floorplan,not run,not run,not run,not run,not run,7323.5,"first synthesis with scan flops (46,783 cells) and floorplan sessions for the outline: 7,240.8 um2 of standard cells and 82.7 um2 of taps, core 2271 sites by 727 rows at 52.0%"
+mac3l1,cfac7b3,final,+27.2,0,+9.9,0,0,not run,"first layout, FIFO register file flush with the core edge; placed setup +22.4 ps at SS; second detailed route left 7 markers against the kit's stripe keep-outs at three register file pins; check-kit-views: 7 markers with the kit's view, 0 with the copy"
+mac3trial1,cfac7b3,cts,not run,not run,not run,not run,not run,not run,"clock-tree trial on mac3l1's first placement: pin slews 33.5-35.2 ps SS, gate delays 36.2-37.4 ps SS, offsets -27.9 to -30.4 ps (intent -40), enable slack >= 91.5 ps SS"
+mac3t1,cfac7b3,final,+25.8,0,+11.7,0,0,not run,"trial: FIFO register file 12 nm west of the core edge; second detailed route 0 markers; check-kit-views 0 and 0"
+mac3t2,cfac7b3,final,+23.7,0,+4.6,0,0,not run,"trial: FIFO register file 24 nm west of the core edge; second detailed route 0 markers; check-kit-views 0 and 0"
+mac3l2,d7bd6ef,signoff,+31.3,0,+11.6,0,0,7810.6,"layout with the 12 nm gap: sign-off 30 checks pass, record not yet written, 48.04 mW; own checks all pass but check-targets: scan_clk ctl branch insertion 354.1 ps at SS (limit 350), a repair buffer from timing-driven global placement on the scan_clk net"
+mac3l3,d7bd6ef,final,+25.8,0,+11.7,0,0,not run,"scan_clk root net held out of repair only after the port buffers: layout the same as mac3l2, since the buffer came from global placement; stopped before its views"
+mac3l4,b5d533b,signoff,+29.6,0,+10.5,0,0,7909.2,"--record: SIGNOFF PASS, 30 checks; 48.44 mW; hold FF func +12.4, shift +10.5 ps; drop 1.19% VDD, 1.18% VSS; coverage 99.8/98.5%; mutants 26/30 and 19/20; gatesim 24/24; rtl 973 of 25,737 points on random runs"
+mac3l4own,b5d533b,checks,+21.0,0,+11.5,not run,0,7909.2,"make GRADE=mac3 own-checks on mac3l4: all pass (utilization 52.0%, insertion 313.1/314.4/171.5 ps, scan_clk branches 323.4/268.6/200.0 ps, table offsets -33.1/-33.3/-31.5 ps, kit views 0/0, spares 522 + 116 tie within 21.4 um, clip 44 reads, macro gates 0 missed 0 passed closed, third unit 369 registers, clock trial PASS)"
+mac3placed,b5d533b,place,+32.1,0,not run,not run,not run,not run,"check-paths-placed on mac3l4's placement, ideal clocks, placement wires: worst setup +32.1 ps at SS; third unit select +429.5 ps, holding-register adds +71.3 ps"
