@@ -11,9 +11,24 @@ streams the words through a two-clock FIFO to a 64-bit AXI4-Stream master. A
 `alkes_ddc`, in the ASAP7 kit at a 1.2 GHz core clock, with two complex MAC units
 and eight SRAM macros, and a 1.25 GHz grade of the same block on the same outline,
 whose metal-only revision adds a clip indicator and whose low-power revision gates
-the clock of every SRAM macro.
+the clock of every SRAM macro. A derivative with three complex MAC units, 23 taps
+per band at the widest span, has an outline of its own at 1.2 GHz.
 
 ![layout](runs/layout.png)
+
+**Release 1.5, the three-MAC derivative `alkes_ddc_mac3`, is laid out and its
+layout is signed off; the release build from a clean checkout is open.** It is
+release 1.4's design with the default of MAC_UNITS set to 3 (`eco/release-1.5`,
+`make GRADE=mac3`), so CONFIG[1:0] reads 3 and each band filter takes 23 taps at
+R = 8, at the specification's clocks, on an outline of its own (124.79 x 198.45 um,
+52.0% starting utilization from its first synthesis) with release 1.0's ports on the
+same edges in the same order. Its layout mac3l4, signed off with `--record` (run
+`mac3l4`, commit b5d533b), ends **SIGNOFF PASS** with 30 checks: setup +29.6 ps at
+SS, hold at FF +12.4 ps in func and +10.5 ps in shift without an ECO, 48.44 mW on the
+workload against the goal of 55.0 mW, and every own check passes (run `mac3l4own`).
+The run record is `runs/release15.rst` and the layout picture
+`runs/layout_mac3.png`. `make signoff` now builds and signs off releases 1.0 to 1.5;
+its run from a clean checkout (release15) has not ended at this commit.
 
 **Release 1.4, the low-power revision of the 1.25 GHz grade, is commit 32f7c6b, and
 it is signed off.**
@@ -107,46 +122,49 @@ the record check passing. Release 1.4: run `lp2` at commit 6e9ec3f on layout `lp
 (its sign-off with `--record`), with the project's own checks on lp2 (`make
 GRADE=1g25lp own-checks`, run `lp2own`); run `release14` at commit 32f7c6b rebuilt
 lp2 bit for bit and repeated every figure of the column, with the record check
-passing.
+passing. Release 1.5: run `mac3l4` at commit b5d533b on layout `mac3l4` (its
+sign-off with `--record`), with the project's own checks on mac3l4 (`make GRADE=mac3
+own-checks`, run `mac3l4own`). Its limits are release 1.0's but for the cell
+ceiling, the power goal and the die area goal of its own outline.
 
-| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) |
-|---|---|---|---|---| --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met | all met; macro pins 42.9 to 43.8 ps behind their gates |
-| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) |
-| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 | 8 |
-| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged | unchanged |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) | release 1.0's outline (frozen ports, pins, pin order, outline) |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used | 47,369 + 572 spare and tie cells + 2,742 taps |
-| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) | |
-| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged | |
-| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) | 52.4% |
-| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% | 13.7% |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) | 3.4% (2,988 cells) |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps | 298.4 / 298.2 / 167.1 ps |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps | 307.8 / 269.6 / 231.5 ps |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps | at most 16.5 ps |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +1.7 ps; tables −47.3 / −47.3 / −49.0 ps at the macro pins behind their gates |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS | 0.95% VDD, 1.02% VSS |
-| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW | 47.65 mW (goal ≤ 60.0 mW in release 1.4's limits) |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) | 0, 0, clean |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) | 0, 0 |
-| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` | proved, against the synthesis of the patched RTL |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% | 99.8% / 98.5% |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) |
-| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) | 16 chains pass |
-| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown |
-| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 | 4,440 of 4,440 |
-| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
-| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs |
-| Router markers at block shapes against the kit's SRAM views (own check) | none in releases 1.3 and 1.4 | 1 (register file, reported) | 1 (reported) | 0 | 0 | 0 (2 on the first layout lp1, moved by the route step's second pass) |
-| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) | 0.99% (468 and 104 tie cells); within 22.3 um |
-| Macro clock gates: enabled edges missed, disabled edges passed, twelve runs on RTL and final netlist (own check) | 0, 0 | | | | | 0, 0 at each of the nine gates |
-| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) | 203.6 / 760.0 / 581.7 ps |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) | Release 1.5, three MACs (mac3l4) |
+|---|---|---|---|---| --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) | PASS, 30 checks (mac3l4) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) | +29.6 ps (TT +119.3, FF +154.7) |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +12.4 ps (goal ≥ 8 ps at FF) |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +10.5 ps (goal ≥ 8 ps at FF) |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met | all met; macro pins 42.9 to 43.8 ps behind their gates | all met; macro pins 43 to 44 ps behind their gates |
+| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (23 taps per band at R = 8) |
+| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged | unchanged | unchanged |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) | release 1.0's outline (frozen ports, pins, pin order, outline) | 24,765 um² (124.79 x 198.45 um), its own outline; goal ≤ 24,800 um² from its first synthesis |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used | 47,369 + 572 spare and tie cells + 2,742 taps | 53,229 + 638 spare and tie cells + 2,835 taps |
+| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) | |  |
+| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged | |  |
+| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) | 52.4% | 52.0% (held within 0.5 points) |
+| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% | 13.7% | 11.2% |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) | 3.4% (2,988 cells) | 4.0% (3,722 cells) |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps | 298.4 / 298.2 / 167.1 ps | 313.1 / 314.4 / 171.5 ps |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps | 307.8 / 269.6 / 231.5 ps | 323.4 / 268.6 / 200.0 ps (354.1 ps on the ctl branch of mac3l2, fixed) |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps | at most 16.5 ps | at most 19.1 ps |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +1.7 ps; tables −47.3 / −47.3 / −49.0 ps at the macro pins behind their gates | core to ctl +4.3 ps; tables −33.1 / −33.3 / −31.5 ps at the macro pins |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS | 0.95% VDD, 1.02% VSS | 1.19% VDD, 1.18% VSS |
+| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW | 47.65 mW (goal ≤ 60.0 mW in release 1.4's limits) | 48.44 mW (goal ≤ 55.0 mW in release 1.5's limits) |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) | 0, 0, clean | 0, 0, clean |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) | 0, 0 | 0, 0 |
+| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` | proved, against the synthesis of the patched RTL | proved, against the synthesis of the derivative's RTL |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% | 99.8% / 98.5% | 99.8% / 98.5% |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) |
+| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) | 16 chains pass | 16 chains pass |
+| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown |
+| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 |
+| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
+| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs (bench built at three units) |
+| Router markers at block shapes against the kit's SRAM views (own check) | none in releases 1.3 and 1.4 | 1 (register file, reported) | 1 (reported) | 0 | 0 | 0 (2 on the first layout lp1, moved by the route step's second pass) | 0 (7 on the first layout mac3l1, cleared by moving the register file 12 nm) |
+| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) | 0.99% (468 and 104 tie cells); within 22.3 um | 0.98% (522 and 116 tie cells); within 21.4 um |
+| Macro clock gates: enabled edges missed, disabled edges passed, twelve runs on RTL and final netlist (own check) | 0, 0 | | | | | 0, 0 at each of the nine gates | 0, 0 at each of the nine gates |
+| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) | 203.6 / 760.0 / 581.7 ps | 158.9 / 855.7 / 663.2 ps |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
@@ -273,6 +291,42 @@ lockstep runs of mutant survivors 8, 16, 17 and 103 were not repeated, since the
 units are unchanged; no bench run gives a gate an edge with scan_en high and its
 macro disabled.
 
+Closed for release 1.5, the three-MAC derivative: the lock copy with its limits,
+the patch set `eco/release-1.5` that sets MAC_UNITS to 3 on the top module (no
+synthesis parameter, no bench copy; every bench run prints MAC_UNITS 3 and 23 taps
+at R = 8, run mac3bench before any layout), the outline from the first synthesis
+with scan flops (Alkes-DDC floorplan, section Three-MAC derivative) with its die area
+goal committed before the first placement, release 1.0's floorplan scaled with the
+units where the plan puts them, spare cells at 0.98%, release 1.4's gated clock
+step with the clock-tree trial on the first placement, placed timing at SS of
++32.1 ps before routing, path groups for the third unit's select and the
+holding-register adds, hold at FF at least 8 ps in both modes from the flow
+(+12.4 and +10.5 ps), the scan_clk net kept out of repair (the ctl branch of
+mac3l2 read 354.1 ps), the own RTL runs on the derivative's tree with the clip bench
+following the tree's unit count, the check that the synthesized netlist holds the
+third unit, the mutant survivors run in lockstep at three units (`make
+mutant-lockstep`: none differs at a fixed port), the power breakdown beside release
+1.4 (Alkes-DDC power, section Release 1.5), the views in `views/release-1.5`, the
+integration notes for the new footprint, the design review rows MV-1 to MV-4, the
+statement for every release that a scan test can write the SRAM tables and that the
+start-up steps follow it (interface, section Scan mode), and every sign-off check and
+own check on layout mac3l4 (runs mac3l4 and mac3l4own).
+
+Open or listed for release 1.5: the release build of all six releases from a clean
+checkout and the sign-off under the release bars on it (release15, release15r) had
+not ended at this commit; the landing checks with the derivative's bench were being
+timed alone (ci8). As in release 1.4, the SRAM models are typical-only, DRC was
+judged on the default sample of 52 windows, no bench run gives a gate an edge with
+scan_en high and its macro disabled, and 973 of 25,737 rtl compare points rest on
+random runs. The table pins lead the registers by about 31 to 33 ps at SS against
+the intent of 40 ps, within the 20 ps tolerance, and why the lead is smaller than on
+the grade was not examined. The core reset settles in 158.9 ps at SS, listed as on
+the grade. The macro enables are not held low in scan mode; the reason is given in
+the interface, section Scan mode. Mutant survivors 8, 15, 16 and 104 of release
+1.5's draw have no effect at the ports that the specification fixes in the lockstep
+runs (simulations with the bench's default seed, not proofs), so no test was added,
+and survivor 12 is caught only by the macro gate check.
+
 Also open in every release: mutant survivors 8, 15 and 16 (all modules) and 103
 (control) remain under the bars (91 is caught in release 1.3's bench; in release
 1.4's draw they are 8, 16, 17 and 103, beside the new survivor 12, which only the
@@ -341,7 +395,7 @@ the nearest coarse LO.
 ## Using it
 
 ```
-make test        # landing checks: the bench on every release's sources, coverage and mutants on release 1.4's, the clip bench, flow through placement, equivalence, early sign-off, floorplan
+make test        # landing checks: the bench on every release's sources, coverage and mutants on release 1.5's, the clip bench, flow through placement, equivalence, early sign-off, floorplan
 make final views # release 1.0: layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
 make eco-final eco-views # release 1.1: the drop count ECO on release 1.0's database, and its views in build/eco
 make refresh-views refresh-eco-views # copy the LEF and the timing models into views/ and views/release-1.1/
@@ -352,6 +406,9 @@ make GRADE=1g25 metal-final metal-views metal-reference # release 1.3: the metal
 make metal-own-checks metal-refresh-views # its own checks, and its LEF and models into views/release-1.3/
 make GRADE=1g25lp final views own-checks # release 1.4: the low-power revision of the grade in build/grade_1g25lp
 make GRADE=1g25lp clock-trial refresh-views # its clock-tree trial, and its LEF and models into views/release-1.4/
+make GRADE=mac3 final views own-checks # release 1.5: the three-MAC derivative in build/grade_mac3
+make GRADE=mac3 clock-trial refresh-views # its clock-tree trial, and its LEF and models into views/release-1.5/
+make mutant-lockstep # the mutant survivors beside the unchanged derivative through the twelve runs
 make power-breakdown POWER_RUN=FOLDER [POWER_COMPARE=FOLDER] # power by class, unit, macro pin and clock tree from sign-off runs
 make signoff     # every release to GDS, the sign-off command and the own checks of each
 ```
@@ -359,8 +416,11 @@ make signoff     # every release to GDS, the sign-off command and the own checks
 `make signoff` runs `signoff/alkes_ddc.toml` on release 1.0,
 `signoff/alkes_ddc_eco.toml` on release 1.1, `signoff/alkes_ddc_1g25.toml` on
 release 1.2, `signoff/alkes_ddc_1g25_eco.toml` on release 1.3 and
-`signoff/alkes_ddc_1g25_lp.toml` on release 1.4, each followed by its own checks,
-and fails if any step did.
+`signoff/alkes_ddc_1g25_lp.toml` on release 1.4 and `signoff/alkes_ddc_mac3.toml` on
+release 1.5, each followed by its own checks, and fails if any step did. It builds
+the source trees and release 1.0's layout first and then runs the releases in four
+chains, two at a time (SIGNOFF_JOBS); each layout keeps its thread count, so it
+comes out the same.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
 scripts, and the synthesis, layout, simulation and equivalence tools named in
@@ -368,13 +428,14 @@ scripts, and the synthesis, layout, simulation and equivalence tools named in
 is where everything is built; it is not part of the repository.
 
 The hand-off LEF and the six timing models are committed in `views/` (release 1.0),
-`views/release-1.1/`, `views/release-1.2/`, `views/release-1.3/` and
-`views/release-1.4/`, generated by `make views`, `make eco-views`, `make GRADE=1g25
-views`, `make metal-views` and `make GRADE=1g25lp views` and copied by `make
-refresh-views`, `make refresh-eco-views`, `make GRADE=1g25 refresh-views`, `make
-metal-refresh-views` and `make GRADE=1g25lp refresh-views`; each sign-off
+`views/release-1.1/`, `views/release-1.2/`, `views/release-1.3/`,
+`views/release-1.4/` and `views/release-1.5/`, generated by `make views`, `make
+eco-views`, `make GRADE=1g25 views`, `make metal-views`, `make GRADE=1g25lp views`
+and `make GRADE=mac3 views` and copied by `make refresh-views`, `make
+refresh-eco-views`, `make GRADE=1g25 refresh-views`, `make metal-refresh-views`,
+`make GRADE=1g25lp refresh-views` and `make GRADE=mac3 refresh-views`; each sign-off
 configuration holds its own to each rebuild. The GDS, netlists and SPEF are built,
-never committed. The integration notes say what releases 1.1 to 1.4 change for the
+never committed. The integration notes say what releases 1.1 to 1.5 change for the
 chip.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
