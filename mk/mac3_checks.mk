@@ -45,3 +45,16 @@ check-paths-three-unit-fault:
 	  $(THIRD_UNIT_CASES)/paths_two_units/paths_slow.rpt
 	grep -F "FAIL group holding-register adds: cells u_band_filter.g_shared_sum.part_* matches nothing" \
 	  $(THIRD_UNIT_CASES)/paths_two_units/paths_slow.rpt
+
+# the starting utilization must fail on a floorplan one point short of the
+# derivative's 52%
+UTILIZATION_CASE := $(THIRD_UNIT_CASES)/utilization
+.PHONY: check-utilization-fault
+check-utilization-fault:
+	@mkdir -p $(UTILIZATION_CASE)
+	rm -rf $(UTILIZATION_CASE)/kit && cp -r $(MAC3_LAYOUT)/kit $(UTILIZATION_CASE)/kit
+	FLOW_GRADE=mac3 FAULT_INPUT=$(MAC3_LAYOUT)/2_floorplan.odb FAULT_OUTPUT=$(UTILIZATION_CASE)/2_floorplan.odb \
+	  $(call lay_out_in,$(UTILIZATION_CASE),tests/cases/utilization_fault.tcl) > $(UTILIZATION_CASE)/case.log 2>&1
+	! FLOW_GRADE=mac3 CHECK_PART=floorplan CHECK_OUTPUT=$(UTILIZATION_CASE) \
+	  $(call lay_out_in,$(UTILIZATION_CASE),scripts/check_targets.tcl) > $(UTILIZATION_CASE)/targets.log 2>&1
+	grep -E "^starting utilization +5[01]\.[0-9] % +52 \+/- 0\.5 +FAIL" $(UTILIZATION_CASE)/targets_floorplan.rpt
