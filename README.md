@@ -314,8 +314,9 @@ own check on layout mac3l4 (runs mac3l4 and mac3l4own).
 
 Open or listed for release 1.5: the release build of all six releases from a clean
 checkout and the sign-off under the release bars on it (release15, release15r) had
-not ended at this commit; the landing checks with the derivative's bench were being
-timed alone (ci8). As in release 1.4, the SRAM models are typical-only, DRC was
+not ended at this commit. The landing checks, which now run coverage and mutants on
+the derivative's sources, passed 15 of 15 steps in 788 s at commit 5d5e4c3 with
+nothing else running on the machine (run `ci8`). As in release 1.4, the SRAM models are typical-only, DRC was
 judged on the default sample of 52 windows, no bench run gives a gate an edge with
 scan_en high and its macro disabled, and 973 of 25,737 rtl compare points rest on
 random runs. The table pins lead the registers by about 31 to 33 ps at SS against
