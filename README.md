@@ -137,6 +137,7 @@ ceiling, the power goal and the die area goal of its own outline.
 | Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (23 taps per band at R = 8) |
 | Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 | 8 | 8 |
 | Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged | unchanged | unchanged |
+| Integrator (47 bits, the widest add) and MAC accumulator loops in one cycle, setup at SS (own path check) | ≥ 0 | | | | | +39.3 / +50.9 ps | +50.0 / +66.0 ps |
 | Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) | release 1.0's outline (frozen ports, pins, pin order, outline) | 24,765 um² (124.79 x 198.45 um), its own outline; goal ≤ 24,800 um² from its first synthesis |
 | Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used | 47,369 + 572 spare and tie cells + 2,742 taps | 53,229 + 638 spare and tie cells + 2,835 taps |
 | ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) | |  |
