@@ -285,3 +285,53 @@ rules that stock blocks break were not judged. The rtl check rests 973 of 25,737
 compare points on random runs. No bench run gives a gate an edge with scan_en high
 and its macro disabled. Why the table pins lead the registers by less than in
 release 1.4's trial (about -31 ps against -40 ps intent at SS) was not examined.
+
+Release build
+-------------
+
+``make signoff THREADS=8`` at commit 0d7ac06 in a fresh clone with an empty build
+folder and an empty HOME (run release15) built the source trees and release 1.0's
+layout first and then the four chains, two at a time, and ended with rc 0 after
+6,913 s (release14 took 9,641 s for five releases one after another).
+
+.. code-block:: none
+
+   make signoff rc=0 after 6913 s
+   SIGNOFF PASS alkes_ddc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS alkes_ddc_1g25: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS alkes_ddc-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS alkes_ddc_1g25_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS alkes_ddc_mac3: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS alkes_ddc_1g25_lp: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on the six layouts, and the record check of release 1.5
+passed with its 17 figures. The six layouts rebuilt bit for bit (SHA-256 of the
+final DEF and netlist, first eight digits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+     - Netlist
+   * - flow8 (release 1.0)
+     - e0ba67c1
+     - c5c30c31
+   * - eco1 (release 1.1)
+     - a31be277
+     - cff0e3c2
+   * - g3 (release 1.2)
+     - 8c6fca37
+     - d5462eb5
+   * - metal7 (release 1.3)
+     - c7b09208
+     - fc71e434
+   * - lp2 (release 1.4)
+     - 041a0a9d
+     - 58ecb63b
+   * - mac3l4 (release 1.5)
+     - 5264065a
+     - 7bce0d18
+
+``signoff run signoff/alkes_ddc_mac3.toml --release`` on that build with its own
+output folder (run release15r) ended SIGNOFF PASS with 31 checks in 1,265 s.

@@ -133,3 +133,5 @@ mac3l4own,b5d533b,checks,+21.0,0,+11.5,not run,0,7909.2,"make GRADE=mac3 own-che
 mac3placed,b5d533b,place,+32.1,0,not run,not run,not run,not run,"check-paths-placed on mac3l4's placement, ideal clocks, placement wires: worst setup +32.1 ps at SS; third unit select +429.5 ps, holding-register adds +71.3 ps"
 ci8,5d5e4c3,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 15 of 15 steps pass in 788 s (the derivative's bench with coverage and mutants 133 s, flow through placement 286 s, early sign-off 150 s)"
 faults15,0d7ac06,checks,not run,not run,not run,not run,not run,not run,"fault targets on the derivative (mac3l4): check-third-unit-fault (two-unit netlist, missing netlist), check-utilization-fault (51.0%), check-clip-units-fault (CONFIG at the other count, no default), check-paths-three-unit-fault (groups on a two-unit layout), clock-trial-fault, check-targets-fault, check-kit-views-fault, check-power-breakdown-fault, check-spares-fault, check-scan-fault, check-model-fault, check-xprop-fault, check-drop-count-fault, check-paths-fault, mutant-lockstep-fault (caught mutant 96) and check-macro-gates-fault (misses, tied, renamed, held open at three units) each refuse their bad inputs"
+release15,0d7ac06,signoff,+29.6,0,+10.5,not run,0,7909.2,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, four chains two at a time: rc 0 after 6913 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31), 1.4 (31) and 1.5 (31); every own check passes; flow8, eco1, g3, metal7, lp2 and mac3l4 rebuilt bit for bit"
+release15r,0d7ac06,signoff,+29.6,0,+10.5,not run,0,7909.2,"signoff run signoff/alkes_ddc_mac3.toml --release on release15's build: SIGNOFF PASS, 31 checks, 1265 s"

@@ -16,8 +16,8 @@ per band at the widest span, has an outline of its own at 1.2 GHz.
 
 ![layout](runs/layout.png)
 
-**Release 1.5, the three-MAC derivative `alkes_ddc_mac3`, is laid out and its
-layout is signed off; the release build from a clean checkout is open.** It is
+**Release 1.5, the three-MAC derivative `alkes_ddc_mac3`, is commit 0d7ac06, and it
+is signed off.** It is
 release 1.4's design with the default of MAC_UNITS set to 3 (`eco/release-1.5`,
 `make GRADE=mac3`), so CONFIG[1:0] reads 3 and each band filter takes 23 taps at
 R = 8, at the specification's clocks, on an outline of its own (124.79 x 198.45 um,
@@ -26,9 +26,13 @@ same edges in the same order. Its layout mac3l4, signed off with `--record` (run
 `mac3l4`, commit b5d533b), ends **SIGNOFF PASS** with 30 checks: setup +29.6 ps at
 SS, hold at FF +12.4 ps in func and +10.5 ps in shift without an ECO, 48.44 mW on the
 workload against the goal of 55.0 mW, and every own check passes (run `mac3l4own`).
-The run record is `runs/release15.rst` and the layout picture
-`runs/layout_mac3.png`. `make signoff` now builds and signs off releases 1.0 to 1.5;
-its run from a clean checkout (release15) has not ended at this commit.
+Built from a clean checkout with `make signoff` (run `release15`, 6,913 s),
+releases 1.0 to 1.5 each end **SIGNOFF PASS** (30, 31, 31, 31, 31 and 31 checks),
+every own check passes on the six layouts, and the six layouts rebuilt bit for bit
+(flow8, eco1, g3, metal7, lp2 and mac3l4). Release 1.5 under the release bars (run
+`release15r`) also ends SIGNOFF PASS. The commits after 0d7ac06 change only
+documents and run records. The run record is `runs/release15.rst` and the layout
+picture `runs/layout_mac3.png`.
 
 **Release 1.4, the low-power revision of the 1.25 GHz grade, is commit 32f7c6b, and
 it is signed off.**
@@ -124,12 +128,13 @@ GRADE=1g25lp own-checks`, run `lp2own`); run `release14` at commit 32f7c6b rebui
 lp2 bit for bit and repeated every figure of the column, with the record check
 passing. Release 1.5: run `mac3l4` at commit b5d533b on layout `mac3l4` (its
 sign-off with `--record`), with the project's own checks on mac3l4 (`make GRADE=mac3
-own-checks`, run `mac3l4own`). Its limits are release 1.0's but for the cell
+own-checks`, run `mac3l4own`); run `release15` at commit 0d7ac06 rebuilt mac3l4 bit
+for bit and repeated every figure of the column, with the record check passing. Its limits are release 1.0's but for the cell
 ceiling, the power goal and the die area goal of its own outline.
 
 | Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) | Release 1.5, three MACs (mac3l4) |
 |---|---|---|---|---| --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) | PASS, 30 checks (mac3l4) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) | PASS, 30 checks (mac3l4); PASS, 31 checks in release15; also under the release bars (release15r) |
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) | +29.6 ps (TT +119.3, FF +154.7) |
 | Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +12.4 ps (goal ≥ 8 ps at FF) |
 | Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +10.5 ps (goal ≥ 8 ps at FF) |
@@ -311,11 +316,10 @@ mutant-lockstep`: none differs at a fixed port), the power breakdown beside rele
 integration notes for the new footprint, the design review rows MV-1 to MV-4, the
 statement for every release that a scan test can write the SRAM tables and that the
 start-up steps follow it (interface, section Scan mode), and every sign-off check and
-own check on layout mac3l4 (runs mac3l4 and mac3l4own).
+own check on layout mac3l4 (runs mac3l4, mac3l4own and faults15), and the release
+build of all six releases from a clean checkout (runs release15 and release15r).
 
-Open or listed for release 1.5: the release build of all six releases from a clean
-checkout and the sign-off under the release bars on it (release15, release15r) had
-not ended at this commit. The landing checks, which now run coverage and mutants on
+Open or listed for release 1.5: the landing checks, which now run coverage and mutants on
 the derivative's sources, passed 15 of 15 steps in 788 s at commit 5d5e4c3 with
 nothing else running on the machine (run `ci8`). As in release 1.4, the SRAM models are typical-only, DRC was
 judged on the default sample of 52 windows, no bench run gives a gate an edge with
