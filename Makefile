@@ -26,6 +26,14 @@ GRADE_SOURCES_mac3 := build/mac3/tree
 GRADE_DESIGN_mac3 := eco/release-1.5/design.json
 GRADE_CHECKS_mac3 := check-clip check-macro-gates clock-trial check-third-unit
 
+# Release 1.6, the derivative with its band tables on the two-port register
+# file, on release 1.5's sources and flow settings: make GRADE=mac3rf ...
+GRADE_FILES_mac3rf := $(GRADE_FILES_mac3) flow/grade_mac3rf.tcl
+GRADE_VIEWS_mac3rf := views/release-1.6
+GRADE_SOURCES_mac3rf := build/mac3rf/tree
+GRADE_DESIGN_mac3rf := eco/release-1.6/design.json
+GRADE_CHECKS_mac3rf := check-clip check-macro-gates clock-trial check-third-unit
+
 ifneq ($(GRADE),)
 BUILD := build/grade_$(GRADE)
 export FLOW_GRADE := $(GRADE)
@@ -196,10 +204,10 @@ refresh-views: views
 
 # feed points of the sign-off's IR-drop analysis under the chip's bumps, written
 # at the end of the sign-off configuration
-# (the three-MAC derivative, on an outline of its own, with GRADE=mac3)
+# (each three-MAC derivative, on an outline of its own, with its GRADE)
 POWER_SOURCE_CONFIGS := $(addprefix signoff/$(DESIGN),.toml _eco.toml _1g25.toml _1g25_eco.toml _1g25_lp.toml)
-ifeq ($(GRADE),mac3)
-POWER_SOURCE_CONFIGS := signoff/$(DESIGN)_mac3.toml
+ifneq ($(filter mac3 mac3rf,$(GRADE)),)
+POWER_SOURCE_CONFIGS := signoff/$(DESIGN)_$(GRADE).toml
 endif
 power-sources: $(BUILD)/6_final.odb scripts/bump_sources.py
 	$(PYTHON_EXE) scripts/bump_sources.py $(BUILD)/6_final.def > $(BUILD)/power_sources.toml
@@ -562,18 +570,19 @@ eco-own-checks: eco-tree
 # Full sign-off from a clean build: release 1.0 to GDS and its views, the
 # sign-off command and the own checks, then the same for release 1.1's ECO, for
 # the 1.25 GHz grade (release 1.2), for its metal-only ECO (release 1.3), for
-# its low-power revision (release 1.4) and for the three-MAC derivative
-# (release 1.5). Every step runs, and the target fails if any of them did.
-# The source trees and release 1.0's layout, which the later releases read,
-# are built first. The releases then run as four chains, SIGNOFF_JOBS of them
-# side by side; each layout keeps its own thread count, so it comes out the
-# same whatever runs beside it.
+# its low-power revision (release 1.4), for the three-MAC derivative
+# (release 1.5) and for its area recovery on the register file (release 1.6).
+# Every step runs, and the target fails if any of them did. The source trees
+# and release 1.0's layout, which the later releases read, are built first.
+# The releases then run as five chains, SIGNOFF_JOBS of them side by side;
+# each layout keeps its own thread count, so it comes out the same whatever
+# runs beside it.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHAINS := signoff-1.2-1.3 signoff-1.0-1.1 signoff-1.5 signoff-1.4
+SIGNOFF_CHAINS := signoff-1.2-1.3 signoff-1.0-1.1 signoff-1.6 signoff-1.5 signoff-1.4
 
 .PHONY: $(SIGNOFF_CHAINS)
 signoff:
-	$(MAKE) -j1 mac3-tree final views
+	$(MAKE) -j1 mac3-tree mac3rf-tree final views
 	$(MAKE) -j$(SIGNOFF_JOBS) --keep-going $(SIGNOFF_CHAINS)
 
 signoff-1.0-1.1:
@@ -607,6 +616,13 @@ signoff-1.5:
 	$(MAKE) -j1 GRADE=mac3 final views || status=1; \
 	signoff run signoff/$(DESIGN)_mac3.toml --out build/signoff/$(DESIGN)_mac3 || status=1; \
 	$(MAKE) -j1 GRADE=mac3 own-checks || status=1; \
+	exit $$status
+
+signoff-1.6:
+	@status=0; \
+	$(MAKE) -j1 GRADE=mac3rf final views || status=1; \
+	signoff run signoff/$(DESIGN)_mac3rf.toml --out build/signoff/$(DESIGN)_mac3rf || status=1; \
+	$(MAKE) -j1 GRADE=mac3rf own-checks || status=1; \
 	exit $$status
 
 # distinct DRC windows read by the sign-off runs named in DRC_RUNS (output

@@ -225,6 +225,15 @@ RVALID) waits with it. The data path leaves free cycles in every frame, so a tab
 access ends within ``2R + 16`` core cycles. A read returns the 32-bit lane or tap
 from the macro, not from the staging register.
 
+From release 1.6 the history and tap tables of the three-MAC derivative are
+two-port register files (fakeregfile_128x64), as the output FIFO is. Each table
+still takes at most one access per core_clk cycle, in the slots of release 1.5, so
+its read and write ports are never enabled in the same cycle. A write is stored at
+the core_clk edge at which the write port is enabled, and a read of the same word
+in the next cycle returns the new word. The macro's model in the project's bench
+does the same, so a read never meets a write of its own word. Software sees no
+difference.
+
 Collisions and order
 --------------------
 

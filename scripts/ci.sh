@@ -36,7 +36,9 @@ step signoff-metal-function signoff run signoff/alkes_ddc_1g25_eco.toml --only l
 step lp-sources make lp-tree
 step signoff-lp-function signoff run signoff/alkes_ddc_1g25_lp.toml --only lock,design,bench --out build/ci/signoff-lp-function
 step mac3-sources make mac3-tree
-step signoff-mac3-function signoff run signoff/alkes_ddc_mac3.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mac3-function
+step signoff-mac3-function signoff run signoff/alkes_ddc_mac3.toml --only lock,design,bench --out build/ci/signoff-mac3-function
+step mac3rf-sources make mac3rf-tree
+step signoff-mac3rf-function signoff run signoff/alkes_ddc_mac3rf.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mac3rf-function
 step clip make check-clip
 step flow make ci-flow
 step equivalence make equivalence

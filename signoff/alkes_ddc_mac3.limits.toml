@@ -97,6 +97,14 @@ max = 16.0
 figure = "bench_input_samples_per_clock"
 min = 8.0
 
+# Outline of the derivative's first synthesis with scan flops (7,240.8 um2 of cells and
+# 82.7 um2 of taps with 5,188.8 um2 of macros at 52% starting utilization): a core of
+# 2271 sites by 727 rows and a die of 124.794 x 198.450 um (24,765.4 um2) with the pin
+# margin; the bound leaves only rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 24800.0
+
 # Power on the workload at TT: release 1.4 measured 47.65 mW at 1.25 GHz with every
 # macro clock gated; at 1.2 GHz with the third unit and the history and tap tables read
 # in 12 of 16 cycles the estimate is about 49 to 50 mW.
