@@ -147,7 +147,11 @@ if {[info exists macro_clock_gate_master]} {
     set branch_nets $trees
   }
 }
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $branch_nets {*}$cts_options
+if {[info exists macro_branch_buffers]} {
+  clock_tree_synthesis -buf_list $macro_branch_buffers -root_buf $macro_branch_root_buffer -clk_nets $branch_nets {*}$cts_options
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $branch_nets {*}$cts_options
+}
 estimate_parasitics -placement
 
 # ctl_clk against core_clk
@@ -200,7 +204,63 @@ proc pin_slew {iterm corner} {
   expr {max($rise, $fall)}
 }
 
+# Where the level gives a choice of delay cells, each step tries every cell
+# in one buffer and keeps the one that leaves the pin nearest its target, or
+# none. A fixed cell moves a pin by 25 to 30 ps, which can overshoot the
+# target by more than the step would gain.
+proc remove_delay_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    set inst [$load getInst]
+    if {$inst eq $buffer} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $input
+    $inst setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
+proc trim_to_offset {iterm driver_input target name} {
+  global clock_delay_candidates schedule_tolerance
+  set db [ord::get_db]
+  set count 0
+  set arrival [clock_arrival $iterm slow]
+  while {$target - $arrival > $schedule_tolerance / 2.0 && $count < 8} {
+    set buffer_name ${name}_$count
+    buffer_before $driver_input [lindex $clock_delay_candidates 0] $buffer_name
+    set buffer [[driver_of [$driver_input getNet]] getInst]
+    $buffer setDoNotTouch 0
+    set best ""
+    set best_error [expr {abs($target - $arrival)}]
+    foreach master $clock_delay_candidates {
+      $buffer swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {abs($target - [clock_arrival $iterm slow])}]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      remove_delay_buffer $buffer
+      break
+    }
+    $buffer swapMaster [$db findMaster $best]
+    $buffer setDoNotTouch 1
+    estimate_parasitics -placement
+    set arrival [clock_arrival $iterm slow]
+    incr count
+  }
+  return $count
+}
+
 set register_means {}
+set trimmed {}
 foreach {iterm root} $macro_clocks {
   # A gated pin is measured at the macro behind its gate, and its delay
   # buffers go ahead of the gate.
@@ -221,6 +281,11 @@ foreach {iterm root} $macro_clocks {
   } else {
     set driver_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
   }
+  if {[info exists clock_delay_candidates]} {
+    regsub -all {[^A-Za-z0-9_]} [pin_name $iterm] _ name
+    lappend trimmed [list $iterm $gate_clock $driver_input $target $offset $clock clock_delay_$name]
+    continue
+  }
   set step 15.0
   set count 0
   while {$target - $arrival > $step / 2 && $count < 8} {
@@ -239,6 +304,27 @@ foreach {iterm root} $macro_clocks {
   }
   puts [format "cts: %s at %+.1f ps from the %s registers (scheduled %+d), after %d delay buffers" \
     [pin_name $iterm] [expr {$arrival - $target + $offset}] $clock $offset $count]
+}
+
+# Each buffer also changes the load of the branch that it hangs on, so a
+# second pass measures every pin again.
+set counts {}
+foreach pass {a b} {
+  foreach entry $trimmed {
+    lassign $entry iterm gate_clock driver_input target offset clock name
+    dict incr counts $name [trim_to_offset $iterm $driver_input $target ${name}_$pass]
+  }
+}
+foreach entry $trimmed {
+  lassign $entry iterm gate_clock driver_input target offset clock name
+  set arrival [clock_arrival $iterm slow]
+  set shown [format "cts: %s at %+.1f ps from the %s registers (scheduled %+d), after %d delay buffers" \
+    [pin_name $iterm] [expr {$arrival - $target + $offset}] $clock $offset [dict get $counts $name]]
+  if {$gate_clock ne ""} {
+    append shown [format ", gate %.1f ps, slew %.1f ps at SS" \
+      [expr {$arrival - [clock_arrival $gate_clock slow]}] [pin_slew $iterm slow]]
+  }
+  puts $shown
 }
 detailed_placement
 global_connect

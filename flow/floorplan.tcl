@@ -60,12 +60,15 @@ place_one_macro fakeram7_64x256 *u_lo_table_1.* $x0 $y0 R180
 
 # band filter tables on the east edge, band 0 north and band 1 south, pins
 # facing west into the MAC pool between them
-lassign [macro_size fakeram7_128x64] table_width table_height
+lassign [macro_size $table_master] table_width table_height
 set table_x [expr {$x1 - $table_width}]
-place_one_macro fakeram7_128x64 *u_taps_0.* $table_x [expr {$y1 - $table_height}] R0
-place_one_macro fakeram7_128x64 *u_history_0.* $table_x [expr {$y1 - 2 * $table_height - $macro_gap}] R0
-place_one_macro fakeram7_128x64 *u_taps_1.* $table_x $y0 MX
-place_one_macro fakeram7_128x64 *u_history_1.* $table_x [expr {$y0 + $table_height + $macro_gap}] MX
+if {[info exists table_east_gap]} {
+  set table_x [expr {$table_x - $table_east_gap}]
+}
+place_one_macro $table_master *u_taps_0.* $table_x [expr {$y1 - $table_height}] R0
+place_one_macro $table_master *u_history_0.* $table_x [expr {$y1 - 2 * $table_height - $macro_gap}] R0
+place_one_macro $table_master *u_taps_1.* $table_x $y0 MX
+place_one_macro $table_master *u_history_1.* $table_x [expr {$y0 + $table_height + $macro_gap}] MX
 
 # FIFO register file at the middle of the east edge, next to the stream pins
 set middle_y [expr {($y0 + $y1) / 2}]

@@ -37,6 +37,7 @@ set macro_halo 1.08
 set macro_gap 2.16
 set nco_pool_width 30.0
 set macro_tap_halo 1.08
+set table_master fakeram7_128x64
 
 # pins
 set pin_layer_vertical_edge M4
