@@ -1,7 +1,9 @@
 # The derivative's synthesized netlist must hold the third MAC unit, told by
 # its size and by the registers of u_band_filter.g_unit[2]. The netlist is not
 # a prerequisite, so that the check never starts a synthesis.
-MAC3_LAYOUT := build/grade_mac3
+# (release 1.6 runs them on its own layout under GRADE=mac3rf)
+MAC3_GRADE := $(if $(filter mac3rf,$(GRADE)),mac3rf,mac3)
+MAC3_LAYOUT := build/grade_$(MAC3_GRADE)
 THIRD_UNIT_NETLIST ?= $(MAC3_LAYOUT)/1_synth.v
 THIRD_UNIT_MIN_CELLS := 44000
 THIRD_UNIT_CASES := $(MAC3_LAYOUT)/checks/cases
@@ -28,7 +30,7 @@ check-paths-placed:
 	@mkdir -p $(MAC3_LAYOUT)/checks/paths_placed
 	@status=0; \
 	for corner in slow fast; do \
-	  FLOW_GRADE=mac3 CHECK_CORNER=$$corner CHECK_DB=$(MAC3_LAYOUT)/3_place.odb CHECK_PARASITICS=placement \
+	  FLOW_GRADE=$(MAC3_GRADE) CHECK_CORNER=$$corner CHECK_DB=$(MAC3_LAYOUT)/3_place.odb CHECK_PARASITICS=placement \
 	    CHECK_OUTPUT=$(MAC3_LAYOUT)/checks/paths_placed $(call lay_out_in,$(MAC3_LAYOUT),scripts/check_paths.tcl) \
 	    > $(MAC3_LAYOUT)/checks/paths_placed/paths_$$corner.log 2>&1 || status=1; \
 	  sed "/^paths $$corner: /q" $(MAC3_LAYOUT)/checks/paths_placed/paths_$$corner.rpt || status=1; \
@@ -53,8 +55,8 @@ UTILIZATION_CASE := $(THIRD_UNIT_CASES)/utilization
 check-utilization-fault:
 	@mkdir -p $(UTILIZATION_CASE)
 	rm -rf $(UTILIZATION_CASE)/kit && cp -r $(MAC3_LAYOUT)/kit $(UTILIZATION_CASE)/kit
-	FLOW_GRADE=mac3 FAULT_INPUT=$(MAC3_LAYOUT)/2_floorplan.odb FAULT_OUTPUT=$(UTILIZATION_CASE)/2_floorplan.odb \
+	FLOW_GRADE=$(MAC3_GRADE) FAULT_INPUT=$(MAC3_LAYOUT)/2_floorplan.odb FAULT_OUTPUT=$(UTILIZATION_CASE)/2_floorplan.odb \
 	  $(call lay_out_in,$(UTILIZATION_CASE),tests/cases/utilization_fault.tcl) > $(UTILIZATION_CASE)/case.log 2>&1
-	! FLOW_GRADE=mac3 CHECK_PART=floorplan CHECK_OUTPUT=$(UTILIZATION_CASE) \
+	! FLOW_GRADE=$(MAC3_GRADE) CHECK_PART=floorplan CHECK_OUTPUT=$(UTILIZATION_CASE) \
 	  $(call lay_out_in,$(UTILIZATION_CASE),scripts/check_targets.tcl) > $(UTILIZATION_CASE)/targets.log 2>&1
 	grep -E "^starting utilization +5[01]\.[0-9] % +52 \+/- 0\.5 +FAIL" $(UTILIZATION_CASE)/targets_floorplan.rpt

@@ -158,11 +158,11 @@ proc spread {values} {
 
 # Rows of the skew schedule, a list-table in the clocking document, as dicts
 # keyed by the header row.
-proc schedule_rows {file} {
+proc schedule_rows {file heading} {
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
-  set start [lsearch -exact $lines "Skew schedule"]
+  set start [lsearch -exact $lines $heading]
   if {$start < 0} {
     return {}
   }
@@ -728,9 +728,10 @@ if {![file readable $schedule_file]} {
   report_problem "no skew schedule: $schedule_file is missing"
   finish
 }
-set rows [schedule_rows $schedule_file]
+set schedule_heading [expr {[info exists skew_schedule_section] ? $skew_schedule_section : "Skew schedule"}]
+set rows [schedule_rows $schedule_file $schedule_heading]
 if {![llength $rows]} {
-  report_problem "no skew schedule table found in $schedule_file"
+  report_problem "no skew schedule table under $schedule_heading in $schedule_file"
   finish
 }
 

@@ -30,6 +30,9 @@ set path_groups {
   {history reads} func
     {cells {u_band_filter.u_history_0.u_macro u_band_filter.u_history_1.u_macro}}
     {cells {u_band_filter.g_operand*.sample_held*}}
+  {table writes} func
+    {}
+    {pins {u_band_filter.u_history_*.u_macro/w* u_band_filter.u_taps_*.u_macro/w*}}
   {ctl to core} func
     {cells {u_axil_slave.* u_regfile.* u_table_loader.*}}
     {clocks core_clk}
