@@ -322,3 +322,110 @@ check-macro-gates-fault``, as for release 1.4.
 The tables of releases 1.3 and 1.4 described mutant 15 (16 in release 1.4) as an
 angle that also loads during a core reset. The mutated netlist holds the load term
 at 1 in every cycle, as run m1 read it, and those rows now say so.
+
+Release 1.6
+-----------
+
+The sign-off of release 1.6 (run rf1) draws the mutants on the derivative's tree
+with its band tables on the two-port register file. It catches 26 of 30 and 19 of
+20, and both bars are met.
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 1351 s
+         all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+         control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The draw over all modules now takes mutant 9 from the tables' new wrapper (caught by
+acq_reset), and release 1.5's survivors 12, 15 and 16 follow one number later. The
+control draw keeps its survivor. Every survivor lies in a file that release 1.6 does
+not change.
+
+Each survivor ran beside release 1.6's unchanged tree through the twelve runs
+(``make GRADE=mac3rf mutant-lockstep``, run rf-mut, 60 simulations four at a time in
+81 s), with all twelve outputs compared at every clock edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.5
+     - Change
+     - Lockstep runs on release 1.6's tree (rf-mut)
+   * - 8
+     - 8
+     - channel 1's NCO table read moves from slot 9 to slot 11
+     - ports equal in 11 runs; in rotate the first difference is an NCO table write
+       response (BVALID at 11,112.3 ns), which the interface bounds without fixing
+       it; the read term different in 7,937 of 251,098 core cycles
+   * - 13
+     - 12
+     - the NCO table's gate enable stuck at 1
+     - ports equal in all 12 runs, the NCO table's read data never different (0 of
+       251,098 core cycles); caught by the macro gate check
+   * - 16
+     - 15
+     - the NCO angle loads at every core edge (its load term held at 1)
+     - ports equal in all 12 runs, the angle different in 8 of 251,098 core cycles
+       (in spans, retune, core_reset and regs), the NCO's phasor never
+   * - 17
+     - 16
+     - the band-select first tag loses its reset
+     - ports equal in all 12 runs, the tag different in one cycle a run, at the
+       first core edge of the power-on reset
+   * - 104 (control)
+     - 104
+     - the LO table snoop ignores the write flag
+     - ports equal, and the snoop term never different (0 of 251,098 cycles)
+
+The counts of mutants 8, 17 and 104 are release 1.5's to the cycle. The patches of
+mutants 13 and 16 watch a signal nearer the outputs than release 1.5's did, the NCO
+table's read data and the angle itself.
+
+Under mutant 8 the phasor of channel 1 loads two core cycles later than in the
+unchanged design. It differs in 3,053 of 251,098 core cycles (the same patch
+watching the phasor, a one-off run), but the rotation takes it in an early slot of
+the next frame, after both loads. The moved read also moves the free cycle in which
+a register access reaches the NCO macro, and so the cycle of its response. The
+interface bounds that response at 2R + 16 core cycles without fixing the cycle
+(Alkes-DDC interface, section Tables), so the AXI4-Lite responses are free ports of
+this patch. In rotate the stream differs from 15,009.9 ns on, after the first
+difference, when the bench answers only the unchanged copy. The sign-off's bench
+passes rotate with this mutant alone.
+
+Under mutant 16 the angle takes a change of the count or of the held phase at once
+instead of at the load that follows the advance. In two one-off runs of the same
+patch the NCO's phasor_re and phasor_im were equal in every one of the 251,098 core
+cycles, so no different angle was ever read. The angle is internal, and only the
+clock of its gate, open at every edge, costs power.
+
+Under mutant 13 the NCO table's macro is clocked at every core edge. The macro does
+nothing at an edge at which its enable is low, so its read data, and every port,
+stay as before. The specification fixes no port for the edges at a macro clock pin,
+which cost power only. The macro gate check catches the mutant. On a copy of the
+tree with the patch applied, ``make GRADE=mac3rf check-macro-gates`` fails every one
+of the twelve runs at the first closed edge, while each of them ends with BENCH
+PASS, and fails the scan_en run too:
+
+.. code-block:: none
+
+   macro gates: run test_workload: gate check failed: ERROR: tests/macro_gate_check.sv:81: macro gate alkes_ddc_tb.dut.u_band_filter.u_nco_table.u_gate_check: disabled at the edge at 2.502 ns, but the edge passed (GCLK 1, macro clock 1)
+   macro gates: alkes_ddc_tb.dut.u_band_filter.u_nco_table.u_gate_check: 251194 edges, 11073 enabled, 0 missed, 240073 closed, 240073 passed while closed in 12 runs; ...
+   FAIL macro gates: 12 of 12 runs failed on the rtl, and the scan_en run failed (12 s)
+
+The same RTL runs on the unchanged tree pass, with 0 of the 240,073 closed edges
+passed (17 s), and the netlist runs of that target on the level's unchanged final
+netlist passed as well (98 s).
+
+Mutants 17 and 104 keep release 1.3's analysis. The tag of mutant 17 is 0 again
+before the core reset ends, and its only user is reset too. The snoop of mutant 104
+cannot meet a pending write, because the run stops 4 core edges after the swap and
+the earliest following write reaches the table at edge 9.
+
+No survivor differs at a port that the specification fixes, so release 1.6's bench
+gained no test, and the five stay listed. ``make GRADE=mac3rf mutant-lockstep-fault``
+runs caught mutant 96, which is drawn and caught under that number on release 1.6's
+tree too. It differs on the stream in ctl_reset at 13,027.5 ns and fails (19 s).
+These are simulations with the bench's default seed, not proofs. The case in which
+scan_mode cuts a core reset to one edge was not simulated for mutant 17, and the
+power that mutants 13 and 16 add was not measured.

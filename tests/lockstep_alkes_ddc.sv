@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 
 // This module takes the place of alkes_ddc under the unchanged testbench. The
-// original design drives the ports, and a mutated copy runs beside it on the
-// same inputs. The macro LOCKSTEP_SIGNAL names the mutated signal below the
-// top of each copy.
+// original design drives the ports, and a mutated copy, or a later release of
+// the design, runs beside it on the same inputs. The file lockstep_watch.svh,
+// which is written for each copy, compares the watched signals and the table
+// accesses below the top of both copies.
 module alkes_ddc (
   input  logic         core_clk,
   input  logic         ctl_clk,
@@ -209,19 +210,8 @@ module alkes_ddc (
     end
   end
 
-  // the mutated signal, once a core cycle
-  longint core_cycles = 0;
-  longint signal_differences = 0;
-  realtime first_signal_difference = -1.0;
-
-  always @(posedge core_clk) begin
-    core_cycles++;
-    if ($sampled(original.`LOCKSTEP_SIGNAL) !== $sampled(mutant.`LOCKSTEP_SIGNAL)) begin
-      signal_differences++;
-      if (first_signal_difference < 0.0)
-        first_signal_difference = $realtime;
-    end
-  end
+  // watched signals and tables
+  `include "lockstep_watch.svh"
 
   final begin
     string by_port;
@@ -231,8 +221,7 @@ module alkes_ddc (
         by_port = {by_port, $sformatf(" %s=%0d@%.3f", port_name[p], port_differences[p], port_first[p])};
     $display("LOCKSTEP ports: %0d of %0d edges differ;%s", differing_edges, edges, by_port);
     $display("LOCKSTEP first difference: %.3f ns;%s", first_difference, first_ports);
-    $display("LOCKSTEP signal: %0d of %0d core cycles differ, first at %.3f ns",
-             signal_differences, core_cycles, first_signal_difference);
+    $display("LOCKSTEP last edge: %.3f ns", last_edge);
   end
 
 endmodule
