@@ -1272,3 +1272,188 @@ the earlier releases stay as they were.
 The sign-off reads hold at FF of +12.4 ps in func and +10.5 ps in shift on layout
 mac3l4 (run mac3l4), against the goals of 8 ps set in the level's configuration
 before the layout runs.
+
+Register-file derivative
+------------------------
+
+Release 1.6 puts the history and tap tables on the two-port register file, so each
+table has a read clock (rclk) and a write clock (wclk), each with its own macro clock
+gate. The gates grow from nine to thirteen, and every one of them is the last driver
+of its pin, as in release 1.4. Both pins of a band table stay in the tables' group at
+-40 ps, because every macro input needs 50 ps of hold and the 72 write inputs of each
+table are the ones that need the relief. The write inputs were already timed to the
+early table clock in release 1.5, so their setup and hold budgets do not change. The
+target check reads the schedule of the derivative from the table below, with the
+write pins as a group of their own.
+
+Skew schedule of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Members
+     - Intended offset (ps)
+     - Reason
+     - Measured at SS (ps)
+     - Measured at FF (ps)
+   * - core registers
+     - core_clk
+     - all registers on core_clk, the band port registers included
+     - 0
+     - reference of the core tree, and the band budgets count from the mean arrival
+     - skew 28.9
+     - skew 18.0
+   * - ctl registers
+     - ctl_clk
+     - all registers on ctl_clk
+     - 0
+     - paths to and from core_clk are timed both ways without exception
+     - -8.8
+     - -4.4
+   * - acq registers
+     - acq_clk
+     - FIFO read side and stream port registers
+     - 0
+     - the stream budget counts from the mean arrival
+     - skew 4.3
+     - skew 6.7
+   * - LO tables
+     - core_clk
+     - clock pins of ``u_lo_table_0`` and ``u_lo_table_1``
+     - -40
+     - hold relief on 264 inputs each, the write bus from ctl_clk among them, for
+       20 ps of setup on the address and enables
+     - -42.1
+     - -18.6
+   * - history and tap tables, read side
+     - core_clk
+     - read clock pins of ``u_history_0``, ``u_history_1``, ``u_taps_0``, ``u_taps_1``
+     - -40
+     - hold relief on the 8 read inputs of each table, at no loss of setup on them
+     - -44.0
+     - -21.0
+   * - history and tap tables, write side
+     - core_clk
+     - write clock pins of ``u_history_0``, ``u_history_1``, ``u_taps_0``, ``u_taps_1``
+     - -40
+     - hold relief on the 72 write inputs of each table, whose budgets are release 1.5's
+     - -43.9
+     - -20.9
+   * - NCO table
+     - core_clk
+     - clock pin of ``u_nco_table``
+     - -40
+     - hold relief on 42 inputs, whose address setup slack grows from 49 to 136 ps
+     - -43.0
+     - -20.2
+   * - FIFO write side
+     - core_clk
+     - write clock pin of ``u_out_fifo_ram``
+     - 0
+     - 72 switching inputs, padded rather than skewed
+     - -4.4
+     - -1.1
+   * - FIFO read side
+     - acq_clk
+     - read clock pin of ``u_out_fifo_ram``
+     - 0
+     - part of the acq group
+     - -8.9
+     - -5.7
+   * - shift
+     - scan_clk
+     - all registers
+     - 0
+     - chains stay within one tree
+     - skew 28.9, 13.4, 4.2
+     - skew 18.0, 11.8, 6.6
+
+The figures are read by ``make GRADE=mac3rf check-targets`` on layout rf2 (run
+rf2own). Each measured offset is within 20 ps of intent at SS.
+
+Why the table pins lead by less
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 (lp2) the table pins led the core registers by 47 to 49 ps at SS, in
+release 1.5 (mac3l4) by 31 to 35 ps. Without its delay buffers the gated branch is
+much the same in both, 222.9 and 213.5 ps from the clock pin to a table pin at SS on
+the final layouts. The core register tree of the larger
+outline is slower in its two upper levels, by 5 to 7 ps a level, so the register
+mean arrived 18 ps later, and the table pins stood at -55 to -61 ps before any delay
+buffer. The clock step then put one BUFx2 of the low threshold in front of each table
+gate. That buffer moves a pin by 25 to 30 ps, not the 15 ps that the step took for
+its first step, so the pins landed at -29 to -32 ps, and a delay buffer can only make
+a pin later. Each buffer also loads the branch that the earlier pins hang on, and the
+step did not measure those pins again, so they drifted by up to 7 ps more.
+
+On the first layout of release 1.6 (rf1) the branch drives twelve gates along 194 um
+of east edge. It reached the table pins 7 to 13 ps later than release 1.4's, mostly
+in the wire of its second level, and about half the core registers sat one tree
+level higher, 5 ps earlier on average. The pins arrived 7 to 14 ps after their target
+at the clock step (-26 to -33 ps), where no delay buffer helps. The level's settings
+therefore build the macro branch from SLVT buffers, which brings it about 23 ps
+earlier, and let the clock step choose each delay cell from BUFx2 (regular and low
+threshold), BUFx3 and BUFx6f of the low threshold, keeping the cell that leaves the
+pin nearest its target, or none, in two passes over all pins. On layout rf2 the table
+pins stand at -37.7 to -41.9 ps after the clock step and at -42.1 to -44.0 ps on the
+final layout. The earlier releases keep their clock step unchanged.
+
+.. list-table:: Clock-tree trial of release 1.6 on layout rf2 (ps)
+   :header-rows: 1
+
+   * - Macro pin
+     - Slew SS / FF
+     - Gate delay SS / FF
+     - Offset SS (intent)
+     - Enable slack SS / FF
+   * - ``u_history_0`` wclk, rclk
+     - 35.0 / 18.9, 33.3 / 16.8
+     - 34.4 / 18.3, 33.7 / 17.8
+     - -40.5, -41.2 (-40)
+     - 463.5 / 640.4, 442.5 / 634.8
+   * - ``u_history_1`` wclk, rclk
+     - 34.7 / 18.7, 33.5 / 17.0
+     - 34.4 / 18.2, 33.9 / 17.9
+     - -41.4, -41.9 (-40)
+     - 182.8 / 510.2, 208.9 / 517.2
+   * - ``u_taps_0`` wclk, rclk
+     - 34.9 / 18.9, 33.3 / 16.9
+     - 34.4 / 18.3, 33.8 / 17.8
+     - -37.7, -38.4 (-40)
+     - 278.2 / 536.4, 183.8 / 491.4
+   * - ``u_taps_1`` wclk, rclk
+     - 34.8 / 18.7, 33.4 / 16.9
+     - 34.4 / 18.2, 33.8 / 17.8
+     - -40.8, -41.4 (-40)
+     - 151.1 / 461.6, 142.7 / 459.1
+   * - ``u_nco_table``
+     - 33.2 / 16.7
+     - 33.7 / 17.7
+     - -41.2 (-40)
+     - 256.3 / 549.0
+   * - ``u_lo_table_0``, ``u_lo_table_1``
+     - 33.2 / 16.7, 33.2 / 16.7
+     - 33.7 / 17.8, 33.7 / 17.8
+     - -34.6, -37.6 (-40)
+     - 165.9 / 495.1, 79.4 / 434.7
+   * - ``u_out_fifo_ram`` wclk
+     - 35.2 / 18.9
+     - 37.4 / 19.4
+     - -1.6 (0)
+     - 183.0 / 498.3
+   * - ``u_out_fifo_ram`` rclk
+     - 33.4 / 16.9
+     - 35.7 / 19.1
+     - -7.3 (0)
+     - 383.6 / 517.2
+
+The trial (``make GRADE=mac3rf clock-trial``, run rf2own) reads all thirteen gated
+pins on the placement with its tree. The lowest enable slack is the south LO table's
+79.4 ps at SS. On the final layout the pin slews are 42.6 to 43.2 ps, the insertion
+of core_clk, ctl_clk and acq_clk is 297.5, 281.0 and 161.2 ps, and the scan_clk
+branches through the three muxes 307.9, 291.5 and 189.0 ps, all at SS. The sign-off
+reads hold at FF of +10.9 ps in both modes (run rf2), against the goals of 8 ps set
+in the level's configuration before the layout runs.

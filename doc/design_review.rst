@@ -20,7 +20,9 @@ CONFIG.REVISION on spare cells, was reviewed before its first layout run, which 
 the rows marked MR. The plan for release 1.4, a low-power layout of the grade that
 gates the clock of every SRAM macro, was reviewed against the grade's RTL, clock step
 and run records and the kit's SRAM and clock-gate views before its RTL was patched,
-which gave the rows marked LP.
+which gave the rows marked LP. The plans for the three-MAC derivative (release 1.5)
+and for its band tables on the two-port register file (release 1.6) were reviewed
+before their first layouts, which gave the rows marked MV and RF.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
 violation in normal use, medium when it costs a stated capability or a target, and
@@ -568,3 +570,39 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        hold at FF +43.4 and +31.7 ps; run mac3l4own), ``make
        check-paths-three-unit-fault``, and the enable duties of the history and
        tap pins in Alkes-DDC power, section Release 1.5
+   * - RF-1
+     - Release 1.5's register file passed the kit-view check 12 nm off a core edge of
+       2271 sites. The M3 and M5 tracks start at the die origin and repeat every
+       0.144 um, so with the same gap on the narrower core of release 1.6 no M3 or
+       M5 track would cross the 24 nm pins of all five register files, the failing
+       case of layout mac3l1 on five macros.
+     - high
+     - The gap of every register file follows the core width, (0.012 - 0.054 x
+       (2271 - sites)) mod 0.144 um. At the 2240 sites of the outline rule it would
+       be 66 nm, beyond the floorplan check's 50 nm edge tolerance, so the core is
+       2242 sites wide and the gap 30 nm.
+     - ``make GRADE=mac3rf check-kit-views`` on the first route (layout rf1) and on
+       the release layout (rf2): 0 markers at block shapes with the kit's views and
+       with the copies, all five register files
+   * - RF-2
+     - The fallback floorplan, tap tables on the north and south edges, would fail
+       the floorplan check, which accepts macros only at the west and east edges
+       but for the NCO table.
+     - low
+     - The first floorplan, each channel's tables stacked at its east corner, was
+       judged at global route and kept, so the fallback and the check's extension
+       were not needed. The check still refuses a band table off the west and east
+       edges.
+     - global route of layout rf1 (3 gcell edges over adjusted capacity by 3
+       tracks, each with free tracks, none at the stream slots), ``make GRADE=mac3rf
+       check-floorplan`` and ``check-floorplan-fault``, and the port budgets in the
+       sign-off (run rf2)
+   * - RF-3
+     - The plan first put a 40 ps loss of setup on the table write paths. The write
+       inputs were already timed to the early table clock in release 1.5, so their
+       budgets do not change.
+     - none
+     - Statement corrected in the plan. The own path check has a group for the
+       table writes, which reads every release's layout.
+     - ``make GRADE=mac3rf check-paths`` on rf2 (table writes +186 ps setup at SS
+       and +27 ps hold at FF, run rf2own)

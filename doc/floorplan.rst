@@ -625,3 +625,121 @@ The table gives the centre of the registers of each part on layout mac3l2.
 
 The NCO table spans y 78.2 to 120.2 um at x 61.6 to 70.0 um, and the band tables
 x 107.0 to 123.7 um.
+
+Register-file derivative
+------------------------
+
+Release 1.6 (level alkes_ddc_mac3rf) is the three-MAC derivative with its history and
+tap tables on the kit's two-port register file, fakeregfile_128x64 (8.36 x 33.6 um,
+280.9 um²), in place of fakeram7_128x64 (16.72 x 21.6 um, 361.2 um²). The macros
+shrink from 5,188.8 to 4,867.8 um². The outline follows from the derivative's own
+first synthesis with scan flops by the rule of section Area and outline. That
+synthesis gave 46,542 standard cells of 7,214.8 um² and 86.1 um² of tap cells, so
+
+.. code-block:: none
+
+   A = (7214.8 + 86.1 + 4867.8) / 0.52 = 23,401 um²
+   H = sqrt(1.6 A) = 193.5 um,  W = H / 1.6 = 120.9 um
+
+Rounded up, the rule gives 717 rows by 2240 sites. The register files need one more
+condition, given below, which 2240 sites do not meet, and the core takes the next
+width that does, 2242 sites. The core is 717 rows by 2242 sites, 121.068 x 193.590 um
+(23,437.5 um²), at 51.9% starting utilization, and the die with the 1.08 um margin is
+123.228 x 195.750 um (24,122.4 um²), 2.6% less than release 1.5's. The sign-off
+bounds the die at 24,300 um², and the floorplan check holds the starting utilization
+within 0.5 points of 52%.
+
+The register file's M4 pins are 24 nm wide, and pin access needs an M3 and an M5
+track across each of them. The M3 and M5 tracks start at the die origin and repeat
+together every 0.144 um, while the east core edge moves with the core width in steps
+of one site (0.054 um). Release 1.5's FIFO register file passed the kit-view check 12
+nm west of a core edge of 2271 sites (section Three-MAC derivative). Every register
+file of release 1.6 keeps that position on the track grid, so its gap from the east
+core edge is
+
+.. code-block:: none
+
+   gap = (0.012 - 0.054 x (2271 - sites)) mod 0.144 um
+
+which is 66 nm at 2240 sites and 30 nm at 2242. The floorplan check accepts a macro
+up to 50 nm from its core edge, so the core is 2242 sites wide and all five register
+files stand 30 nm west of the east core edge. The router's check of the first route
+of layout rf1 with the kit's views read 0 markers at all five.
+
+.. list-table:: Macros of release 1.6 (core coordinates, um)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower-left corner (x, y)
+   * - ``u_lo_table_0``, ``u_lo_table_1``
+     - fakeram7_64x256
+     - MY, R180
+     - 0, 146.76 and 0, 0
+   * - ``u_taps_0``
+     - fakeregfile_128x64
+     - R0
+     - 112.678, 159.960
+   * - ``u_history_0``
+     - fakeregfile_128x64
+     - R0
+     - 112.678, 124.248
+   * - ``u_out_fifo_ram``
+     - fakeregfile_128x64
+     - R0
+     - 112.678, 80.040
+   * - ``u_history_1``
+     - fakeregfile_128x64
+     - MX
+     - 112.678, 35.760
+   * - ``u_taps_1``
+     - fakeregfile_128x64
+     - MX
+     - 112.678, 0
+   * - ``u_nco_table``
+     - fakeram7_256x32
+     - MY
+     - 67.318, 75.816
+
+Each channel's tables stand as in release 1.5, stacked at its east corner against
+the east edge with their pins facing west, now 2 x 33.6 + 2.16 = 69.4 um high. The
+FIFO register file is centred on the east edge, and the MAC pool between the NCO
+table and the tables keeps its 31 um. The stream pins stand in the two slots between
+the stacks and the FIFO, which shrink to 8.5 um each.
+
+.. list-table:: Pin spans of release 1.6 (die coordinates, um, layout rf1)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Pitch
+   * - West
+     - 168
+     - 56.12 to 139.64
+     - 0.48
+   * - North
+     - 114
+     - 40.62 to 107.48
+     - 0.576
+   * - South
+     - 39
+     - 40.72 to 106.52
+     - 0.72 and more
+   * - East, south slot (``m_axis_tdata[31:0]``, tvalid, tready, acq_clk, acq_rst_n)
+     - 36
+     - 71.63 to 79.88
+     - 0.192 to 0.240
+   * - East, north slot (``m_axis_tdata[63:32]``)
+     - 32
+     - 115.88 to 124.09
+     - 0.240 to 0.288
+
+The east pins stand four to six M4 tracks apart. The first floorplan was judged at
+global route on layout rf1. Global routing left 3 gcell edges over their adjusted
+capacity by 3 tracks, each with free tracks on it, and none of them at the slots or
+the stream registers, and the stream ports kept their budgets in the sign-off. The
+fallback of the plan, with the tap tables on the north and south edges, was therefore
+not needed, and the floorplan check still accepts macros only at the west and east
+core edges.

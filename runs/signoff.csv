@@ -89,3 +89,17 @@ alkes_ddc_mac3,setup_slack_ns,0.029571
 alkes_ddc_mac3,synth_cells,46775
 alkes_ddc_mac3,timed_endpoints,35017
 alkes_ddc_mac3,wire_length_um,367191
+alkes_ddc_mac3rf,bench_clocks_per_output,16
+alkes_ddc_mac3rf,bench_input_samples_per_clock,8
+alkes_ddc_mac3rf,cell_area_um2,7849.1
+alkes_ddc_mac3rf,core_area_um2,23437.6
+alkes_ddc_mac3rf,die_area_um2,24121.9
+alkes_ddc_mac3rf,excepted_endpoints,52
+alkes_ddc_mac3rf,exceptions,10
+alkes_ddc_mac3rf,hold_slack_ns,0.010886
+alkes_ddc_mac3rf,max_delays_ns,0.833
+alkes_ddc_mac3rf,period_ns,0.83333
+alkes_ddc_mac3rf,setup_slack_ns,0.031321
+alkes_ddc_mac3rf,synth_cells,46542
+alkes_ddc_mac3rf,timed_endpoints,35081
+alkes_ddc_mac3rf,wire_length_um,371705
