@@ -1082,3 +1082,95 @@ The timing models, the LEF and the constraints of release 1.5 are built by ``mak
 GRADE=mac3 views`` into ``build/grade_mac3/views`` from release 1.0's constraints,
 and the committed LEF and models are in ``views/release-1.5``. The port budgets are
 release 1.0's.
+
+Release 1.6, the register-file derivative
+-----------------------------------------
+
+Release 1.6 (level alkes_ddc_mac3rf) is release 1.5 with its four band tables on the
+kit's two-port register file, on a smaller outline. Software sees no difference: the
+function, the register map, CONFIG (MAC_UNITS 3) and REVISION (1) are release 1.5's,
+cycle for cycle at every port, and the clocks are the specification's. The ports,
+their edges, layers and order are release 1.0's, but the outline is 1.6 um narrower
+and 2.7 um lower than release 1.5's, so the chip's floorplan, bump lattice and
+routing to the block change again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (mac3l4)
+     - Release 1.6 (rf2)
+   * - Die width x height (um)
+     - 124.794 x 198.450
+     - 123.228 x 195.750
+   * - West pins, band_* (centres, y in um)
+     - 56.124 to 142.332
+     - 56.124 to 139.644
+   * - North pins, s_axil_* (centres, x in um)
+     - 40.620 to 100.716
+     - 40.620 to 107.484
+   * - East pins, m_axis_*, acq_clk, acq_rst_n (centres, y in um)
+     - 48.012 to 150.396
+     - 71.628 to 79.884 and 115.884 to 124.092
+   * - South pins, clocks, resets, scan_* (centres, x in um)
+     - 40.716 to 99.996
+     - 40.716 to 106.524
+   * - Setup at SS, hold at FF in func and shift (sign-off)
+     - +29.6 ps, +12.4 and +10.5 ps
+     - +31.3 ps, +10.9 and +10.9 ps (run rf2)
+   * - Port arcs of the timing models against the budgets
+     - 4,440 of 4,440 within
+     - 4,440 of 4,440 within (run rf2own)
+   * - Power on the workload, TT (an estimate: macro models)
+     - 48.44 mW (run mac3l4)
+     - 48.18 mW (own stand-in, run rf2: the sign-off cannot run its power check on this level)
+   * - Static drop from the bumps, VDD / VSS
+     - 1.19% / 1.18% (run mac3l4)
+     - 0.96% / 1.03% (own stand-in, run rf2)
+   * - Router markers at block shapes with the kit's SRAM views / with the copies
+     - 0 / 0
+     - 0 / 0 (run rf2own)
+
+The stream pins stand in two groups of 8.3 um at a pitch of 0.19 to 0.29 um, in the
+slots between the table stacks and the FIFO register file (Alkes-DDC floorplan,
+section Register-file derivative), where release 1.5 spread them over 102 um. The
+LEF (``views/release-1.6/alkes_ddc.lef``) gives every shape. The supply feed points of
+the sign-off's drop analysis assume the lattice of section Supply centred on the
+block, as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower left corner (um, die)
+     - Orientation
+   * - ``u_lo_table.u_lo_table_0``
+     - 1.080, 147.840
+     - MY
+   * - ``u_lo_table.u_lo_table_1``
+     - 1.080, 1.080
+     - R180
+   * - ``u_band_filter.u_taps_0`` (fakeregfile_128x64)
+     - 113.758, 161.040
+     - R0
+   * - ``u_band_filter.u_history_0`` (fakeregfile_128x64)
+     - 113.758, 125.328
+     - R0
+   * - ``u_band_filter.u_history_1`` (fakeregfile_128x64)
+     - 113.758, 36.840
+     - MX
+   * - ``u_band_filter.u_taps_1`` (fakeregfile_128x64)
+     - 113.758, 1.080
+     - MX
+   * - ``u_band_filter.u_nco_table``
+     - 68.398, 76.896
+     - MY
+   * - ``u_out_fifo.u_out_fifo_ram``
+     - 113.758, 81.120
+     - R0
+
+The thirteen macro clock pins are each gated, and every gate is open while scan_en
+is high, as in release 1.4. The timing models, the LEF and the constraints of release
+1.6 are built by ``make GRADE=mac3rf views`` into ``build/grade_mac3rf/views`` from
+release 1.0's constraints, and the committed LEF and models are in
+``views/release-1.6``. The port budgets are release 1.0's.

@@ -1683,3 +1683,72 @@ The clock network is the clock group of power/clocks.log. Gates are found by cel
 
 The duty is the static probability of the enable over the workload. Edges kept is the pin's edge rate over its clock's. Gated is the pin's power if it toggled only on enabled edges, and the saving is the pin's power less that. The gates' own power is not counted.
 
+
+Release 1.6
+-----------
+
+Release 1.6 puts the band tables on the two-port register file. Each table access
+still clocks exactly one macro pin, the read pin or the write pin, with the same
+energy per edge in the kit's views, so the macros' own power is unchanged (6.351 mW
+against 6.354 mW). The sign-off's power check cannot run on this level (its locked
+``macro_mw`` names fakeram7_128x64, which the level no longer has), so the figures
+below come from the project's stand-in (``make GRADE=mac3rf check-power-standin``),
+which adds the sign-off's own instance report on the workload at TT and the
+specification's 3 mW for each macro. On release 1.5 the same sum gives the
+sign-off's 48.437 mW to within 0.001 mW (run mac3power). Layout rf2 reads 48.18 mW
+against the goal of 50.0 mW (run rf2).
+
+.. list-table:: Power by type (mW)
+   :header-rows: 1
+
+   * - Type
+     - Release 1.5, mac3l4 (sign-off)
+     - Release 1.6, rf2 (stand-in)
+     - change
+   * - internal
+     - 16.806
+     - 16.511
+     - -0.295
+   * - switching
+     - 6.520
+     - 6.549
+     - +0.029
+   * - leakage
+     - 1.110
+     - 1.120
+     - +0.010
+   * - fixed macro adder
+     - 24.000
+     - 24.000
+     - 0
+   * - total
+     - 48.437
+     - 48.182
+     - -0.255
+
+.. list-table:: Power by part (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.5, mac3l4
+     - Release 1.6, rf2
+   * - standard cells
+     - 18.083
+     - 17.830
+   * - band tables, Liberty
+     - 4.117 (four fakeram7_128x64)
+     - 4.115 (four fakeregfile_128x64)
+   * - other macros, Liberty
+     - 2.237
+     - 2.237
+   * - fixed macro adder, 3 mW a macro
+     - 24.000
+     - 24.000
+
+The four added macro gates take 0.002 mW in all. The standard cells take 0.25 mW
+less, mostly internal power, with 233 fewer synthesized cells.
+
+The power grid keeps release 1.0's pitch, and the stand-in of the sign-off's drop check, the open layout tool's analysis of the grid
+with each instance's power from the same report, reads 0.959% on VDD and 1.029% on
+VSS (``make GRADE=mac3rf check-ir-standin``). On release 1.5 that analysis reads
+1.180% and 1.189%, against the sign-off's 1.19% and 1.18%.

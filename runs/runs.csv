@@ -135,3 +135,12 @@ ci8,5d5e4c3,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fre
 faults15,0d7ac06,checks,not run,not run,not run,not run,not run,not run,"fault targets on the derivative (mac3l4): check-third-unit-fault (two-unit netlist, missing netlist), check-utilization-fault (51.0%), check-clip-units-fault (CONFIG at the other count, no default), check-paths-three-unit-fault (groups on a two-unit layout), clock-trial-fault, check-targets-fault, check-kit-views-fault, check-power-breakdown-fault, check-spares-fault, check-scan-fault, check-model-fault, check-xprop-fault, check-drop-count-fault, check-paths-fault, mutant-lockstep-fault (caught mutant 96) and check-macro-gates-fault (misses, tied, renamed, held open at three units) each refuse their bad inputs"
 release15,0d7ac06,signoff,+29.6,0,+10.5,not run,0,7909.2,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, four chains two at a time: rc 0 after 6913 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31), 1.4 (31) and 1.5 (31); every own check passes; flow8, eco1, g3, metal7, lp2 and mac3l4 rebuilt bit for bit"
 release15r,0d7ac06,signoff,+29.6,0,+10.5,not run,0,7909.2,"signoff run signoff/alkes_ddc_mac3.toml --release on release15's build: SIGNOFF PASS, 31 checks, 1265 s"
+mac3rfbench,b4958e3,signoff,not run,not run,not run,not run,not run,not run,"signoff run signoff/alkes_ddc_mac3rf.toml --only lock,design,bench: lock 3/3, design 14/14, bench 18/18; every run prints MAC_UNITS 3, taps at R = 8: 23 (first run before any layout on the working tree, whose wrapper assertion was later made safe for unknown enables; repeated at b4958e3)"
+rflockstep,9c63ac2,rtl,not run,not run,not run,not run,not run,not run,"make release-lockstep: release 1.6's tree beside release 1.5's through the twelve bench runs, every output equal at 835,520 edges, every band-table access equal slot by slot (8,909 writes, 212,923 reads); release-lockstep-fault refuses a late history write (ports) and a write moved one slot with its address and data (table accesses)"
+rf1,uncommitted,final,+21.2,0,+12.7,0,0,not run,"working tree before 9aa747a, the flow of 5632aec without the level's clock-branch settings; first layout at 2242 sites by 717 rows, register files 30 nm off the east edge: placed setup +22.1 ps; global route 3 gcell edges over adjusted capacity with free tracks, none at the stream slots; kit-view check 0 and 0 at all five register files; clock-tree trial 13 pins, table offsets -26.3 to -33.4 ps (late branch); sign-off: frozen failed (the start layout's macro not listed), power and ir refused on the locked macro_mw"
+rf2,5632aec,signoff,+31.3,0,+10.9,0,0,7849.1,"SLVT macro branch and chosen delay cells: --record, SIGNOFF OPEN with 27 checks passing, open only power, ir and the power goal (pending, tool); hold FF func +10.9, shift +10.9 ps; coverage 99.8/98.5%; mutants 26/30 and 19/20; gatesim 24/24; rtl 969 of 26,029 points on random runs"
+rf2own,fdc7db5,checks,+26.5,0,+12.3,not run,0,7849.1,"make GRADE=mac3rf own-checks on rf2: all pass (target check run again after the schedule section was written): utilization 51.9%, table offsets -42.1/-44.0/-43.9/-43.0 ps at SS, insertion 297.5/281.0/161.2 ps, scan_clk branches 307.9/291.5/189.0 ps, kit views 0/0, spares 558 + 124 tie within 22.6 um, macro gates 0 missed 0 passed closed at 13 gates with the scan_en run, clock trial 13 pins, table writes +186.8 ps setup / +27.6 ps hold"
+rf-mut,9c63ac2,rtl,not run,not run,not run,not run,not run,not run,"make GRADE=mac3rf mutant-lockstep: survivors 8, 13, 16, 17, 104 of release 1.6's draw show no difference at a fixed port; 13 (NCO gate held open) caught by the macro gate check"
+mac3power,b4958e3,signoff,not run,not run,not run,not run,not run,not run,"signoff run signoff/alkes_ddc_mac3.toml --only power,ir on the rebuilt mac3l4: 48.437 mW, drop 1.19% VDD, 1.18% VSS; the stand-ins read 48.437 mW and 1.180% / 1.189%"
+rf-standin,b4958e3,checks,not run,not run,not run,not run,not run,not run,"make check-power-standin check-ir-standin on run rf2: 48.182 mW (goal 50.0), drop 0.959% VDD and 1.029% VSS (limit 3%)"
+faults16,b4958e3,checks,not run,not run,not run,not run,not run,not run,"fault targets on rf2: check-floorplan-fault, check-kit-views-fault, clock-trial-fault, check-utilization-fault, check-paths-fault, check-targets-fault, check-clip-units-fault, release-lockstep-fault each refuse their bad inputs; check-macro-gates-fault (9 cases) and the stand-ins' faults (6 and 3) on rf1"
