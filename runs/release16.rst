@@ -384,3 +384,24 @@ Run faults16 (``make GRADE=mac3rf`` with ``check-floorplan-fault``,
 (``check-macro-gates-fault``, nine cases, among them a gate whose test enable is
 tied low) and the stand-ins' faults (``check-power-standin-fault``, six cases, and
 ``check-ir-standin-fault``, three) were refused on rf1's netlist and report.
+
+Release build
+-------------
+
+Run release16 is ``make signoff THREADS=8`` at commit b4958e3 in a fresh clone with
+an empty build folder and an empty HOME. It ended rc 0 after 9,122 s. Releases 1.0
+to 1.5 end SIGNOFF PASS (30, 31, 31, 31, 31 and 31 checks), release 1.6 ends SIGNOFF
+OPEN with 28 checks passing (the record check among them) and only power, ir and the
+power goal open, and every own check passes on the seven layouts, the stand-ins of
+release 1.6 among them (48.182 mW, 0.959% and 1.029%). The seven layouts rebuilt bit
+for bit (SHA-256 of the final DEF and netlist, first eight digits).
+
+.. code-block:: none
+
+   flow8   e0ba67c1 / c5c30c31     lp2     041a0a9d / 58ecb63b
+   eco1    a31be277 / cff0e3c2     mac3l4  5264065a / 7bce0d18
+   g3      8c6fca37 / d5462eb5     rf2     7f061f55 / 0d6f0fe6
+   metal7  c7b09208 / fc71e434
+
+The release bars (``--release``) were not run on release 1.6, since they admit no
+open item.

@@ -12,9 +12,32 @@ streams the words through a two-clock FIFO to a 64-bit AXI4-Stream master. A
 and eight SRAM macros, and a 1.25 GHz grade of the same block on the same outline,
 whose metal-only revision adds a clip indicator and whose low-power revision gates
 the clock of every SRAM macro. A derivative with three complex MAC units, 23 taps
-per band at the widest span, has an outline of its own at 1.2 GHz.
+per band at the widest span, has an outline of its own at 1.2 GHz, and its
+area-recovery revision puts the four band tables on the kit's two-port register file.
 
 ![layout](runs/layout.png)
+
+**Release 1.6, the register-file derivative `alkes_ddc_mac3rf`, is commit b4958e3,
+and it is not signed off: its sign-off ends SIGNOFF OPEN, because the sign-off's power
+and IR drop checks cannot run on it.** It is release 1.5's design with the four band
+tables on fakeregfile_128x64 (`eco/release-1.6`, `make GRADE=mac3rf`), cycle for
+cycle release 1.5 at every port (`make release-lockstep`: 835,520 edges and every
+table access equal through the twelve bench runs), on a die of 123.23 x 195.75 um
+(24,122 um², 2.6% less than release 1.5's, against the locked bound of 24,300 um²)
+with release 1.0's ports on the same edges in the same order. Its layout rf2, signed
+off with `--record` (run `rf2`, layout of commit 5632aec), passes 27 checks: setup
++31.3 ps at SS, hold at FF +10.9 ps in func and in shift, and every own check passes
+(run `rf2own`). The locked limits give the power of each macro for fakeram7_128x64,
+which this level no longer has, and the sign-off refuses the key, so power, IR drop
+and the power goal stand as pending rows whose reason starts with 'tool:', and the
+project's own stand-ins read 48.18 mW against the goal of 50.0 mW and 0.96% / 1.03%
+drop on VDD / VSS (run `rf-standin`). Built from a clean checkout with `make signoff` (run `release16`, commit b4958e3,
+9,122 s), releases 1.0 to 1.5 each end **SIGNOFF PASS** (30, 31, 31, 31, 31 and 31
+checks), release 1.6 ends SIGNOFF OPEN with 28 checks passing and only its three
+pending items open, every own check passes on the seven layouts, and the seven
+layouts rebuilt bit for bit (flow8, eco1, g3, metal7, lp2, mac3l4 and rf2). The
+commits after b4958e3 change only documents and run records. The run record is
+`runs/release16.rst` and the layout picture `runs/layout_mac3rf.png`.
 
 **Release 1.5, the three-MAC derivative `alkes_ddc_mac3`, is commit 0d7ac06, and it
 is signed off.** It is
@@ -130,47 +153,52 @@ passing. Release 1.5: run `mac3l4` at commit b5d533b on layout `mac3l4` (its
 sign-off with `--record`), with the project's own checks on mac3l4 (`make GRADE=mac3
 own-checks`, run `mac3l4own`); run `release15` at commit 0d7ac06 rebuilt mac3l4 bit
 for bit and repeated every figure of the column, with the record check passing. Its limits are release 1.0's but for the cell
-ceiling, the power goal and the die area goal of its own outline.
+ceiling, the power goal and the die area goal of its own outline. Release 1.6: run
+`rf2` on layout `rf2` (its sign-off with `--record`, layout of commit 5632aec), with
+the project's own checks on rf2 (`make GRADE=mac3rf own-checks`, run `rf2own`) and the
+stand-ins of the power and drop checks (run `rf-standin`); run `release16` at commit b4958e3 rebuilt rf2 bit for bit and repeated every figure
+of the column, with the record check passing. Its limits
+are release 1.5's with a power goal of 50.0 mW and a die bound of 24,300 um².
 
-| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) | Release 1.5, three MACs (mac3l4) |
-|---|---|---|---|---| --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) | PASS, 30 checks (mac3l4); PASS, 31 checks in release15; also under the release bars (release15r) |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) | +29.6 ps (TT +119.3, FF +154.7) |
-| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +12.4 ps (goal ≥ 8 ps at FF) |
-| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +10.5 ps (goal ≥ 8 ps at FF) |
-| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met | all met; macro pins 42.9 to 43.8 ps behind their gates | all met; macro pins 43 to 44 ps behind their gates |
-| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (23 taps per band at R = 8) |
-| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 | 8 | 8 |
-| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged | unchanged | unchanged |
-| Integrator (47 bits, the widest add) and MAC accumulator loops in one cycle, setup at SS (own path check) | ≥ 0 | | | | | +39.3 / +50.9 ps | +50.0 / +66.0 ps |
-| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) | release 1.0's outline (frozen ports, pins, pin order, outline) | 24,765 um² (124.79 x 198.45 um), its own outline; goal ≤ 24,800 um² from its first synthesis |
-| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used | 47,369 + 572 spare and tie cells + 2,742 taps | 53,229 + 638 spare and tie cells + 2,835 taps |
-| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) | |  |
-| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged | |  |
-| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) | 52.4% | 52.0% (held within 0.5 points) |
-| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% | 13.7% | 11.2% |
-| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) | 3.4% (2,988 cells) | 4.0% (3,722 cells) |
-| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps | 298.4 / 298.2 / 167.1 ps | 313.1 / 314.4 / 171.5 ps |
-| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps | 307.8 / 269.6 / 231.5 ps | 323.4 / 268.6 / 200.0 ps (354.1 ps on the ctl branch of mac3l2, fixed) |
-| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps | at most 16.5 ps | at most 19.1 ps |
-| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +1.7 ps; tables −47.3 / −47.3 / −49.0 ps at the macro pins behind their gates | core to ctl +4.3 ps; tables −33.1 / −33.3 / −31.5 ps at the macro pins |
-| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS | 0.95% VDD, 1.02% VSS | 1.19% VDD, 1.18% VSS |
-| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW | 47.65 mW (goal ≤ 60.0 mW in release 1.4's limits) | 48.44 mW (goal ≤ 55.0 mW in release 1.5's limits) |
-| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) | 0, 0, clean | 0, 0, clean |
-| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) | 0, 0 | 0, 0 |
-| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` | proved, against the synthesis of the patched RTL | proved, against the synthesis of the derivative's RTL |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% | 99.8% / 98.5% | 99.8% / 98.5% |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) |
-| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) | 16 chains pass | 16 chains pass |
-| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown |
-| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 |
-| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
-| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs (bench built at three units) |
-| Router markers at block shapes against the kit's SRAM views (own check) | none in releases 1.3 and 1.4 | 1 (register file, reported) | 1 (reported) | 0 | 0 | 0 (2 on the first layout lp1, moved by the route step's second pass) | 0 (7 on the first layout mac3l1, cleared by moving the register file 12 nm) |
-| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) | 0.99% (468 and 104 tie cells); within 22.3 um | 0.98% (522 and 116 tie cells); within 21.4 um |
-| Macro clock gates: enabled edges missed, disabled edges passed, twelve runs on RTL and final netlist (own check) | 0, 0 | | | | | 0, 0 at each of the nine gates | 0, 0 at each of the nine gates |
-| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) | 203.6 / 760.0 / 581.7 ps | 158.9 / 855.7 / 663.2 ps |
+| Target | Limit | Release 1.0 (release10) | Release 1.1 (release11s) | Release 1.2, 1.25 GHz (release12) | Release 1.3, metal change (m13) | Release 1.4, low power (lp2) | Release 1.5, three MACs (mac3l4) | Release 1.6, register files (rf2) |
+|---|---|---|---|---| --- | --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks; also under the release bars (release11sr) | PASS, 30 checks (grec); PASS, 31 checks in release12; also under the release bars (release12r) | PASS, 30 checks (m13); PASS, 31 checks in release13; also under the release bars (release13r) | PASS, 30 checks (lp2); PASS, 31 checks in release14; also under the release bars (release14r) | PASS, 30 checks (mac3l4); PASS, 31 checks in release15; also under the release bars (release15r) | OPEN, 27 checks pass; power, ir and the power goal pending (tool: the locked macro_mw names a macro the level lacks) (rf2); OPEN, 28 checks pass in release16; the release bars not run (they admit no open item) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +31.9 ps (TT +113.3, FF +153.1) | +32.2 ps (TT +114.8, FF +152.4) | +33.4 ps at 800 ps (TT +116.3, FF +152.9) | +33.4 ps at 800 ps (TT +116.4, FF +152.7) | +30.7 ps at 800 ps (TT +109.5, FF +147.1) | +29.6 ps (TT +119.3, FF +154.7) | +31.3 ps (TT +127.2, FF +163.1) |
+| Hold, func, SS / TT / FF | ≥ 0 | +27.7 / +16.4 / +9.9 ps | +28.5 / +18.0 / +9.7 ps | +27.3 / +14.6 / +5.4 ps | +27.6 / +18.6 / +10.4 ps | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +12.4 ps (goal ≥ 8 ps at FF) | +35.1 / +22.0 / +10.9 ps (goal ≥ 8 ps at FF) |
+| Hold, shift, SS / TT / FF | ≥ 0 | +20.8 / +14.3 / +9.9 ps | +20.8 / +14.3 / +9.7 ps | +18.4 / +9.2 / +1.9 ps | +27.6 / +18.2 / +8.9 ps (goal ≥ 8 ps at FF) | +35.8 / +22.3 / +12.5 ps (goal ≥ 8 ps at FF) | +32.8 / +21.2 / +10.5 ps (goal ≥ 8 ps at FF) | +31.9 / +22.0 / +10.9 ps (goal ≥ 8 ps at FF) |
+| Slew, capacitance, port buffers, clock slew | kit and specification limits | all met; worst slew 0.282 of 0.32 ns | all met; worst slew 0.282 ns | all met | all met | all met; macro pins 42.9 to 43.8 ps behind their gates | all met; macro pins 43 to 44 ps behind their gates | all met; macro pins 42.6 to 43.2 ps behind their gates |
+| Clocks per output at the widest span (bench) | ≤ 16 | 16 | 16 | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (at +period_ns=0.8) | 16 (23 taps per band at R = 8) | 16 (23 taps per band at R = 8) |
+| Input samples per clock (bench) | ≥ 8 | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| Band pin to mixer product register | 5 cycles | 5 register stages | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged |
+| Integrator (47 bits, the widest add) and MAC accumulator loops in one cycle, setup at SS (own path check) | ≥ 0 | | | | | +39.3 / +50.9 ps | +50.0 / +66.0 ps | +44.7 / +66.5 ps |
+| Die area | ≤ 23,300 um² | 23,233 um² (120.85 x 192.24 um) | unchanged | release 1.0's outline (frozen ports, pins, pin order, outline) | release 1.2's (frozen base layers) | release 1.0's outline (frozen ports, pins, pin order, outline) | 24,765 um² (124.79 x 198.45 um), its own outline; goal ≤ 24,800 um² from its first synthesis | 24,122 um² (123.23 x 195.75 um), its own outline; bound ≤ 24,300 um² in its locked limits |
+| Placed cells (no fill or macros) | about 50,000 | 46,274 + 2,742 taps | 46,391 + 2,742 taps | 48,456 + 572 spare and tie cells + 2,742 taps | release 1.2's, in their places; 26 spares now used | 47,369 + 572 spare and tie cells + 2,742 taps | 53,229 + 638 spare and tie cells + 2,835 taps | 52,694 + 682 spare and tie cells + 2,628 taps |
+| ECO: cells added, moved; nets rerouted | ≤ 172, 0; ≤ 832 (set from the patch) | | 162, 0; 412 | | 0, 0; 57 (goals 0, 0; ≤ 63, set before the layout runs) | |  |  |
+| ECO: ports, pins, outline, placement, clock tree, logic kept | no change beyond the listed exceptions | | kept | | base layers, ports, pins, pin order, outline and clock tree kept (3 new sinks listed), M6 to M9 and V5 to V8 unchanged | |  |  |
+| Starting utilization | 52% | 52.0% | unchanged (same floorplan) | 52.5% (listed: synthesis at 800 ps adds 105 um²) | 52.5% (release 1.2's placement) | 52.4% | 52.0% (held within 0.5 points) | 51.9% (held within 0.5 points) |
+| SLVT share of cells | ≤ 32% | 10.4% | 10.4% | 12.5% | 12.5% | 13.7% | 11.2% | 13.2% |
+| Hold-buffer area | < 8% of cell area | 3.6% (2,933 cells) | 3.6% (2,949 cells) | 4.0% (3,507 cells) | 4.0% (3,507 cells) | 3.4% (2,988 cells) | 4.0% (3,722 cells) | 3.5% (3,297 cells) |
+| Insertion core / ctl / acq, SS | ≤ 350 / 420 / 350 ps | 297.2 / 286.2 / 163.0 ps | 297.2 / 286.2 / 163.0 ps | 319.8 / 326.6 / 169.5 ps | 319.9 / 326.6 / 169.5 ps; new flops 318.1, 318.2 and 322.9 ps | 298.4 / 298.2 / 167.1 ps | 313.1 / 314.4 / 171.5 ps | 297.5 / 281.0 / 161.2 ps |
+| scan_clk insertion, core / ctl / acq branch, SS | ≤ 350 ps | 306.3 / 257.3 / 230.8 ps | 306.4 / 257.4 / 230.8 ps | 329.0 / 260.6 / 233.9 ps | 329.1 / 260.6 / 233.9 ps | 307.8 / 269.6 / 231.5 ps | 323.4 / 268.6 / 200.0 ps (354.1 ps on the ctl branch of mac3l2, fixed) | 307.9 / 291.5 / 189.0 ps |
+| Skew within each group, SS | ≤ 80 ps | at most 24.3 ps | at most 24.3 ps | at most 20.3 ps | at most 20.3 ps | at most 16.5 ps | at most 19.1 ps | at most 28.9 ps |
+| Group offsets against the schedule, SS | within 20 ps of intent | core to ctl −5.3 ps; tables −43.5 / −43.3 / −41.6 ps against −40 | core to ctl −4.8 ps; tables −43.5 / −43.3 / −41.5 ps | core to ctl +7.5 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +7.6 ps; tables −49.2 / −49.6 / −48.2 ps | core to ctl +1.7 ps; tables −47.3 / −47.3 / −49.0 ps at the macro pins behind their gates | core to ctl +4.3 ps; tables −33.1 / −33.3 / −31.5 ps at the macro pins | core to ctl −8.8 ps; tables −42.1 (LO) / −44.0 (read) / −43.9 (write) / −43.0 (NCO) ps at the macro pins |
+| Static IR drop, fed from the chip's bumps | ≤ 3% per rail | 1.57% VDD, 1.69% VSS; at most 2.29% with the bumps moved 25 um (gphaseA, gphaseB) | 1.57% VDD, 1.69% VSS | 1.61% VDD, 1.75% VSS | 1.61% VDD, 1.75% VSS | 0.95% VDD, 1.02% VSS | 1.19% VDD, 1.18% VSS | pending (tool); own stand-in 0.96% VDD, 1.03% VSS (rf-standin) |
+| Power on the workload, typical corner (an estimate: macro models) | none | 69.4 mW | 69.4 mW | 72.6 mW | 72.6 mW | 47.65 mW (goal ≤ 60.0 mW in release 1.4's limits) | 48.44 mW (goal ≤ 55.0 mW in release 1.5's limits) | pending (tool); own stand-in 48.18 mW (goal ≤ 50.0 mW in release 1.6's limits) |
+| DRC beyond a stock block, router violations, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean (with the SRAM view copies) | 0, 0, clean; the changed windows in further samples (below) | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| M8 spacing markers of the grid (M8.S.6, M8.S.8) | 0 | 0, 0 (1,384 and 227 before, g1) | 0, 0 | 0, 0 | 0, 0 (M8 unchanged) | 0, 0 | 0, 0 | 0, 0 |
+| Equivalence of the final netlist with the synthesized one | proved | proved | proved, against the reference of `make eco-reference` | proved | proved, against the reference of `make metal-reference` | proved, against the synthesis of the patched RTL | proved, against the synthesis of the derivative's RTL | proved, against the synthesis of the level's RTL |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| Coverage of lines and branches | 90% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.4% | 99.8% / 98.5% | 99.8% / 98.5% | 99.8% / 98.5% | 99.8% / 98.5% |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) | 26 of 30 / 19 of 20 (survivor 12, a gate held open, is caught by the macro gate check) | 26 of 30 / 19 of 20 (survivor 13, a gate held open, is caught by the macro gate check) |
+| Scan shift through every chain (own check) | all 16 | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass (the layout's own chain report) | 16 chains pass | 16 chains pass | 16 chains pass |
+| Control outputs after reset, four-state simulation (own check) | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown |
+| Timing model port arcs against the port budgets, SS / TT / FF (own check) | all within | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 at the grade's budgets | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 | 4,440 of 4,440 |
+| Drop count unit bench (own check) | passes | | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact | 19 reads, 318 drops, exact |
+| Clip unit bench (own check) | passes | | | | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs | 44 reads, 19 clipping outputs (bench built at three units) | 44 reads, 19 clipping outputs |
+| Router markers at block shapes against the kit's SRAM views (own check) | none in releases 1.3 and 1.4 | 1 (register file, reported) | 1 (reported) | 0 | 0 | 0 (2 on the first layout lp1, moved by the route step's second pass) | 0 (7 on the first layout mac3l1, cleared by moving the register file 12 nm) | 0 at all five register files, 30 nm off the east core edge |
+| Spare cells: share of the cells, reach of each kind (own check) | about 1%; every core point within 25 um | | | 0.97% (468 and 104 tie cells); within 22.3 um | 26 used; 442 unused, 0.91%; remaining reach up to 28.7 um (reported) | 0.99% (468 and 104 tie cells); within 22.3 um | 0.98% (522 and 116 tie cells); within 21.4 um | 1.06% (558 and 124 tie cells); within 22.6 um |
+| Macro clock gates: enabled edges missed, disabled edges passed, twelve runs on RTL and final netlist (own check) | 0, 0 | | | | | 0, 0 at each of the nine gates | 0, 0 at each of the nine gates | 0, 0 at each of the thirteen gates; every gate passes its edges with scan_en high and its macro disabled |
+| Reset assertion settling at SS, core / ctl / acq (own check) | judged in the clocking document | 267.1 / 960.4 / 741.3 ps | 246.2 / 830.4 / 741.3 ps | 153.3 / 961.0 / 597.4 ps (core listed) | 151.2 / 951.7 / 597.4 ps (core listed) | 203.6 / 760.0 / 581.7 ps | 158.9 / 855.7 / 663.2 ps | 166.0 / 734.7 / 632.8 ps |
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 The worst setup path of each group of paths and the worst hold path are given in the
@@ -333,6 +361,45 @@ the interface, section Scan mode. Mutant survivors 8, 15, 16 and 104 of release
 runs (simulations with the bench's default seed, not proofs), so no test was added,
 and survivor 12 is caught only by the macro gate check.
 
+Closed for release 1.6, the register-file derivative: the lock copy with its limits
+(and release 1.5's die bound, now locked), the patch set `eco/release-1.6` with a
+table wrapper that sends each access to the port of its kind in its slot (write mask
+tied high, an assertion that the two enables are never high together), the lockstep
+of the new tree beside release 1.5's through the twelve bench runs at every output
+and every table access (`make release-lockstep`, with a fault the ports cannot see),
+coverage and the sign-off's mutants on the new tree with the survivors in lockstep
+(run rf-mut: none differs at a fixed port; survivor 13 is caught by the macro gate
+check), the interface statement on a read after a write of the same word, the
+outline from the first synthesis (Alkes-DDC floorplan, section Register-file
+derivative) with the register files' gap derived from the core width (0 kit-view
+markers at all five), the first floorplan judged at global route and kept, thirteen
+macro clock gates with the macro gate check on RTL and final netlist and a scan_en
+run that gives every gate edges with its macro disabled (a weakness listed since
+release 1.4, closed for every release that runs the check), the write pins as rows of
+their own in the skew schedule with the cause of the smaller table lead found and
+fixed for this level (Alkes-DDC clocking, section Why the table pins lead by less:
+tables at −42.1 to −44.0 ps), the table-write path group (+186.8 ps setup, +27.6 ps
+hold), the cause of release 1.5's multiplier path found (threshold mix left by
+placement repair and leaf skew; run record release16, no fix needed), the power
+breakdown beside release 1.5 (Alkes-DDC power, section Release 1.6), the views in
+`views/release-1.6`, the integration notes for the new footprint, the design review
+rows RF-1 to RF-3, and every own check on rf2. The release build of all seven releases from a clean
+checkout (run release16) closes everything but the three pending items.
+
+Open or listed for release 1.6: the sign-off's power and IR drop checks and the
+power goal are pending rows ('tool:'), because the locked limits give `macro_mw` for
+fakeram7_128x64, which the level no longer has, and the sign-off refuses a key
+without an instance; included files cannot be overridden, so the level cannot reach
+SIGNOFF PASS nor pass the release bars while that limit stands. The project's
+stand-ins read 48.18 mW (goal 50.0) and 0.96% / 1.03% (limit 3%); the drop stand-in
+is another tool's analysis, which matched the sign-off on release 1.5 within 0.012
+points. The outline rule gave 2240 sites, and the core is 2242 sites wide so that
+the register files' gap stays within the floorplan check's edge tolerance. As before,
+the SRAM and register file models are typical-only, DRC was judged on the default
+sample of 52 windows, and 969 of 26,029 rtl compare points rest on random runs. The
+lockstep and mutant runs are simulations with the bench's default seed, not proofs.
+The core reset settles in 166.0 ps at SS, listed as on the grade.
+
 Also open in every release: mutant survivors 8, 15 and 16 (all modules) and 103
 (control) remain under the bars (91 is caught in release 1.3's bench; in release
 1.4's draw they are 8, 16, 17 and 103, beside the new survivor 12, which only the
@@ -401,7 +468,7 @@ the nearest coarse LO.
 ## Using it
 
 ```
-make test        # landing checks: the bench on every release's sources, coverage and mutants on release 1.5's, the clip bench, flow through placement, equivalence, early sign-off, floorplan
+make test        # landing checks: the bench on every release's sources, coverage and mutants on release 1.6's, the clip bench, flow through placement, equivalence, early sign-off, floorplan
 make final views # release 1.0: layout to GDS, and the hand-off views (LEF, func and shift models at SS, TT and FF, netlist, SPEF, SDC of both modes)
 make eco-final eco-views # release 1.1: the drop count ECO on release 1.0's database, and its views in build/eco
 make refresh-views refresh-eco-views # copy the LEF and the timing models into views/ and views/release-1.1/
@@ -414,7 +481,11 @@ make GRADE=1g25lp final views own-checks # release 1.4: the low-power revision o
 make GRADE=1g25lp clock-trial refresh-views # its clock-tree trial, and its LEF and models into views/release-1.4/
 make GRADE=mac3 final views own-checks # release 1.5: the three-MAC derivative in build/grade_mac3
 make GRADE=mac3 clock-trial refresh-views # its clock-tree trial, and its LEF and models into views/release-1.5/
-make mutant-lockstep # the mutant survivors beside the unchanged derivative through the twelve runs
+make GRADE=mac3rf final views own-checks # release 1.6: the register-file derivative in build/grade_mac3rf
+make GRADE=mac3rf clock-trial refresh-views # its clock-tree trial, and its LEF and models into views/release-1.6/
+make release-lockstep # release 1.6's tree beside release 1.5's through the twelve runs, every output and table access
+make check-power-standin check-ir-standin STANDIN_RUN=FOLDER # release 1.6's stand-ins of the sign-off's power and drop checks
+make [GRADE=mac3rf] mutant-lockstep # the mutant survivors beside the unchanged derivative through the twelve runs
 make power-breakdown POWER_RUN=FOLDER [POWER_COMPARE=FOLDER] # power by class, unit, macro pin and clock tree from sign-off runs
 make signoff     # every release to GDS, the sign-off command and the own checks of each
 ```
@@ -422,10 +493,11 @@ make signoff     # every release to GDS, the sign-off command and the own checks
 `make signoff` runs `signoff/alkes_ddc.toml` on release 1.0,
 `signoff/alkes_ddc_eco.toml` on release 1.1, `signoff/alkes_ddc_1g25.toml` on
 release 1.2, `signoff/alkes_ddc_1g25_eco.toml` on release 1.3 and
-`signoff/alkes_ddc_1g25_lp.toml` on release 1.4 and `signoff/alkes_ddc_mac3.toml` on
-release 1.5, each followed by its own checks, and fails if any step did. It builds
-the source trees and release 1.0's layout first and then runs the releases in four
-chains, two at a time (SIGNOFF_JOBS); each layout keeps its thread count, so it
+`signoff/alkes_ddc_1g25_lp.toml` on release 1.4, `signoff/alkes_ddc_mac3.toml` on
+release 1.5 and `signoff/alkes_ddc_mac3rf.toml` on release 1.6, each followed by its
+own checks, and fails if any step did (release 1.6's sign-off ends SIGNOFF OPEN on its
+pending rows, which exits 0). It builds the source trees and release 1.0's layout
+first and then runs the releases in five chains, two at a time (SIGNOFF_JOBS); each layout keeps its thread count, so it
 comes out the same.
 
 The project needs the `signoff` command (the sign-off), the ASAP7 kit of the flow
@@ -435,13 +507,14 @@ is where everything is built; it is not part of the repository.
 
 The hand-off LEF and the six timing models are committed in `views/` (release 1.0),
 `views/release-1.1/`, `views/release-1.2/`, `views/release-1.3/`,
-`views/release-1.4/` and `views/release-1.5/`, generated by `make views`, `make
-eco-views`, `make GRADE=1g25 views`, `make metal-views`, `make GRADE=1g25lp views`
-and `make GRADE=mac3 views` and copied by `make refresh-views`, `make
+`views/release-1.4/`, `views/release-1.5/` and `views/release-1.6/`, generated by `make views`, `make
+eco-views`, `make GRADE=1g25 views`, `make metal-views`, `make GRADE=1g25lp views`,
+`make GRADE=mac3 views` and `make GRADE=mac3rf views` and copied by `make refresh-views`, `make
 refresh-eco-views`, `make GRADE=1g25 refresh-views`, `make metal-refresh-views`,
-`make GRADE=1g25lp refresh-views` and `make GRADE=mac3 refresh-views`; each sign-off
+`make GRADE=1g25lp refresh-views`, `make GRADE=mac3 refresh-views` and `make
+GRADE=mac3rf refresh-views`; each sign-off
 configuration holds its own to each rebuild. The GDS, netlists and SPEF are built,
-never committed. The integration notes say what releases 1.1 to 1.5 change for the
+never committed. The integration notes say what releases 1.1 to 1.6 change for the
 chip.
 
 The documents are in `doc/`: the specification, the interface (ports, registers,
