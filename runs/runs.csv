@@ -145,3 +145,4 @@ mac3power,b4958e3,signoff,not run,not run,not run,not run,not run,not run,"signo
 rf-standin,b4958e3,checks,not run,not run,not run,not run,not run,not run,"make check-power-standin check-ir-standin on run rf2: 48.182 mW (goal 50.0), drop 0.959% VDD and 1.029% VSS (limit 3%)"
 faults16,b4958e3,checks,not run,not run,not run,not run,not run,not run,"fault targets on rf2: check-floorplan-fault, check-kit-views-fault, clock-trial-fault, check-utilization-fault, check-paths-fault, check-targets-fault, check-clip-units-fault, release-lockstep-fault each refuse their bad inputs; check-macro-gates-fault (9 cases) and the stand-ins' faults (6 and 3) on rf1"
 release16,b4958e3,signoff,+31.3,0,+10.9,not run,0,7849.1,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 9122 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31), 1.4 (31) and 1.5 (31), release 1.6 SIGNOFF OPEN with 28 passing and only power, ir and the power goal pending; every own check passes; flow8, eco1, g3, metal7, lp2, mac3l4 and rf2 rebuilt bit for bit"
+ci9,1ef8315,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 17 of 17 steps pass in 779 s (release 1.6's bench with coverage and mutants 128 s, flow through placement 249 s, early sign-off 165 s)"

@@ -386,6 +386,10 @@ breakdown beside release 1.5 (Alkes-DDC power, section Release 1.6), the views i
 rows RF-1 to RF-3, and every own check on rf2. The release build of all seven releases from a clean
 checkout (run release16) closes everything but the three pending items.
 
+The landing checks, which now run coverage and mutants on release 1.6's sources and
+the bench on every release's, passed 17 of 17 steps in 779 s at commit 1ef8315 with
+nothing else running on the machine (run `ci9`).
+
 Open or listed for release 1.6: the sign-off's power and IR drop checks and the
 power goal are pending rows ('tool:'), because the locked limits give `macro_mw` for
 fakeram7_128x64, which the level no longer has, and the sign-off refuses a key
