@@ -5,15 +5,18 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python
 export FLOW_HOME
 
-# A speed grade is built from release 1.1's sources at its own clocks, in a
-# folder of its own: make GRADE=1g25 final views own-checks
+# The 1.25 GHz grade is built from release 1.3's sources at its own clocks,
+# in a folder of its own: make GRADE=1g25 final views own-checks
 GRADE ?=
-GRADE_VIEWS_1g25 := views/release-1.2
+GRADE_VIEWS_1g25 := views/release-1.7/alkes_ddc_1g25
+GRADE_SOURCES_1g25 := build/metal/tree
+GRADE_DESIGN_1g25 := eco/release-1.3/design.json
+GRADE_CHECKS_1g25 := check-clip
 
 # Release 1.4, the low-power revision of the grade, is built as a grade of its
 # own from release 1.3's sources with its own patches: make GRADE=1g25lp ...
 GRADE_BASE_1g25lp := 1g25
-GRADE_VIEWS_1g25lp := views/release-1.4
+GRADE_VIEWS_1g25lp := views/release-1.7/alkes_ddc_1g25_lp
 GRADE_SOURCES_1g25lp := build/lp/tree
 GRADE_DESIGN_1g25lp := eco/release-1.4/design.json
 GRADE_CHECKS_1g25lp := check-clip check-macro-gates clock-trial
@@ -21,7 +24,7 @@ GRADE_CHECKS_1g25lp := check-clip check-macro-gates clock-trial
 # Release 1.5, the three-MAC derivative, is a block of its own at release 1.0's
 # clocks on release 1.4's sources and flow settings: make GRADE=mac3 ...
 GRADE_FILES_mac3 := constraints/func.sdc flow/grade_1g25.tcl flow/grade_1g25lp.tcl flow/grade_mac3.tcl
-GRADE_VIEWS_mac3 := views/release-1.5
+GRADE_VIEWS_mac3 := views/release-1.7/alkes_ddc_mac3
 GRADE_SOURCES_mac3 := build/mac3/tree
 GRADE_DESIGN_mac3 := eco/release-1.5/design.json
 GRADE_CHECKS_mac3 := check-clip check-macro-gates clock-trial check-third-unit
@@ -29,7 +32,7 @@ GRADE_CHECKS_mac3 := check-clip check-macro-gates clock-trial check-third-unit
 # Release 1.6, the derivative with its band tables on the two-port register
 # file, on release 1.5's sources and flow settings: make GRADE=mac3rf ...
 GRADE_FILES_mac3rf := $(GRADE_FILES_mac3) flow/grade_mac3rf.tcl
-GRADE_VIEWS_mac3rf := views/release-1.6
+GRADE_VIEWS_mac3rf := views/release-1.7/alkes_ddc_mac3rf
 GRADE_SOURCES_mac3rf := build/mac3rf/tree
 GRADE_DESIGN_mac3rf := eco/release-1.6/design.json
 GRADE_CHECKS_mac3rf := check-clip check-macro-gates clock-trial check-third-unit check-power-standin check-ir-standin
@@ -46,7 +49,7 @@ GRADE_CHECKS := check-drop-count check-spares check-kit-views $(GRADE_CHECKS_$(G
 GRADE_KIT_COPIES := fakeram7_256x32 fakeram7_128x64
 VIEW_COPIES := $(GRADE_VIEWS_$(GRADE))
 endif
-VIEW_COPIES ?= views
+VIEW_COPIES ?= views/release-1.7/alkes_ddc
 
 empty :=
 space := $(empty) $(empty)
@@ -55,7 +58,8 @@ comma := ,
 include tools/tools.mk
 
 # sources: the file list of design.json without the macro models, which the
-# libraries stand for in synthesis
+# libraries stand for in synthesis, taken from the level's patched tree
+# (release 1.1's with release 1.7's patches for the block at 1.2 GHz)
 DESIGN_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(DESIGN_FILES)),)
 DESIGN_FILES := $(wildcard rtl/*.sv)
@@ -65,7 +69,7 @@ ifneq ($(GRADE_SOURCES_$(GRADE)),)
 SYNTH_FILES := $(filter-out $(GRADE_SOURCES_$(GRADE))/models/%,$(shell $(PYTHON_EXE) -c \
   'import json; print(" ".join(json.load(open("$(GRADE_DESIGN_$(GRADE))"))["files"]))'))
 SYNTH_TREE := $(GRADE_SOURCES_$(GRADE))/applied
-else ifneq ($(GRADE),)
+else
 SYNTH_FILES := $(addprefix build/eco/tree/,$(SYNTH_FILES))
 SYNTH_TREE := build/eco/tree/applied
 endif
@@ -220,12 +224,13 @@ power-sources: $(BUILD)/6_final.odb scripts/bump_sources.py
 eco: $(BUILD)/6_final.odb
 	FLOW_ECO=$(ECO) $(call lay_out,flow/eco.tcl) > $(BUILD)/logs/eco_$(basename $(notdir $(ECO))).log 2>&1
 
-# Release 1.1 adds the drop count as a functional ECO on the routed database of
-# release 1.0. rtl/ and tb/ stay as released, and the patches of eco/ apply to a
-# copy of the sources in the order given.
+# rtl/ and tb/ stay as release 1.0's. Release 1.1's patches and release 1.7's,
+# which every later tree inherits, apply to a copy in the order given. The
+# rules below the tree's are release 1.1's functional ECO on release 1.0's
+# routed database, which the release build no longer runs.
 ECO_BUILD := build/eco
 ECO_TREE := $(ECO_BUILD)/tree
-ECO_PATCHES := eco/model.patch eco/rtl.patch eco/bench.patch
+ECO_PATCHES := eco/model.patch eco/rtl.patch eco/bench.patch eco/release-1.7/rtl.patch
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv models/*.sv)
 
 .PHONY: eco-tree eco-synth
@@ -245,7 +250,7 @@ $(ECO_TREE)/applied: $(ECO_BUILD)/tree.sum
 	cp $< $@
 
 # synthesis of the patched sources, as for release 1.0
-ECO_SYNTH_FILES := $(addprefix $(ECO_TREE)/,$(SYNTH_FILES))
+ECO_SYNTH_FILES := $(addprefix $(ECO_TREE)/,$(filter-out models/%,$(DESIGN_FILES)))
 
 $(ECO_BUILD)/1_synth.sum: FORCE | $(ECO_TREE)/applied
 	$(call content_sum,$(ECO_SYNTH_FILES) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS),$(ECO_SYNTH_FILES))
@@ -381,8 +386,9 @@ CHECK_LAYOUT ?= $(BUILD)/6_final.odb
 CHECK_KIT ?= $(KIT_COPIES)
 CHECK_PLACED ?= $(BUILD)/3_place.def
 CHECK_CHAIN_LOG ?= $(BUILD)/logs/3_place.log
-CHECK_SOURCES ?= .
-CHECK_DESIGN ?= design.json
+CHECK_SOURCES ?= $(ECO_TREE)
+CHECK_DESIGN ?= eco/design.json
+GRADE_CHECKS ?= check-drop-count
 CHECKS ?= build/checks
 
 check-floorplan: $(BUILD)/3_place.odb $(CHECK_LAYOUT)
@@ -567,58 +573,51 @@ own-checks:
 eco-own-checks: eco-tree
 	$(MAKE) --keep-going $(ECO_CHECKS) $(OWN_CHECKS) check-drop-count
 
-# Full sign-off from a clean build: release 1.0 to GDS and its views, the
-# sign-off command and the own checks, then the same for release 1.1's ECO, for
-# the 1.25 GHz grade (release 1.2), for its metal-only ECO (release 1.3), for
-# its low-power revision (release 1.4), for the three-MAC derivative
-# (release 1.5) and for its area recovery on the register file (release 1.6).
-# Every step runs, and the target fails if any of them did. The source trees
-# and release 1.0's layout, which the later releases read, are built first.
-# The releases then run as five chains, SIGNOFF_JOBS of them side by side;
-# each layout keeps its own thread count, so it comes out the same whatever
-# runs beside it.
+# Full sign-off from a clean build of release 1.7 at every level: the layout
+# to GDS and its views, the sign-off command and the own checks of the block
+# at 1.2 GHz, the 1.25 GHz grade, its low-power revision, the three-MAC
+# derivative and its register-file revision. Every step runs, and the target
+# fails if any of them did. The source trees and the 1.2 GHz layout, whose
+# ports, pins and outline the other levels keep, are built first. The levels
+# then run as five chains, SIGNOFF_JOBS of them side by side; each layout
+# keeps its own thread count, so it comes out the same whatever runs beside it.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHAINS := signoff-1.2-1.3 signoff-1.0-1.1 signoff-1.6 signoff-1.5 signoff-1.4
+SIGNOFF_CHAINS := signoff-mac3rf signoff-mac3 signoff-1g25lp signoff-1g25 signoff-1g2
 
 .PHONY: $(SIGNOFF_CHAINS)
 signoff:
-	$(MAKE) -j1 mac3-tree mac3rf-tree final views
+	$(MAKE) -j1 metal-tree mac3-tree mac3rf-tree final views
 	$(MAKE) -j$(SIGNOFF_JOBS) --keep-going $(SIGNOFF_CHAINS)
 
-signoff-1.0-1.1:
+signoff-1g2:
 	@status=0; \
-	$(MAKE) -j1 final views eco-final eco-views eco-reference || status=1; \
+	$(MAKE) -j1 final views || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -j1 own-checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)-eco || status=1; \
-	$(MAKE) -j1 eco-own-checks || status=1; \
 	exit $$status
 
-signoff-1.2-1.3:
+signoff-1g25:
 	@status=0; \
 	$(MAKE) -j1 GRADE=1g25 final views || status=1; \
 	signoff run signoff/$(DESIGN)_1g25.toml --out build/signoff/$(DESIGN)_1g25 || status=1; \
 	$(MAKE) -j1 GRADE=1g25 own-checks || status=1; \
-	$(MAKE) -j1 GRADE=1g25 metal-final metal-views metal-reference || status=1; \
-	signoff run signoff/$(DESIGN)_1g25_eco.toml --out build/signoff/$(DESIGN)_1g25_eco || status=1; \
-	$(MAKE) -j1 metal-own-checks || status=1; \
 	exit $$status
 
-signoff-1.4:
+signoff-1g25lp:
 	@status=0; \
 	$(MAKE) -j1 GRADE=1g25lp final views || status=1; \
 	signoff run signoff/$(DESIGN)_1g25_lp.toml --out build/signoff/$(DESIGN)_1g25_lp || status=1; \
 	$(MAKE) -j1 GRADE=1g25lp own-checks || status=1; \
 	exit $$status
 
-signoff-1.5:
+signoff-mac3:
 	@status=0; \
 	$(MAKE) -j1 GRADE=mac3 final views || status=1; \
 	signoff run signoff/$(DESIGN)_mac3.toml --out build/signoff/$(DESIGN)_mac3 || status=1; \
 	$(MAKE) -j1 GRADE=mac3 own-checks || status=1; \
 	exit $$status
 
-signoff-1.6:
+signoff-mac3rf:
 	@status=0; \
 	$(MAKE) -j1 GRADE=mac3rf final views || status=1; \
 	signoff run signoff/$(DESIGN)_mac3rf.toml --out build/signoff/$(DESIGN)_mac3rf || status=1; \

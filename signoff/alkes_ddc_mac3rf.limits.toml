@@ -84,7 +84,9 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [power]
-macro_mw = { fakeram7_64x256 = 3.0, fakeram7_128x64 = 3.0, fakeram7_256x32 = 3.0, fakeregfile_128x64 = 3.0 }
+# every macro of this level: the LO and NCO tables, and the register files of the band
+# tables and the FIFO (it has no fakeram7_128x64)
+macro_mw = { fakeram7_64x256 = 3.0, fakeram7_256x32 = 3.0, fakeregfile_128x64 = 3.0 }
 
 [routing]
 top_layer = "M7"

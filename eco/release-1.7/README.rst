@@ -1,0 +1,34 @@
+Release 1.7 patch set
+=====================
+
+Release 1.7 mends the table channel at a reset of one clock domain alone, at
+every level. A table write ends OKAY with its entry written, or SLVERR with the
+entry unchanged, and a ctl reset changes no entry that no access addressed
+(Alkes-DDC interface, sections Resets and Collisions and order). Nothing else
+changes at the ports or in the register map.
+
+The patches apply to release 1.1's tree after its own, so ``make eco-tree``
+writes release 1.1's function with the mend to ``build/eco/tree``, and every
+later tree (releases 1.3 to 1.6) inherits it. Each level is laid out again from
+its tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rtl.patch``
+     - the grants of the band filter's table channel and of the LO table held
+       off while the loader's request is low and while the core's reset is
+       asserted, and their acknowledges kept through the core's reset until the
+       loader drops its request
+
+The loader holds a table address and write data only while its request is
+raised, and a ctl reset clears them at the same ctl_clk edge as the request.
+The core side registers the request, so without the mend it could grant one
+more cycle on the cleared address and data. A grant now also needs the live
+request. A grant in a cycle in which the core's reset is asserted would write
+its macro at the edge that clears the acknowledge, so no grant is made then,
+and an acknowledge earned just before the reset is kept until the loader has
+seen it. In operation without a reset, every grant and acknowledge falls on the
+same cycle as before.
