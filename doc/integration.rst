@@ -475,7 +475,9 @@ needs no timing relation to any clock. Its path to the synchronizer is bounded t
      - south
      - ENABLE is cleared, so band_enable falls and the data path stops
      - AWREADY, WREADY and ARREADY stay 0 and no response is given, so an access
-       presented meanwhile waits
+       presented meanwhile waits. ctl_rst_n is the port's ARESETn, and the AXI4-Lite
+       master is reset with it, because an access in flight when it falls is never
+       answered
      - words already in the FIFO still stream out
    * - core_rst_n alone
      - south

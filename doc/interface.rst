@@ -88,7 +88,9 @@ Register map
 ------------
 
 Addresses are byte addresses. Every access is a whole 32-bit word: a write with
-WSTRB other than 0xF ends with SLVERR and changes nothing. Reads of write-only bits
+WSTRB other than 0xF ends with SLVERR and changes nothing. An address that is not
+a multiple of 4 ends with SLVERR, and a read of it returns 0. Bits outside a
+register's fields are ignored on a write and read as 0. Reads of write-only bits
 return 0.
 
 .. list-table::
@@ -114,9 +116,12 @@ return 0.
      - STATUS
      - R, W1C
      - 0
-     - [0] CORE_RESET, the core is in reset; [1] RETUNE_PENDING; [2] ACTIVE_SET, the
-       copy of the tune now active; [3] OVERFLOW, sticky, write 1 to clear;
-       [15:8] SWAP_COUNT, swaps of the tune, at a boundary or at once, modulo 256;
+     - [0] CORE_RESET, the core is in reset, set at the second core_clk edge after
+       core_rst_n falls and cleared at the fourth after it rises; [1] RETUNE_PENDING;
+       [2] ACTIVE_SET, the copy of the tune now active; [3] OVERFLOW, sticky, write 1
+       to clear;
+       [15:8] SWAP_COUNT, swaps of the tune, at a boundary or at once, modulo 256,
+       advancing at the edge at which ACTIVE_SET toggles;
        [23:16] DROP_COUNT, words dropped at the FIFO write side, saturating at 255,
        cleared with OVERFLOW (release 1.1; 0 in release 1.0);
        [4] CLIP, sticky, an output was saturated at requantization, write 1 to
@@ -202,7 +207,8 @@ return 0.
 
 Access codes: E, written only while ENABLE is 0; S, a shadow copy, written only while
 no retune is pending; T, a table in a core-side macro. Every other address ends with
-SLVERR, and a read of it returns 0. A write to ID ends with SLVERR.
+SLVERR, and a read of it returns 0. A write to ID ends with SLVERR. A run uses the
+E registers as they were at its start, up to its last output.
 
 A shadow register reads back its shadow copy. After a retune the shadow copies hold
 the tune that was active before it, so software writes every shadow copy before the
@@ -217,7 +223,8 @@ staged lanes and its own data as one 256-bit word to the shadow LO table at the 
 address of that write. Writes to an even tap ``t`` are staged, and the write to the
 odd tap ``t + 1`` writes taps ``t`` and ``t + 1`` as one word. Each NCO entry is
 written alone. Software therefore writes a whole LO word, lanes 0 to 7 in order, and
-taps in pairs, even first. A commit uses whatever the staging register holds.
+taps in pairs, even first. The LO table has a staging register of its own, and
+TAPS_0 and TAPS_1 share one. A commit uses whatever its staging register holds.
 
 The tap and NCO macros are shared with the data path, which has priority. A table
 write or read waits for a free cycle of its macro, and its response (BVALID or
@@ -258,14 +265,17 @@ otherwise transactions are served in the order in which they arrive.
      - the copies swap at once; RETUNE_PENDING stays 0 and ACTIVE_SET toggles
    * - ENABLE cleared while a retune is pending
      - the swap happens with that write
+   * - one CONTROL write clears ENABLE and sets RETUNE while ENABLE is 1 and no
+       retune is pending
+     - the copies swap with that write
    * - one CONTROL write sets ENABLE and RETUNE while ENABLE is 0
      - the copies swap at once, and the run then starts on the new copy
    * - NCO_TABLE written during a run
      - the entry is used from the next read of it, so outputs around the write may
        use either value; software loads the NCO table while ENABLE is 0
    * - any table access while the core is in reset
-     - ends at once with SLVERR and changes nothing; register accesses are served
-       normally
+     - ends at once with SLVERR and changes nothing, and a read returns 0; register
+       accesses are served normally
    * - FIFO full when a word is ready
      - the word is dropped and STATUS.OVERFLOW is set
    * - FIFO empty
@@ -321,24 +331,27 @@ its reset is reset once the clock runs again. Table contents survive every reset
        clips that reach the register file while it is in reset are not counted. The data path stops, band_enable falls
        and no more words are formed; words already in the FIFO still stream out.
        While in reset the register port accepts nothing (AWREADY, WREADY and ARREADY
-       are 0) and presents no response.
+       are 0) and presents no response. An access in flight when ctl_rst_n falls is
+       never answered, and a presented BVALID or RVALID falls without a handshake.
    * - core_rst_n alone
      - The data path and the FIFO are cleared and band_enable is 0. A beat already
        presented on the stream stays until it is accepted; m_axis_tvalid then stays
        0 until a new word is formed. Table accesses end with SLVERR, and
-       STATUS.CORE_RESET is 1. The tune, ENABLE, ACTIVE_SET, OVERFLOW,
-       DROP_COUNT and CLIP are kept, so with ENABLE at 1 the data path starts a new
-       run on the same tables after the reset. A word dropped at one of the last two
+       STATUS.CORE_RESET is 1. The tune, ENABLE, a pending retune, ACTIVE_SET,
+       OVERFLOW, DROP_COUNT and CLIP are kept, so with ENABLE at 1 the data path
+       starts a new run on the same tables after the reset, and a pending retune is
+       taken at a boundary of that run. A word dropped at one of the last two
        core_clk edges before the core domain enters reset may go uncounted, and
        then does not set OVERFLOW either. An output whose clip edge (see Clip) is
-       the fourth core_clk edge after core_rst_n falls may or may not set CLIP.
+       the third core_clk edge after core_rst_n falls may or may not set CLIP.
        Earlier ones set it, and later ones are discarded and set nothing.
    * - acq_rst_n alone
-     - m_axis_tvalid is 0 for the whole reset, and a presented beat is dropped. The
-       FIFO is cleared. The data path runs on, and words formed while the FIFO is
-       being cleared are dropped, set STATUS.OVERFLOW and are counted in
-       DROP_COUNT. The count is otherwise kept, and so is CLIP. Words lost with the
-       FIFO's contents are not drops and are not counted.
+     - m_axis_tvalid is 0 from the second acq_clk edge after acq_rst_n falls, and a
+       beat not accepted by then is dropped. The FIFO is cleared. The data path runs
+       on, and words formed while the FIFO is being cleared are dropped, set
+       STATUS.OVERFLOW and are counted in DROP_COUNT. The count is otherwise kept,
+       and so is CLIP. Words lost with the FIFO's contents are not drops and are not
+       counted.
 
 The FIFO is cleared by a handshake between its two sides, so that neither pointer
 changes while the other side is using it. A reset of either side makes that side
@@ -364,9 +377,9 @@ an uncertainty of one cycle of the receiving clock.
    * - Step
      - Clock
      - Edge
-   * - The acq domain enters reset
+   * - The acq domain's registers are reset
      - acq_clk
-     - 1 after acq_rst_n falls
+     - 2 after acq_rst_n falls
    * - The read side requests the clear
      - acq_clk
      - 2 after acq_rst_n falls

@@ -48,6 +48,9 @@ ctl_clk edges coincide with every second core_clk edge.
 * After a core reset with ENABLE at 1, ``E0`` is the sixth core_clk edge after the
   first edge at which ``core_rst_n`` is sampled high.
 
+When both apply, as when ENABLE rises during a core reset or just after it, ``E0``
+is the later of the two edges.
+
 A run ends when ENABLE falls or the core enters reset. All data-path state is
 cleared at the start of a run, so every run begins from zero state, with the
 sample history counted from word 0 (see Band filter).
@@ -56,7 +59,9 @@ Words still in the pipeline when a run ends are discarded, and so is a word of
 which only the first output was formed. The stream therefore carries a prefix of
 the run's words: every delivered word is correct and in order, and no word is
 missing ahead of the last one delivered (FIFO overflow aside). How many words of
-the tail are delivered is not specified.
+the tail are delivered is not specified. When a run ends because ENABLE falls, the
+words already written into the FIFO are delivered unless a reset clears the FIFO
+(Alkes-DDC interface, section Resets).
 
 Band select and capture
 -----------------------
@@ -255,10 +260,12 @@ capture, band select, operand, and the two multiplier stages. The front of the d
 recursive-stage output 15 core cycles after the pin edge of its last input word,
 and the band filter and output stage push a stream word into the FIFO 2R + 16
 cycles after its second output's newest sample, so a word enters the FIFO 2R + 31
-core cycles after the pin edge of its last input word (47 at R = 8). The crossing to
-acq_clk adds a few acq_clk cycles, and the workload run measures 55 to 56 core
-cycles from that edge to the stream at R = 8. The band filter's slot map and
-pipeline are given in the document Band filter and output stage.
+core cycles after the pin edge of its last input word (47 at R = 8) and is written
+at the next core_clk edge. With the FIFO empty and no beat presented,
+m_axis_tvalid rises at the fifth acq_clk edge after the core_clk edge that writes
+the word, or at the sixth when the write pointer's synchronizer resolves late. The
+band filter's slot map and pipeline are given in the document Band filter and
+output stage.
 
 Clock domains
 -------------
