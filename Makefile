@@ -388,7 +388,7 @@ CHECK_PLACED ?= $(BUILD)/3_place.def
 CHECK_CHAIN_LOG ?= $(BUILD)/logs/3_place.log
 CHECK_SOURCES ?= $(ECO_TREE)
 CHECK_DESIGN ?= eco/design.json
-GRADE_CHECKS ?= check-drop-count
+GRADE_CHECKS ?= check-drop-count check-pins
 CHECKS ?= build/checks
 
 check-floorplan: $(BUILD)/3_place.odb $(CHECK_LAYOUT)
