@@ -225,7 +225,7 @@ eco: $(BUILD)/6_final.odb
 # copy of the sources in the order given.
 ECO_BUILD := build/eco
 ECO_TREE := $(ECO_BUILD)/tree
-ECO_PATCHES := eco/model.patch eco/rtl.patch eco/bench.patch
+ECO_PATCHES := eco/model.patch eco/rtl.patch eco/bench.patch eco/release-1.7/bench.patch
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv models/*.sv)
 
 .PHONY: eco-tree eco-synth
