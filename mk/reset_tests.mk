@@ -1,5 +1,6 @@
-# The runs ctl_reset_tables and core_reset_response of the top-level testbench
-# must fail on release 1.1's sources built without the mend of the table channel.
+# The runs ctl_reset and core_reset of the top-level testbench must fail in
+# their table sequences on release 1.1's sources built without the mend of the
+# table channel.
 RESET_TESTS_MEND := eco/release-1.7/rtl.patch
 RESET_TESTS_CASES := $(ECO_BUILD)/checks/cases/reset_table_faults
 

@@ -23,9 +23,9 @@ its tree.
        asserted, and their acknowledges kept through the core's reset until the
        loader drops its request
    * - ``bench.patch``
-     - the top-level testbench's runs ``ctl_reset_tables`` and
-       ``core_reset_response``, which reproduce both faults cycle by cycle and
-       fail without ``rtl.patch`` (``make check-reset-tests-fault``)
+     - a table sequence at the end of each of the top-level testbench's runs
+       ``ctl_reset`` and ``core_reset``, which reproduce both faults cycle by
+       cycle and fail without ``rtl.patch`` (``make check-reset-tests-fault``)
 
 The loader holds a table address and write data only while its request is
 raised, and a ctl reset clears them at the same ctl_clk edge as the request.

@@ -1,14 +1,21 @@
 --- a/tb/ddc_bench_pkg.sv
 +++ b/tb/ddc_bench_pkg.sv
-@@ -217,6 +217,8 @@
-         "backpressure": test_backpressure();
-         "offset_limit": test_offset_limit();
-         "scan": test_scan();
-+        "ctl_reset_tables": test_ctl_reset_tables();
-+        "core_reset_response": test_core_reset_response();
-         default: fail($sformatf("unknown test %s", test_name));
-       endcase
-       wait_cycles(200);
+@@ -1558,6 +1558,7 @@
+       expect_drops(0, "cleared after the core resets");
+       disable_run();
+       $display("core_reset: %0d stream words checked, %0d runs", board.accepted, model.run_number);
++      test_core_reset_response();
+     endtask
+ 
+     task test_ctl_reset();
+@@ -1633,6 +1634,7 @@
+       reg_write(ADDR_SCALE, 32'h2222);
+       reg_check(ADDR_SCALE);
+       $display("ctl_reset: %0d stream words checked", board.accepted);
++      test_ctl_reset_tables();
+     endtask
+ 
+     task test_acq_reset();
 @@ -2132,6 +2134,431 @@
        $display("scan: %0d stream words checked", board.accepted);
      endtask
