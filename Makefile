@@ -230,7 +230,7 @@ eco: $(BUILD)/6_final.odb
 # routed database, which the release build no longer runs.
 ECO_BUILD := build/eco
 ECO_TREE := $(ECO_BUILD)/tree
-ECO_PATCHES := eco/model.patch eco/rtl.patch eco/bench.patch eco/release-1.7/rtl.patch
+ECO_PATCHES := eco/model.patch eco/rtl.patch eco/bench.patch eco/release-1.7/rtl.patch eco/release-1.7/bench.patch
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv models/*.sv)
 
 .PHONY: eco-tree eco-synth
