@@ -105,6 +105,15 @@ takes effect. A domain therefore enters reset only while its clock runs. In scan
 the clear is held off and the reset output is held low, so the three registers shift
 like any other.
 
+The tables are written from the ctl domain through the core domain's grants, and a
+reset of either domain alone leaves every table write complete and answered OKAY,
+or not started and answered SLVERR. The loader holds a table address and write data
+only while its request is raised, and a ctl reset clears them at the same ctl_clk
+edge as the request, so a grant needs the live request as well as its registered
+copy. A table write is acknowledged at the edge that stores it, and the
+acknowledge has no reset and holds until the loader drops its request, so a write
+stored at the edge at which the core's reset takes effect is answered OKAY.
+
 .. list-table::
    :header-rows: 1
 

@@ -22,7 +22,9 @@ gates the clock of every SRAM macro, was reviewed against the grade's RTL, clock
 and run records and the kit's SRAM and clock-gate views before its RTL was patched,
 which gave the rows marked LP. The plans for the three-MAC derivative (release 1.5)
 and for its band tables on the two-port register file (release 1.6) were reviewed
-before their first layouts, which gave the rows marked MV and RF.
+before their first layouts, which gave the rows marked MV and RF. Two faults of the
+table channel at a reset of one clock domain, shared by the RTL of every release up
+to 1.6, gave the rows marked TR, mended by release 1.7 at every level.
 
 A finding is high when it gives wrong output data, a corrupted table or a protocol
 violation in normal use, medium when it costs a stated capability or a target, and
@@ -606,3 +608,30 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        table writes, which reads every release's layout.
      - ``make GRADE=mac3rf check-paths`` on rf2 (table writes +186 ps setup at SS
        and +27 ps hold at FF, run rf2own)
+   * - TR-1
+     - A ctl reset that takes effect in the ctl_clk cycle in which a table write is
+       accepted clears the loader's request, address and write data at one edge,
+       while the core side still holds the registered request. When the macro is
+       free in exactly the core_clk cycle that starts at that edge, the grant
+       writes zero to address 0 of the target (taps 0 and 1 of copy 0, or NCO
+       entry 0). Copy 0 is the one that the next run uses, since the ctl reset
+       clears ACTIVE_SET.
+     - high
+     - A grant of the band filter's table channel and of the LO table also needs
+       the loader's live request (release 1.7 patch set).
+     - bench run ``ctl_reset_tables`` on every level's tree, which fails on the
+       trees without the mend (``make check-reset-tests-fault``)
+   * - TR-2
+     - A table write granted in the cycle before the core's registers are reset
+       reaches its macro at the edge that resets them, and that edge clears the
+       acknowledge, so the loader answers SLVERR for a write that was made. The interface allows only OKAY and written, or SLVERR and unchanged.
+     - low
+     - A table write is acknowledged at the edge that stores it, and the
+       acknowledge has no reset and holds until the loader drops its request, so
+       the loader sees it no later than the reset (release 1.7 patch set). The
+       reset is kept out of the grant logic, where it would shorten the reset's
+       settling time.
+     - bench run ``core_reset_response`` on every level's tree, with the core's
+       reset falling 0 to 8 core_clk edges after the write is accepted, for an
+       NCO entry, a tap pair and an LO word, which fails on the trees without the
+       mend

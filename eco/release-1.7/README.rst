@@ -19,9 +19,9 @@ its tree.
      - Content
    * - ``rtl.patch``
      - the grants of the band filter's table channel and of the LO table held
-       off while the loader's request is low and while the core's reset is
-       asserted, and their acknowledges kept through the core's reset until the
-       loader drops its request
+       off while the loader's request is low, every table write acknowledged at
+       the edge that stores it, and the acknowledges kept, without a reset,
+       until the loader drops its request
    * - ``bench.patch``
      - a table sequence at the end of each of the top-level testbench's runs
        ``ctl_reset`` and ``core_reset``, which reproduce both faults cycle by
@@ -31,8 +31,16 @@ The loader holds a table address and write data only while its request is
 raised, and a ctl reset clears them at the same ctl_clk edge as the request.
 The core side registers the request, so without the mend it could grant one
 more cycle on the cleared address and data. A grant now also needs the live
-request. A grant in a cycle in which the core's reset is asserted would write
-its macro at the edge that clears the acknowledge, so no grant is made then,
-and an acknowledge earned just before the reset is kept until the loader has
-seen it. In operation without a reset, every grant and acknowledge falls on the
-same cycle as before.
+request.
+
+The core's reset clears its registers at the second core_clk edge after the pin
+falls, and the loader learns of it from STATUS.CORE_RESET, which is set at that
+edge. A write granted in the cycle before that edge is stored at it, and its
+acknowledge, which the reset used to clear, now rises at the same edge and is
+held until the loader drops its request. The loader therefore sees the
+acknowledge no later than the reset and answers OKAY. No grant follows, since
+the registered request is cleared at that edge. A band filter table write is
+thus acknowledged one core_clk cycle earlier than before in every case, and a
+table write's response can come one ctl_clk cycle earlier. Reads and the LO
+table keep their cycles. The reset does not enter the grant logic, so the
+reset's path to the macro pins, and its settling time, are as before.
