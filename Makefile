@@ -35,7 +35,7 @@ GRADE_FILES_mac3rf := $(GRADE_FILES_mac3) flow/grade_mac3rf.tcl
 GRADE_VIEWS_mac3rf := views/release-1.7/alkes_ddc_mac3rf
 GRADE_SOURCES_mac3rf := build/mac3rf/tree
 GRADE_DESIGN_mac3rf := eco/release-1.6/design.json
-GRADE_CHECKS_mac3rf := check-clip check-macro-gates clock-trial check-third-unit check-power-standin check-ir-standin
+GRADE_CHECKS_mac3rf := check-clip check-macro-gates clock-trial check-third-unit
 
 ifneq ($(GRADE),)
 BUILD := build/grade_$(GRADE)

@@ -1,5 +1,7 @@
-# Power and static drop of release 1.6 from the sign-off's instance report,
-# while the sign-off's own power and drop checks cannot run on this level:
+# Power and static drop of the register-file derivative from the sign-off's
+# instance report, which stood in while the sign-off's own power and drop checks
+# could not run on release 1.6. The release build no longer runs them, since
+# the sign-off measures both on release 1.7:
 #   make check-power-standin STANDIN_RUN=FOLDER STANDIN_LAYOUT=FOLDER
 #   make check-ir-standin STANDIN_RUN=FOLDER STANDIN_LAYOUT=FOLDER
 # STANDIN_DEF names the layout's DEF when it is not the layout folder's.
