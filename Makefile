@@ -371,9 +371,11 @@ ci-flow: $(BUILD)/3_place.odb check-floorplan
 	@! grep -E '$(UNMATCHED_MESSAGES)' $(BUILD)/logs/check_func.log $(BUILD)/logs/check_shift.log \
 	  || { echo "a constraint names nothing"; exit 1; }
 
-# the sign-off command's constraint and tap check on the placed design
+# the sign-off command's constraint and tap check on the level's placed
+# design, with the configuration of its GRADE (mk/ci_levels.mk)
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out build/signoff-early
+	@test -n "$(LEVEL_CONFIG)" || { echo "no sign-off configuration for GRADE=$(GRADE)"; exit 1; }
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 
 # the checks of every landing
 test:
@@ -391,7 +393,9 @@ CHECK_DESIGN ?= eco/design.json
 GRADE_CHECKS ?= check-drop-count
 CHECKS ?= build/checks
 
-check-floorplan: $(BUILD)/3_place.odb $(CHECK_LAYOUT)
+# The placed design needs no later stage, so that CI stops at global
+# placement. A routed DEF, as the ECO checks give, needs its layout.
+check-floorplan: $(BUILD)/3_place.odb $(if $(filter $(BUILD)/3_place.def,$(CHECK_PLACED)),,$(CHECK_LAYOUT))
 	FLOW_BUILD=$(BUILD) CHECK_DEF=$(CHECK_PLACED) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # the check must refuse a placement with planted faults

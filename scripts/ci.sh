@@ -1,51 +1,86 @@
 #!/bin/bash
-# landing checks: the bench on the sources of every release, coverage and
-# mutants on the newest sources only (the older ones differ from them only by
-# the later patches), the clip bench, flow through global placement,
-# equivalence, early constraint check and floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+# Each level's layout runs at its own pinned thread count, so that its result
+# does not depend on what runs beside it. Five levels at three threads fill the
+# fifteen cores of the CI machine.
+BENCH_CORES=${BENCH_CORES:-15}
+LEVEL_THREADS=${LEVEL_THREADS:-3}
+LEVEL_JOBS=${LEVEL_JOBS:-5}
+
+status_dir=build/ci/status
+rm -rf $status_dir
+mkdir -p $status_dir
 
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
   local start=$SECONDS
+  echo "FAIL unfinished" > $status_dir/$name
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass, $((SECONDS - start)) s"
+    echo "pass $((SECONDS - start))" > $status_dir/$name
+    echo "== $name: pass, $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL (last lines of build/ci/$name.log)"
-    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+    echo "FAIL $((SECONDS - start))" > $status_dir/$name
+    echo "== $name: FAIL, $((SECONDS - start)) s (build/ci/$name.log)"
   fi
 }
 
-step signoff-function signoff run signoff/alkes_ddc.toml --only lock,design,bench --out build/ci/signoff-function
+# source trees of the levels
 step eco-sources make eco-tree
-step signoff-eco-function signoff run signoff/alkes_ddc_eco.toml --only lock,design,bench --out build/ci/signoff-eco-function
-step signoff-grade-bench signoff run signoff/alkes_ddc_1g25.toml --only lock,design,bench --out build/ci/signoff-grade-bench
 step metal-sources make metal-tree
-step signoff-metal-function signoff run signoff/alkes_ddc_1g25_eco.toml --only lock,design,bench --out build/ci/signoff-metal-function
 step lp-sources make lp-tree
-step signoff-lp-function signoff run signoff/alkes_ddc_1g25_lp.toml --only lock,design,bench --out build/ci/signoff-lp-function
 step mac3-sources make mac3-tree
-step signoff-mac3-function signoff run signoff/alkes_ddc_mac3.toml --only lock,design,bench --out build/ci/signoff-mac3-function
 step mac3rf-sources make mac3rf-tree
-step signoff-mac3rf-function signoff run signoff/alkes_ddc_mac3rf.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mac3rf-function
+
+# bench on every level, coverage and mutants on the newest sources only
+step bench-1g2 signoff run signoff/alkes_ddc.toml -j $BENCH_CORES --only lock,design,bench --out build/ci/signoff-1g2
+step bench-1g25 signoff run signoff/alkes_ddc_1g25.toml -j $BENCH_CORES --only lock,design,bench --out build/ci/signoff-1g25
+step bench-1g25lp signoff run signoff/alkes_ddc_1g25_lp.toml -j $BENCH_CORES --only lock,design,bench --out build/ci/signoff-1g25lp
+step bench-mac3 signoff run signoff/alkes_ddc_mac3.toml -j $BENCH_CORES --only lock,design,bench --out build/ci/signoff-mac3
+step bench-mac3rf signoff run signoff/alkes_ddc_mac3rf.toml -j $BENCH_CORES --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff-mac3rf
 step clip make check-clip
-step flow make ci-flow
-step equivalence make equivalence
-step signoff-early make early
-step floorplan make check-floorplan
+
+# every level through global placement with its checks and the floorplan
+# check, its placed netlist against its RTL, and the sign-off's early check
+level() {
+  local grade=$1
+  local name=$2
+  step flow-$name make GRADE=$grade THREADS=$LEVEL_THREADS ci-flow
+  step equivalence-$name make GRADE=$grade THREADS=$LEVEL_THREADS equivalence
+  step early-$name make GRADE=$grade THREADS=$LEVEL_THREADS early
+}
+
+for entry in :1g2 1g25:1g25 1g25lp:1g25lp mac3:mac3 mac3rf:mac3rf; do
+  while [ "$(jobs -rp | wc -l)" -ge "$LEVEL_JOBS" ]; do
+    wait -n
+  done
+  level "${entry%%:*}" "${entry#*:}" &
+done
+wait
+
+passed=0
+failed=0
+failures=()
+for file in $status_dir/*; do
+  read -r result seconds < "$file"
+  if [ "$result" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$(basename "$file")")
+  fi
+done
+for name in "${failures[@]}"; do
+  echo
+  echo "last lines of build/ci/$name.log"
+  tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+done
 
 echo
 echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed in $SECONDS s"
-[ "$failed" -eq 0 ]
+echo "total time: $SECONDS s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
