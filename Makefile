@@ -46,9 +46,9 @@ CHECK_SOURCES := $(or $(GRADE_SOURCES_$(GRADE)),build/eco/tree)
 CHECK_DESIGN := $(or $(GRADE_DESIGN_$(GRADE)),grade/design_$(GRADE).json)
 CHECKS := $(BUILD)/checks
 GRADE_CHECKS := check-drop-count check-spares check-kit-views $(GRADE_CHECKS_$(GRADE))
-GRADE_KIT_COPIES := fakeram7_256x32 fakeram7_128x64
 VIEW_COPIES := $(GRADE_VIEWS_$(GRADE))
 endif
+GRADE_KIT_COPIES := fakeram7_256x32 fakeram7_128x64
 VIEW_COPIES ?= views/release-1.7/alkes_ddc
 
 empty :=

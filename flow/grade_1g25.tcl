@@ -1,12 +1,6 @@
 # 1.25 GHz grade: core_clk 800 ps, ctl_clk 1600 ps, on release 1.0's outline
 set mode_sdc {func constraints/func_1g25.sdc shift constraints/shift.sdc}
 
-# The kit's views of the 256x32 and 128x64 SRAMs end an M4 supply stripe 24 nm
-# from 19 and 34 of their signal pins, against 40 nm of spacing, as the register
-# file's view does. The grade reads run-time copies that start the stripes at
-# 0.096 um, as the register file's copy does.
-set lef_copies {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64}
-
 # spare cells for metal-only ECOs, added after global placement
 # Each cluster has two inverters, because a mux or a polarity fix usually
 # needs one beside another gate. The kit has no 2:1 mux, so an AO22 with a

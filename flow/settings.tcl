@@ -10,10 +10,11 @@ set vt_tags {LVT L RVT R SLVT SL}
 set lib_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set corners {slow SS fast FF}
 set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64}
-# The register file's M4 supply stripes start 24 nm from its pins, so no wire
-# can reach those pins within the spacing rule; a run-time copy of its LEF
-# starts them at 0.096 um, as in the SRAMs, and the flow reads that copy.
-set lef_copies {fakeregfile_128x64}
+# The kit's views of the register file, the 256x32 and the 128x64 SRAMs end
+# an M4 supply stripe 24 nm from some of their signal pins, against 40 nm of
+# spacing, so no wire can reach those pins within the rule. The flow reads
+# run-time copies that start the stripes at 0.096 um.
+set lef_copies {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64}
 
 # cells that no step may use: fractional drive strengths congest the pins,
 # DFFHQx4 has no scan twin and scan flops come in by the scan swap; the RTL's

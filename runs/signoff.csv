@@ -1,19 +1,19 @@
 name,figure,value
 alkes_ddc,bench_clocks_per_output,16
 alkes_ddc,bench_input_samples_per_clock,8
-alkes_ddc,cell_area_um2,6980.06
+alkes_ddc,cell_area_um2,6994.24
 alkes_ddc,core_area_um2,22561
 alkes_ddc,die_area_um2,23232.6
 alkes_ddc,excepted_endpoints,52
 alkes_ddc,exceptions,10
-alkes_ddc,hold_slack_ns,0.009858
+alkes_ddc,hold_slack_ns,0.01087
 alkes_ddc,max_delays_ns,0.833
 alkes_ddc,period_ns,0.83333
-alkes_ddc,power_mw,69.3815
-alkes_ddc,setup_slack_ns,0.031919
-alkes_ddc,synth_cells,41029
-alkes_ddc,timed_endpoints,33103
-alkes_ddc,wire_length_um,329977
+alkes_ddc,power_mw,69.7299
+alkes_ddc,setup_slack_ns,0.035215
+alkes_ddc,synth_cells,41642
+alkes_ddc,timed_endpoints,33139
+alkes_ddc,wire_length_um,324188
 alkes_ddc-eco,bench_clocks_per_output,16
 alkes_ddc-eco,bench_input_samples_per_clock,8
 alkes_ddc-eco,cell_area_um2,6993.28
