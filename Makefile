@@ -390,7 +390,7 @@ CHECK_PLACED ?= $(BUILD)/3_place.def
 CHECK_CHAIN_LOG ?= $(BUILD)/logs/3_place.log
 CHECK_SOURCES ?= $(ECO_TREE)
 CHECK_DESIGN ?= eco/design.json
-GRADE_CHECKS ?= check-drop-count check-pins
+GRADE_CHECKS ?= check-drop-count check-pins check-kit-views
 CHECKS ?= build/checks
 
 # The placed design needs no later stage, so that CI stops at global

@@ -15,10 +15,3 @@ set macro_clock_gate_master ICGx8DC_ASAP7_75t_L
 set constraints_after_wires 1
 set hold_margin 15
 
-# routing
-# The layout reads copies of the SRAM views whose M4 supply stripes start
-# 48 nm further from the pins than the kit's. A second pass of the detailed
-# route keeps the wiring clear of the kit's stripe ends, so that it keeps the
-# rules against either view. The keep-outs are removed before the database
-# is saved.
-set kit_stripe_keepouts 1

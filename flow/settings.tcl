@@ -15,6 +15,10 @@ set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeregfile_1
 # spacing, so no wire can reach those pins within the rule. The flow reads
 # run-time copies that start the stripes at 0.096 um.
 set lef_copies {fakeregfile_128x64 fakeram7_256x32 fakeram7_128x64}
+# A second pass of the detailed route keeps the wiring clear of the kit's
+# stripe ends, so that the block keeps the rules against either view. Its
+# keep-outs are removed before the database is saved.
+set kit_stripe_keepouts 1
 
 # cells that no step may use: fractional drive strengths congest the pins,
 # DFFHQx4 has no scan twin and scan flops come in by the scan swap; the RTL's
