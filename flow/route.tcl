@@ -33,6 +33,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # the hold buffers of the last round can leave a slow edge at their inputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# timing repair may have removed a port's buffer
+buffer_bare_ports
 detailed_placement
 global_connect
 global_route -end_incremental

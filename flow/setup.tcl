@@ -94,6 +94,32 @@ proc read_parasitics {file} {
   }
 }
 
+# A buffer at every port that still meets other cells; tied outputs never
+# switch, and the clock ports get the tree's root buffers instead. The new
+# buffers are kept from timing repair.
+proc buffer_bare_ports {} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clock_ports [concat {*}[lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {![llength $cells] || [lsearch -glob $cells TIE*] >= 0} continue
+    if {[llength [lsearch -all -glob -not $cells BUF*]] == 0} continue
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name port_$name -net_name port_${name}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set_dont_touch $buffer
+    puts "port buffer: $name"
+  }
+}
+
 proc report_stage {stage} {
   global build_dir
   set file $build_dir/reports/$stage.rpt
