@@ -31,19 +31,19 @@ alkes_ddc-eco,timed_endpoints,33139
 alkes_ddc-eco,wire_length_um,333051
 alkes_ddc_1g25,bench_clocks_per_output,16
 alkes_ddc_1g25,bench_input_samples_per_clock,8
-alkes_ddc_1g25,cell_area_um2,7229.07
+alkes_ddc_1g25,cell_area_um2,7184.46
 alkes_ddc_1g25,core_area_um2,22561
 alkes_ddc_1g25,die_area_um2,23232.6
 alkes_ddc_1g25,excepted_endpoints,52
 alkes_ddc_1g25,exceptions,10
-alkes_ddc_1g25,hold_slack_ns,0.00192
+alkes_ddc_1g25,hold_slack_ns,0.01013
 alkes_ddc_1g25,max_delays_ns,0.8
 alkes_ddc_1g25,period_ns,0.8
-alkes_ddc_1g25,power_mw,72.5634
-alkes_ddc_1g25,setup_slack_ns,0.03344
-alkes_ddc_1g25,synth_cells,42399
-alkes_ddc_1g25,timed_endpoints,33139
-alkes_ddc_1g25,wire_length_um,333718
+alkes_ddc_1g25,power_mw,72.6125
+alkes_ddc_1g25,setup_slack_ns,0.025343
+alkes_ddc_1g25,synth_cells,42303
+alkes_ddc_1g25,timed_endpoints,33151
+alkes_ddc_1g25,wire_length_um,336907
 alkes_ddc_1g25_eco,bench_clocks_per_output,16
 alkes_ddc_1g25_eco,bench_input_samples_per_clock,8
 alkes_ddc_1g25_eco,cell_area_um2,7229.07
@@ -61,45 +61,46 @@ alkes_ddc_1g25_eco,timed_endpoints,33145
 alkes_ddc_1g25_eco,wire_length_um,334271
 alkes_ddc_1g25_lp,bench_clocks_per_output,16
 alkes_ddc_1g25_lp,bench_input_samples_per_clock,8
-alkes_ddc_1g25_lp,cell_area_um2,7133.51
+alkes_ddc_1g25_lp,cell_area_um2,7159.77
 alkes_ddc_1g25_lp,core_area_um2,22561
 alkes_ddc_1g25_lp,die_area_um2,23232.6
 alkes_ddc_1g25_lp,excepted_endpoints,52
 alkes_ddc_1g25_lp,exceptions,10
-alkes_ddc_1g25_lp,hold_slack_ns,0.012508
+alkes_ddc_1g25_lp,hold_slack_ns,0.012161
 alkes_ddc_1g25_lp,max_delays_ns,0.8
 alkes_ddc_1g25_lp,period_ns,0.8
-alkes_ddc_1g25_lp,power_mw,47.6509
-alkes_ddc_1g25_lp,setup_slack_ns,0.030652
-alkes_ddc_1g25_lp,synth_cells,41885
+alkes_ddc_1g25_lp,power_mw,47.4011
+alkes_ddc_1g25_lp,setup_slack_ns,0.027965
+alkes_ddc_1g25_lp,synth_cells,42164
 alkes_ddc_1g25_lp,timed_endpoints,33169
-alkes_ddc_1g25_lp,wire_length_um,326040
+alkes_ddc_1g25_lp,wire_length_um,328384
 alkes_ddc_mac3,bench_clocks_per_output,16
 alkes_ddc_mac3,bench_input_samples_per_clock,8
-alkes_ddc_mac3,cell_area_um2,7909.18
+alkes_ddc_mac3,cell_area_um2,7834.94
 alkes_ddc_mac3,core_area_um2,24071.8
 alkes_ddc_mac3,die_area_um2,24765.4
 alkes_ddc_mac3,excepted_endpoints,52
 alkes_ddc_mac3,exceptions,10
-alkes_ddc_mac3,hold_slack_ns,0.010515
+alkes_ddc_mac3,hold_slack_ns,0.011262
 alkes_ddc_mac3,max_delays_ns,0.833
 alkes_ddc_mac3,period_ns,0.83333
-alkes_ddc_mac3,power_mw,48.4369
-alkes_ddc_mac3,setup_slack_ns,0.029571
-alkes_ddc_mac3,synth_cells,46775
+alkes_ddc_mac3,power_mw,48.1479
+alkes_ddc_mac3,setup_slack_ns,0.024565
+alkes_ddc_mac3,synth_cells,46840
 alkes_ddc_mac3,timed_endpoints,35017
-alkes_ddc_mac3,wire_length_um,367191
+alkes_ddc_mac3,wire_length_um,369565
 alkes_ddc_mac3rf,bench_clocks_per_output,16
 alkes_ddc_mac3rf,bench_input_samples_per_clock,8
-alkes_ddc_mac3rf,cell_area_um2,7849.1
+alkes_ddc_mac3rf,cell_area_um2,7843.06
 alkes_ddc_mac3rf,core_area_um2,23437.6
 alkes_ddc_mac3rf,die_area_um2,24121.9
 alkes_ddc_mac3rf,excepted_endpoints,52
 alkes_ddc_mac3rf,exceptions,10
-alkes_ddc_mac3rf,hold_slack_ns,0.010886
+alkes_ddc_mac3rf,hold_slack_ns,0.011234
 alkes_ddc_mac3rf,max_delays_ns,0.833
 alkes_ddc_mac3rf,period_ns,0.83333
-alkes_ddc_mac3rf,setup_slack_ns,0.031321
-alkes_ddc_mac3rf,synth_cells,46542
+alkes_ddc_mac3rf,power_mw,48.0194
+alkes_ddc_mac3rf,setup_slack_ns,0.029946
+alkes_ddc_mac3rf,synth_cells,46263
 alkes_ddc_mac3rf,timed_endpoints,35081
-alkes_ddc_mac3rf,wire_length_um,371705
+alkes_ddc_mac3rf,wire_length_um,372635
