@@ -1466,3 +1466,137 @@ of core_clk, ctl_clk and acq_clk is 297.5, 281.0 and 161.2 ps, and the scan_clk
 branches through the three muxes 307.9, 291.5 and 189.0 ps, all at SS. The sign-off
 reads hold at FF of +10.9 ps in both modes (run rf2), against the goals of 8 ps set
 in the level's configuration before the layout runs.
+
+Release 1.7
+-----------
+
+Release 1.7 lays every level out again with the skew schedule of its previous
+release: the macro clock pins at -40 ps and every other group at 0. The target check
+reads each level's schedule from the section that its settings name, as before. The
+offsets of the release layouts, from the project's target check (``make
+own-checks`` of each level), are:
+
+.. list-table:: Measured offsets of release 1.7 at SS and FF (ps)
+   :header-rows: 1
+
+   * - Group
+     - 1.2 GHz (c17)
+     - 1.25 GHz (d17g)
+     - low power (a17lp)
+     - three MACs (a17m3)
+     - register files (a17rf)
+   * - core registers
+     - skew 22.8 / skew 13.2
+     - skew 20.8 / skew 11.8
+     - skew 26.2 / skew 19.2
+     - skew 20.5 / skew 14.7
+     - skew 29.0 / skew 18.8
+   * - ctl registers
+     - -11.0 / -5.0
+     - 9.2 / 6.3
+     - 12.2 / 8.2
+     - -1.3 / -0.0
+     - 1.9 / 1.4
+   * - acq registers
+     - skew 4.9 / skew 2.3
+     - skew 4.5 / skew 1.9
+     - skew 6.7 / skew 8.5
+     - skew 3.7 / skew 6.5
+     - skew 1.5 / skew 5.4
+   * - LO tables
+     - -44.9 / -24.4
+     - -44.0 / -24.4
+     - -47.7 / -29.4
+     - -45.1 / -25.9
+     - -43.0 / -18.8
+   * - history and tap tables
+     - -45.1 / -25.1
+     - -44.4 / -25.3
+     - -47.7 / -29.7
+     - -46.0 / -27.0
+     - none / none
+   * - history and tap tables, read side
+     - none / none
+     - none / none
+     - none / none
+     - none / none
+     - -41.7 / -19.6
+   * - history and tap tables, write side
+     - none / none
+     - none / none
+     - none / none
+     - none / none
+     - -37.2 / -16.5
+   * - NCO table
+     - -43.6 / -26.2
+     - -43.1 / -26.5
+     - -49.4 / -32.3
+     - -47.5 / -29.3
+     - -41.2 / -19.2
+   * - FIFO write side
+     - -6.6 / -5.6
+     - -8.2 / -7.0
+     - -14.1 / -14.0
+     - -12.7 / -11.6
+     - -0.8 / -0.5
+   * - FIFO read side
+     - 0.8 / -0.8
+     - 2.5 / 0.0
+     - -6.5 / -6.4
+     - -6.5 / -6.5
+     - -9.6 / -6.0
+
+Offsets are measured as in section Skew schedule. A reference group reads its skew.
+Every offset at SS is within 20 ps of its intent. The history and tap tables of the
+register-file derivative read as two groups, the read and the write pins.
+
+The mend of release 1.7 keeps the core's reset out of the table grants, so the
+reset's paths are those of the previous releases. The settling of each reset
+assertion on the release layouts, from the project's path check, is:
+
+.. list-table:: Core reset settling of release 1.7 at SS
+   :header-rows: 1
+
+   * - Level (layout)
+     - Period (ps)
+     - Worst end from ``rst_hold``
+     - Settling (ps)
+     - Stage1 to stage2 (ps)
+   * - 1.2 GHz block (c17)
+     - 833.3
+     - ``u_band_filter.u_sequencer.fill[1]``
+     - 158.1
+     - 673.8
+   * - 1.25 GHz grade (d17g)
+     - 800.0
+     - ``u_out_fifo.u_read_sync.stage1[0]``
+     - 61.8
+     - 638.3
+   * - low-power revision (a17lp)
+     - 800.0
+     - ``u_out_fifo.u_read_sync.stage1[9]``
+     - 129.5
+     - 640.1
+   * - three-MAC derivative (a17m3)
+     - 833.3
+     - ``u_out_fifo.u_read_sync.stage1[7]``
+     - 173.2
+     - 672.8
+   * - register-file derivative (a17rf)
+     - 833.3
+     - ``u_out_fifo.u_read_sync.stage1[8]``
+     - 156.3
+     - 671.9
+
+The core figure is the smallest at every level. Its worst end is the first stage of
+the FIFO's read pointer synchronizer at the east edge but on the 1.2 GHz block, as
+on layout g3. Judged as in section Resets and crossings, with a time constant of at
+most 14.7 ps and a window of 30 ps, the 1.2 GHz block and the derivatives keep at
+least 10 time constants, and at most 9 x 10\ :sup:`-7` of the assertions leave the
+first edge unresolved. The low-power revision keeps 8.8, with at most 6 x
+10\ :sup:`-6`. The grade keeps 4.2, with at most 6 x 10\ :sup:`-4`, about one
+assertion in 1,800. On the grade the synchronizer's data input lies behind seven
+hold buffers that the flow put there, and the reset passes them on its way to the
+stage. A late resolution affects the first edge after the assertion only, and the
+table grants do not read the reset, but the grade's figure is below what release 1.2
+was judged on and is listed as open.

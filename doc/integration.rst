@@ -619,6 +619,9 @@ below for each release.
    * - 1.4 (``make GRADE=1g25lp``)
      - the copies of all three views
      - the kit's views or the copies
+   * - 1.7, every level
+     - the copies of all three views
+     - the kit's views or the copies
 
 ``make check-kit-views`` runs the router's check on the routed layout twice, once
 with the kit's views of all three SRAMs and once with the views that the layout
@@ -659,6 +662,10 @@ in its counts. Releases 1.0 to 1.2 are reported as released and not changed.
      - 0
      - 0
      - lp2own
+   * - c17, d17g, a17lp, a17m3, a17rf (release 1.7)
+     - 0
+     - 0
+     - c17own, d17gown, a17lpown, a17m3own, a17rfown
 
 The one marker of releases 1.0 and 1.1 is an M4 spacing marker between the register
 file's VDD stripe and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's
@@ -1125,7 +1132,7 @@ routing to the block change again.
      - 4,440 of 4,440 within (run rf2own)
    * - Power on the workload, TT (an estimate: macro models)
      - 48.44 mW (run mac3l4)
-     - 48.18 mW (own stand-in, run rf2: the sign-off cannot run its power check on this level)
+     - 48.18 mW (own stand-in, run rf2: the sign-off could not run its power check on release 1.6)
    * - Static drop from the bumps, VDD / VSS
      - 1.19% / 1.18% (run mac3l4)
      - 0.96% / 1.03% (own stand-in, run rf2)
@@ -1176,3 +1183,66 @@ is high, as in release 1.4. The timing models, the LEF and the constraints of re
 1.6 are built by ``make GRADE=mac3rf views`` into ``build/grade_mac3rf/views`` from
 release 1.0's constraints, and the committed LEF and models are in
 ``views/release-1.6``. The port budgets are release 1.0's.
+
+Release 1.7, table writes at a reset
+------------------------------------
+
+Release 1.7 is each level's previous release with the table channel mended at a
+reset of one clock domain alone (Alkes-DDC design review, TR-1 and TR-2). A table
+write now ends OKAY with its entry written, or SLVERR with the entry unchanged, and a
+ctl reset changes no table entry that no access addressed, so software may rely on
+the tables surviving every reset, as the interface states. A band filter table write
+is acknowledged one core_clk cycle earlier than before, so its response can come one
+ctl_clk cycle earlier, within the interface's bound. Nothing else changes at the
+ports, in the register map or in the reset and scan behaviour. CONFIG and REVISION
+read as in the level's previous release, so a driver cannot tell release 1.7 apart
+by a register, and the chip's documentation must name the release.
+
+Every level is laid out again. Each keeps the pins, pin layers, pin order and
+outline of its previous release: the 1.2 GHz block, the 1.25 GHz grade and its
+low-power revision those of release 1.0 (the block's LEF has release 1.0's size and
+PIN sections exactly, ``make check-pins``), the three-MAC derivative those of release
+1.5 and the register-file derivative those of release 1.6. The chip's floorplan,
+bump lattice and routing to the block need no change. The obstruction shapes of the
+LEFs differ, since the abstract lists the placed cells' layers. Every level now reads
+the copies of all three SRAM views (section SRAM views), so a chip step may read the
+kit's views or the copies for each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (layout)
+     - Views, committed
+     - Setup at SS, hold at FF in func and shift (sign-off)
+     - Power on the workload at TT, an estimate
+     - Static drop, VDD / VSS
+   * - 1.2 GHz block (c17)
+     - ``views/release-1.7/alkes_ddc``
+     - +35.2 ps, +10.9 and +10.9 ps
+     - 69.73 mW
+     - 1.55% / 1.69%
+   * - 1.25 GHz grade (d17g)
+     - ``views/release-1.7/alkes_ddc_1g25``
+     - +25.3 ps, +10.1 and +10.1 ps
+     - 72.61 mW
+     - 1.63% / 1.74%
+   * - low-power revision (a17lp)
+     - ``views/release-1.7/alkes_ddc_1g25_lp``
+     - +28.0 ps, +12.2 and +12.2 ps
+     - 47.40 mW
+     - 0.95% / 1.01%
+   * - three-MAC derivative (a17m3)
+     - ``views/release-1.7/alkes_ddc_mac3``
+     - +24.6 ps, +11.3 and +11.3 ps
+     - 48.15 mW
+     - 1.40% / 1.19%
+   * - register-file derivative (a17rf)
+     - ``views/release-1.7/alkes_ddc_mac3rf``
+     - +29.9 ps, +11.2 and +11.2 ps
+     - 48.02 mW
+     - 0.97% / 1.02%
+
+Every level's timing models hold the port budgets of its level at SS, TT and FF
+(4,440 of 4,440 port arcs within, ``make check-model`` in each level's own checks),
+and no level has a router marker at a block shape with the kit's SRAM views or with
+the copies (``make check-kit-views``).

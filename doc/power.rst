@@ -1690,9 +1690,9 @@ Release 1.6
 Release 1.6 puts the band tables on the two-port register file. Each table access
 still clocks exactly one macro pin, the read pin or the write pin, with the same
 energy per edge in the kit's views, so the macros' own power is unchanged (6.351 mW
-against 6.354 mW). The sign-off's power check cannot run on this level (its locked
-``macro_mw`` names fakeram7_128x64, which the level no longer has), so the figures
-below come from the project's stand-in (``make GRADE=mac3rf check-power-standin``),
+against 6.354 mW). The sign-off's power check did not run on release 1.6 (its locked
+``macro_mw`` then named fakeram7_128x64, which the level does not have), so the
+figures below come from the project's stand-in (``make GRADE=mac3rf check-power-standin``),
 which adds the sign-off's own instance report on the workload at TT and the
 specification's 3 mW for each macro. On release 1.5 the same sum gives the
 sign-off's 48.437 mW to within 0.001 mW (run mac3power). Layout rf2 reads 48.18 mW
@@ -1752,3 +1752,41 @@ The power grid keeps release 1.0's pitch, and the stand-in of the sign-off's dro
 with each instance's power from the same report, reads 0.959% on VDD and 1.029% on
 VSS (``make GRADE=mac3rf check-ir-standin``). On release 1.5 that analysis reads
 1.180% and 1.189%, against the sign-off's 1.19% and 1.18%.
+
+Release 1.7
+-----------
+
+Release 1.7 changes only the table channel's grant and acknowledge logic, a few
+gates at each level, and lays every level out again. The sign-off's power on the
+workload at TT, with the specification's 3 mW for each macro, moves by less than
+0.4 mW at every level. The register-file derivative's figure is now the sign-off's
+own, with the limits as locked, and lies 0.16 mW below the stand-in's reading of
+release 1.6.
+
+.. list-table:: Power on the workload at TT (mW, an estimate: macro models)
+   :header-rows: 1
+
+   * - Level
+     - Previous release (layout)
+     - Release 1.7 (layout)
+     - Goal
+   * - 1.2 GHz block
+     - 69.38 (flow8)
+     - 69.73 (c17)
+     - none
+   * - 1.25 GHz grade
+     - 72.57 (metal7)
+     - 72.61 (d17g)
+     - none
+   * - low-power revision
+     - 47.65 (lp2)
+     - 47.40 (a17lp)
+     - 60.0
+   * - three-MAC derivative
+     - 48.44 (mac3l4)
+     - 48.15 (a17m3)
+     - 55.0
+   * - register-file derivative
+     - 48.18 (rf2, stand-in)
+     - 48.02 (a17rf)
+     - 50.0

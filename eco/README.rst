@@ -3,8 +3,10 @@ Release 1.1 ECO
 
 Release 1.1 adds STATUS[23:16] DROP_COUNT (Alkes-DDC interface, section Drop count)
 to the routed database of release 1.0. The sources of release 1.0 in ``rtl/`` and
-``tb/`` stay as released, and ``make`` still rebuilds release 1.0's database from
-them. The change is held here.
+``tb/`` stay as released. The change is held here. Release 1.7's patches apply to
+the same tree after these three, and since release 1.7 the block at 1.2 GHz is laid
+out from that tree, so the ECO stage below, which works on release 1.0's database,
+is outside the build. It and its sign-off configuration run at commit 5e1ba66.
 
 .. list-table::
    :header-rows: 1

@@ -429,3 +429,53 @@ tree too. It differs on the stream in ctl_reset at 13,027.5 ns and fails (19 s).
 These are simulations with the bench's default seed, not proofs. The case in which
 scan_mode cuts a core reset to one edge was not simulated for mutant 17, and the
 power that mutants 13 and 16 add was not measured.
+
+Release 1.7
+-----------
+
+The sign-off of each level of release 1.7 draws the mutants on the level's tree with
+the mend of the table channel. Both bars are met at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - All modules
+     - Control
+     - Survivors
+   * - 1.2 GHz block (c17)
+     - 27 of 30
+     - 18 of 20
+     - 8, 15, 16, 92 and 104 (control)
+   * - 1.25 GHz grade (d17g)
+     - 27 of 30
+     - 19 of 20
+     - 8, 15, 16 and 104 (control)
+   * - low-power revision (a17lp)
+     - 26 of 30
+     - 19 of 20
+     - 8, 12, 16, 17 and 104 (control)
+   * - three-MAC derivative (a17m3)
+     - 26 of 30
+     - 19 of 20
+     - 8, 12, 15, 16 and 105 (control)
+   * - register-file derivative (a17rf)
+     - 26 of 30
+     - 19 of 20
+     - 8, 13, 16, 17 and 105 (control)
+
+The survivors are the mutants of the earlier releases under the same or a nearby
+number: the NCO read slot (8), the NCO table's gate enable (12 or 13), the angle load
+(15 or 16), the band-select first tag's reset (16 or 17), the LO table snoop's write
+flag (104 or 105) and, on the 1.2 GHz block, whose bench lacks the clip tests of
+release 1.3, the sequencer's output enable (92, release 1.0's 91). The mend adds
+mutation points before them, so the last two move up by one number against the
+earlier draws (the snoop's from 103 to 104 on the two-unit levels and from 104 to
+105 on the derivatives).
+
+Each survivor of the two derivatives ran beside its unchanged tree through the
+twelve runs (``make mutant-lockstep`` and ``make GRADE=mac3rf mutant-lockstep``,
+run mut17): no mutant differs at a port that the specification fixes. Under mutant 8
+the first difference is a table response on the register port, which the interface
+bounds without fixing it, in the rotate run as before and now also in ctl_reset,
+whose table sequence writes the NCO table during a run.

@@ -146,3 +146,16 @@ rf-standin,b4958e3,checks,not run,not run,not run,not run,not run,not run,"make 
 faults16,b4958e3,checks,not run,not run,not run,not run,not run,not run,"fault targets on rf2: check-floorplan-fault, check-kit-views-fault, clock-trial-fault, check-utilization-fault, check-paths-fault, check-targets-fault, check-clip-units-fault, release-lockstep-fault each refuse their bad inputs; check-macro-gates-fault (9 cases) and the stand-ins' faults (6 and 3) on rf1"
 release16,b4958e3,signoff,+31.3,0,+10.9,not run,0,7849.1,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 9122 s; SIGNOFF PASS for releases 1.0 (30), 1.1 (31), 1.2 (31), 1.3 (31), 1.4 (31) and 1.5 (31), release 1.6 SIGNOFF OPEN with 28 passing and only power, ir and the power goal pending; every own check passes; flow8, eco1, g3, metal7, lp2, mac3l4 and rf2 rebuilt bit for bit"
 ci9,1ef8315,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 17 of 17 steps pass in 779 s (release 1.6's bench with coverage and mutants 128 s, flow through placement 249 s, early sign-off 165 s)"
+r17,82b1120,signoff,+32.8,0,+7.6,not read,0,6963.4,"1.2 GHz block with the first form of the mend (grants held off in the core reset): SIGNOFF PASS with 29 checks, but the core reset's settling at SS fell to 90.2 ps at u_band_filter.u_nco_table.u_macro/addr_in[7]; mend changed"
+r17rf,82b1120,signoff,not run,not run,not run,not read,not run,not run,"register-file derivative, first form of the mend: sign-off ended by the machine's memory limit (exit 137); not repeated, the mend changed"
+a17,ddf9585,signoff,+35.2,0,+10.9,not read,2,6994.2,"1.2 GHz block with the kit's SRAM views: SIGNOFF FAIL on drc, 2 M4.S.2 markers at the NCO table's pin edge (67.03, 115.50)"
+b17,70c692d,signoff,+35.2,0,+10.9,not read,0,6994.2,"1.2 GHz block with the copies of the SRAM views: SIGNOFF PASS with 29 checks; own kit-view check 2 markers at the register file with the kit's view"
+a17g,ddf9585,route,not run,not run,not run,not read,not run,not run,"1.25 GHz grade with one detailed route: own kit-view check 3 markers at the register file with the kit's view; sign-off stopped"
+c17,1d20d1c,signoff,+35.2,0,+10.9,0,0,6994.2,"1.2 GHz block, release layout: SIGNOFF PASS with 29 checks (--record); own checks pass (c17own), kit views 0 / 0, pins 391 of 391 equal to release 1.0's"
+c17g,1d20d1c,signoff,not run,not run,not run,1 edge by 1 track (free tracks),not run,not run,"1.25 GHz grade with the second route pass: kit views 0 / 0; sign-off failed electrical, ctl_rst_n without a port buffer after timing repair; stopped"
+d17g,116e92b,signoff,+25.3,0,+10.1,1 edge by 1 track (free tracks),0,7184.5,"1.25 GHz grade, release layout, port buffer restored on ctl_rst_n: SIGNOFF PASS with 30 checks (--record); own checks pass (d17gown); core reset settling 61.8 ps at SS"
+a17lp,ddf9585,signoff,+28.0,0,+12.2,2 edges by 2 tracks (free tracks),0,7159.8,"low-power revision, release layout: SIGNOFF PASS with 30 checks (--record), 47.40 mW (goal 60.0); own checks pass (a17lpown)"
+a17m3,ddf9585,signoff,+24.6,0,+11.3,0,0,7834.9,"three-MAC derivative, release layout: SIGNOFF PASS with 30 checks (--record), 48.15 mW (goal 55.0); own checks pass (a17m3own)"
+a17rf,ddf9585,signoff,+29.9,0,+11.2,1 edge by 1 track (free tracks),0,7843.1,"register-file derivative, release layout: SIGNOFF PASS with 30 checks (--record), power 48.02 mW (goal 50.0) and drop 0.97% / 1.02% by the sign-off; own checks pass (a17rfown)"
+lockstep17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make release-lockstep: release 1.6's tree beside release 1.5's, both mended, equal at 908693 edges and 10295 writes and 235887 reads of the band tables over twelve runs"
+mut17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make mutant-lockstep (4 survivors) and make GRADE=mac3rf mutant-lockstep (5 survivors): none differs at a port that the specification fixes"

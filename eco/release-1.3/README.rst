@@ -7,7 +7,10 @@ metal-only change. Every cell of g3 keeps its master and its place, fill include
 and the new logic stands on the grade's spare cells (Alkes-DDC floorplan, section
 Spare cells). Only wires and vias on M1 to M5 and V1 to V4 change. The sources of
 releases 1.0 and 1.1 stay as released, and release 1.1's patches in ``eco/`` apply
-first.
+first. Since release 1.7 the grade is laid out from this tree, with release 1.7's
+patches inherited from release 1.1's tree, so the metal-only stage below, which
+works on layout g3, is outside the build. It and its sign-off configuration run at
+commit 5e1ba66.
 
 .. list-table::
    :header-rows: 1
