@@ -333,3 +333,56 @@ Not run or not checked
 - DRC was judged on the sign-off's default sample of 52 windows of each layout. No
   further sample was drawn.
 - The lockstep and mutant runs are simulations with the bench's default seed.
+
+Release build
+-------------
+
+Run release17 is ``make signoff THREADS=8`` at commit 75736a6 in a fresh clone with
+an empty build folder and an empty HOME. It ended rc 0 after 4,230 s. Every level ends
+SIGNOFF PASS with the record check passing, every own check passes, and every layout
+came out bit for bit as its run above (SHA-256 of the final DEF and netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Layout
+     - DEF / netlist
+   * - alkes_ddc
+     - SIGNOFF PASS, 30 checks
+     - c17
+     - fce896aa / aaa5b85f
+   * - alkes_ddc_1g25
+     - SIGNOFF PASS, 31 checks
+     - d17g
+     - 1dfc36f4 / a3088aba
+   * - alkes_ddc_1g25_lp
+     - SIGNOFF PASS, 31 checks
+     - a17lp
+     - 12437249 / fa08226e
+   * - alkes_ddc_mac3
+     - SIGNOFF PASS, 31 checks
+     - a17m3
+     - 461c7200 / d16f5fa7
+   * - alkes_ddc_mac3rf
+     - SIGNOFF PASS, 31 checks
+     - a17rf
+     - e6ff5c44 / 4076564b
+
+The port-buffer step of the route inserted nothing on the four levels other than the
+grade (no "port buffer" line in their route logs). The three layouts made before the
+common settings moved (a17lp, a17m3, a17rf) are equal to their rebuilds, so the move
+left them as they were.
+
+From the register-file derivative's report in run release17, whose power and drop
+checks release 1.6 could not run:
+
+.. code-block:: none
+
+   PASS  power   48.02 mW on the run test=workload, mode func, corner TT
+   PASS  ir      drop/VDD 0.96757 % (at most 3), 6.77 mV at u_band_filter.u_taps_1.u_macro (117.962, 17.736)
+                 drop/VSS 1.0203 % (at most 3), 7.14 mV at u_band_filter.u_taps_0.u_macro (117.962, 177.6)
+   PASS  goals   24122 (at most 24300); 48.019 (at most 50); 0.011234 (at least 0.008) in func and shift
+   PASS  record  0 figures are not in runs/signoff.csv; 0 recorded figures were not measured
+   SIGNOFF PASS alkes_ddc_mac3rf: 31 passed; not applicable: antenna, levels, faults

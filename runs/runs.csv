@@ -159,3 +159,5 @@ a17m3,ddf9585,signoff,+24.6,0,+11.3,0,0,7834.9,"three-MAC derivative, release la
 a17rf,ddf9585,signoff,+29.9,0,+11.2,1 edge by 1 track (free tracks),0,7843.1,"register-file derivative, release layout: SIGNOFF PASS with 30 checks (--record), power 48.02 mW (goal 50.0) and drop 0.97% / 1.02% by the sign-off; own checks pass (a17rfown)"
 lockstep17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make release-lockstep: release 1.6's tree beside release 1.5's, both mended, equal at 908693 edges and 10295 writes and 235887 reads of the band tables over twelve runs"
 mut17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make mutant-lockstep (4 survivors) and make GRADE=mac3rf mutant-lockstep (5 survivors): none differs at a port that the specification fixes"
+release17,75736a6,signoff,+24.6,0,+10.1,not run,0,not run,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 4230 s; SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31); every own check passes; c17, d17g, a17lp, a17m3 and a17rf rebuilt bit for bit"
+ci10,bcca28b,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 26 of 26 steps pass in 456 s (every level placed, checked in both modes, proved equal to its RTL and given the early sign-off, five levels side by side)"
