@@ -386,3 +386,11 @@ checks release 1.6 could not run:
    PASS  goals   24122 (at most 24300); 48.019 (at most 50); 0.011234 (at least 0.008) in func and shift
    PASS  record  0 figures are not in runs/signoff.csv; 0 recorded figures were not measured
    SIGNOFF PASS alkes_ddc_mac3rf: 31 passed; not applicable: antenna, levels, faults
+
+Release bars
+------------
+
+Run release17r is ``signoff run signoff/LEVEL.toml --release`` on the build of run
+release17, each level with its own output folder, two at a time. Every level ends
+SIGNOFF PASS: alkes_ddc with 30 checks, alkes_ddc_1g25, alkes_ddc_1g25_lp,
+alkes_ddc_mac3 and alkes_ddc_mac3rf with 31 each.

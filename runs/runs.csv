@@ -161,3 +161,4 @@ lockstep17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make 
 mut17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make mutant-lockstep (4 survivors) and make GRADE=mac3rf mutant-lockstep (5 survivors): none differs at a port that the specification fixes"
 release17,75736a6,signoff,+24.6,0,+10.1,not run,0,not run,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 4230 s; SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31); every own check passes; c17, d17g, a17lp, a17m3 and a17rf rebuilt bit for bit"
 ci10,bcca28b,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 26 of 26 steps pass in 456 s (every level placed, checked in both modes, proved equal to its RTL and given the early sign-off, five levels side by side)"
+release17r,75736a6,signoff,+24.6,0,+10.1,not run,0,not run,"signoff run --release on the build of run release17, one output folder a level: SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31)"

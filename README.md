@@ -34,8 +34,9 @@ its runs `ctl_reset` and `core_reset`, which fail on the sources without the men
 every level ends **SIGNOFF PASS** (30 checks for the 1.2 GHz block, 31 for each other
 level, the record check passing), every own check passes on the five layouts, and
 the five layouts rebuilt bit for bit those of runs c17, d17g, a17lp, a17m3 and a17rf.
-The commits after 75736a6 change only documents and run records. The run record is
-`runs/release17.rst`.
+Under the release bars (`signoff run --release` on the same build, run
+`release17r`) every level also ends SIGNOFF PASS. The commits after 75736a6 change
+only documents and run records. The run record is `runs/release17.rst`.
 
 ## Targets and results
 
@@ -51,7 +52,7 @@ at FF at least 8 ps in both modes, and power and die area as in the rows below.
 
 | Target | Limit | 1.2 GHz block (c17) | 1.25 GHz grade (d17g) | low power (a17lp) | three MACs (a17m3) | register files (a17rf) |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; PASS, 30 checks in release17; also under the release bars (release17r) | PASS, 30 checks; PASS, 31 checks in release17; also under the release bars | PASS, 30 checks; PASS, 31 checks in release17; also under the release bars | PASS, 30 checks; PASS, 31 checks in release17; also under the release bars | PASS, 30 checks; PASS, 31 checks in release17; also under the release bars |
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +35.2 ps (TT +125.3, FF +163.1) | +25.3 ps (TT +117.3, FF +151.8) | +28.0 ps (TT +113.8, FF +149.0) | +24.6 ps (TT +121.0, FF +156.4) | +29.9 ps (TT +122.8, FF +158.1) |
 | Hold, func, SS / TT / FF | ≥ 0 | +32.1 / +19.8 / +10.9 ps | +31.8 / +20.3 / +10.1 ps | +35.9 / +23.4 / +12.2 ps | +33.4 / +20.4 / +11.3 ps | +33.3 / +22.0 / +11.2 ps |
 | Hold, shift, SS / TT / FF | ≥ 0 | +32.1 / +20.6 / +10.9 ps | +26.0 / +18.5 / +10.1 ps | +35.9 / +23.4 / +12.2 ps | +33.3 / +20.4 / +11.3 ps | +29.2 / +18.8 / +11.2 ps |
@@ -148,7 +149,6 @@ Closed for release 1.7:
 
 Open or listed for release 1.7:
 
-- The release bars (`signoff run --release`) were not run on release 1.7.
 - The core reset's settling at SS is 158.1 ps on the 1.2 GHz block, 129.5 ps on
   the low-power revision and 173.2 and 156.3 ps on the derivatives, listed as on the
   grade since release 1.2. On the 1.25 GHz grade it is 61.8 ps, about four time
