@@ -465,7 +465,7 @@ check-targets-fault: $(BUILD)/6_final.odb
 .PHONY: check-paths check-paths-fault check-regfile-view check-regfile-view-fault
 
 # worst setup path of each group at SS and worst hold path at FF, one session
-# for each corner, and the reset settling time at SS
+# for each corner, and the reset settling time at SS against the level's floor
 check-paths: $(CHECK_LAYOUT) $(CHECK_KIT)
 	@mkdir -p $(CHECKS)
 	@status=0; \
@@ -477,13 +477,17 @@ check-paths: $(CHECK_LAYOUT) $(CHECK_KIT)
 	done; \
 	exit $$status
 
-# the check must refuse a group pattern that names nothing and a group without a path
+# the check must refuse a group pattern that names nothing, a group without a
+# path, and a reset settling under the floor
 check-paths-fault: $(BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)/cases
 	! CHECK_CORNER=slow CHECK_GROUPS=tests/cases/path_groups_faults.tcl CHECK_OUTPUT=$(CHECKS)/cases \
 	  $(call lay_out,scripts/check_paths.tcl) > $(CHECKS)/cases/paths_groups.log 2>&1
 	grep -q "^FAIL group mixer products: cells u_mixer.product_\* matches nothing" $(CHECKS)/cases/paths_slow.rpt
 	grep -q "^FAIL group stream registers to band pins: no timed path between its points" $(CHECKS)/cases/paths_slow.rpt
+	! CHECK_CORNER=slow CHECK_SETTLING_FLOOR=2000 CHECK_OUTPUT=$(CHECKS)/cases/settling \
+	  $(call lay_out,scripts/check_paths.tcl) > $(CHECKS)/cases/paths_settling.log 2>&1
+	grep -q "^FAIL reset settling of u_core_rst_sync is [0-9.]* ps, under the floor of 2000.0 ps" $(CHECKS)/cases/settling/paths_slow.rpt
 
 # the router's check of the routed layout with the kit's view of the register
 # file, and with the flow's copy, which must be clean

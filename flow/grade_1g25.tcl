@@ -1,6 +1,9 @@
 # 1.25 GHz grade: core_clk 800 ps, ctl_clk 1600 ps, on release 1.0's outline
 set mode_sdc {func constraints/func_1g25.sdc shift constraints/shift.sdc}
 
+# floor of the reset settling at SS, in ps
+set reset_settling_floor 151.2
+
 # spare cells for metal-only ECOs, added after global placement
 # Each cluster has two inverters, because a mux or a polarity fix usually
 # needs one beside another gate. The kit has no 2:1 mux, so an AO22 with a

@@ -2,6 +2,9 @@
 # clock gate in front of every macro clock pin
 source [file join [file dirname [info script]] grade_1g25.tcl]
 
+# floor of the reset settling at SS, in ps
+set reset_settling_floor 203.6
+
 # macro clock gates
 # The clock step takes each gate's clock pin off the register tree with the
 # macro pins, and brings the macro pin behind it to its scheduled offset.

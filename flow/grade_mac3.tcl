@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] grade_1g25lp.tcl]
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 
+# floor of the reset settling at SS, in ps
+set reset_settling_floor 173.2
+
 # floorplan
 set core_sites 2271
 set core_rows 727

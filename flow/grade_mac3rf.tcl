@@ -2,6 +2,9 @@
 # release 1.5's settings on an outline of its own
 source [file join [file dirname [info script]] grade_mac3.tcl]
 
+# floor of the reset settling at SS, in ps
+set reset_settling_floor 166.0
+
 # floorplan
 set core_sites 2242
 set core_rows 717

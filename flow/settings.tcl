@@ -109,6 +109,15 @@ set macro_clock_schedule {
 set schedule_tolerance 8
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 
+# reset settling
+# The assertion of a reset can resolve only in its synchronizer's rst_hold, and
+# the time that it has to settle is the setup slack of rst_hold's worst path at
+# SS (Alkes-DDC clocking, section Resets and crossings). Each level keeps at
+# least its floor, in ps; the repair steps aim at the floor and the guard, which
+# covers the change from the flow's wire estimates to the extracted wires.
+set reset_settling_floor 246.2
+set reset_settling_guard 20
+
 # timing repair
 set setup_margin 10
 set hold_margin 10

@@ -15,6 +15,8 @@ set final_db [setting CHECK_DB $build_dir/6_final.odb]
 set final_spef [setting CHECK_SPEF $build_dir/6_final.spef]
 set parasitics [setting CHECK_PARASITICS spef]
 set groups_file [setting CHECK_GROUPS scripts/path_groups.tcl]
+# the level's floor of the reset settling, from the flow's settings
+set settling_floor [setting CHECK_SETTLING_FLOOR [expr {[info exists reset_settling_floor] ? $reset_settling_floor : ""}]]
 
 set failures 0
 set lines {}
@@ -294,14 +296,19 @@ report_worst func
 # Assertion of a reset reaches rst_hold at the pin's own time, so rst_hold can
 # go metastable; the time left for it to settle is the setup slack of its
 # worst path. The stage1 to stage2 slack is what a register directly behind
-# another one gets.
+# another one gets. Each synchronizer's settling, as reported to 0.1 ps, must
+# reach the level's floor.
 if {$corner eq "slow"} {
   set holds [dict keys [dict filter $registers key *rst_hold*]]
   if {![llength $holds]} {
     report_problem "no reset synchronizer register rst_hold found"
   }
+  if {![string is double -strict $settling_floor]} {
+    report_problem "no floor of the reset settling (reset_settling_floor in the flow's settings, or CHECK_SETTLING_FLOOR)"
+    set settling_floor ""
+  }
   note ""
-  note "reset assertion settling at SS, ps"
+  note "reset assertion settling at SS, ps, floor [expr {$settling_floor eq "" ? "unknown" : [format %.1f $settling_floor]}]"
   note [format "%-18s %-8s %8s %-58s %8s %9s %17s" synchronizer clock period "worst end from rst_hold" path settling "stage1 to stage2"]
   foreach name [lsort $holds] {
     regsub {\.rst_hold.*$} $name "" synchronizer
@@ -329,6 +336,9 @@ if {$corner eq "slow"} {
     note [format "%-18s %-8s %8.1f %-58s %8.1f %9.1f %17.1f" $synchronizer [get_name $clocks] $period \
       [path_end $end] [expr {$period - $settling}] $settling [get_property $direct slack]]
     keep_path "reset settling, $synchronizer" $end max
+    if {$settling_floor ne "" && round($settling * 10) < round($settling_floor * 10)} {
+      report_problem [format "reset settling of %s is %.1f ps, under the floor of %.1f ps" $synchronizer $settling $settling_floor]
+    }
   }
 }
 
