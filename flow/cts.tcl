@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_design $build_dir/3_place.odb
 load_constraints
+add_reset_settling_aim
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
@@ -332,6 +333,7 @@ global_connect
 # timing repair behind the tree, with the port budgets counted from the
 # registers' mean clock arrival, and hold in both modes
 read_sdc -mode func [dict get $::mode_sdc func]
+add_reset_settling_aim
 add_shift_mode
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design $build_dir/5_route.odb
 set ::clock_tree_built 1
 load_constraints
+add_reset_settling_aim
 add_shift_mode
 
 # fill
@@ -22,6 +23,7 @@ write_spef $build_dir/6_final.spef
 read_parasitics $build_dir/6_final.spef
 if {[info exists constraints_after_wires] && $constraints_after_wires} {
   read_sdc -mode func [dict get $::mode_sdc func]
+  add_reset_settling_aim
   set_mode shift
   read_sdc -mode shift [dict get $::mode_sdc shift]
   set_mode func

@@ -4,6 +4,7 @@ source $flow_dir/spares.tcl
 
 load_design $build_dir/2_floorplan.odb
 load_constraints
+add_reset_settling_aim
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design $build_dir/4_cts.odb
 set ::clock_tree_built 1
 load_constraints
+add_reset_settling_aim
 add_shift_mode
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +21,7 @@ estimate_parasitics -global_routing
 # choose it as the sign-off does.
 if {[info exists constraints_after_wires] && $constraints_after_wires} {
   read_sdc -mode func [dict get $::mode_sdc func]
+  add_reset_settling_aim
   set_mode shift
   read_sdc -mode shift [dict get $::mode_sdc shift]
   set_mode func

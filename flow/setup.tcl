@@ -74,6 +74,30 @@ proc load_constraints {} {
   read_sdc -mode func [dict get $::mode_sdc func]
 }
 
+# The flow's aim for the reset settling, in the functional mode: a maximum
+# delay from each reset synchronizer's rst_hold of its period less the level's
+# floor and guard. Its slack is then the settling less both, so setup repair
+# shortens the reset's paths that would settle in less, and hold repair, which
+# breaks no setup check, puts no delay on them beyond that. It tightens the
+# sign-off's constraints for the layout steps alone, which call it after every
+# read of the functional constraints; the sign-off and the checks never read it.
+proc add_reset_settling_aim {} {
+  global reset_settling_floor reset_settling_guard
+  set holds [get_cells -quiet {u_*_rst_sync.rst_hold*}]
+  if {![llength $holds]} {
+    error "flow: no reset synchronizer register rst_hold found"
+  }
+  foreach hold $holds {
+    set clocks [get_property [get_pins [get_full_name $hold]/CLK] clocks]
+    if {[llength $clocks] != 1} {
+      error "flow: [get_full_name $hold] has [llength $clocks] clocks"
+    }
+    set limit [expr {[get_property $clocks period] - $reset_settling_floor - $reset_settling_guard}]
+    set_max_delay $limit -from $hold
+    puts [format "flow: reset settling aim %.1f ps from %s" $limit [get_full_name $hold]]
+  }
+}
+
 # The shift mode joins the functional one at every corner, so that hold repair
 # also sees the scan paths on scan_clk through the clock muxes. Its port
 # budgets count from the tree, so it comes in once the tree stands.
