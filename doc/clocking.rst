@@ -201,6 +201,21 @@ figure is unchanged. 246.2 ps is at least 16 time constants, and at most 2 x
 10\ :sup:`-9` of the assertions leave the first edge unresolved, once in about 1,000
 years at one reset a minute, which is judged enough for the same reasons.
 
+Each level keeps a floor under the settling of every reset assertion at SS, the
+settling of its previous release: 246.2 ps for the block at 1.2 GHz, 151.2 ps for
+the 1.25 GHz grade, 203.6 ps for its low-power revision, 173.2 ps for the three-MAC
+derivative and 166.0 ps for the register-file derivative. The layout steps read the
+functional constraints with one more maximum delay, from each ``rst_hold``, of its
+clock period less the floor and a guard of 20 ps for the change from estimated to
+extracted wires. Setup repair then shortens the reset's paths that would settle in
+less, and hold repair, which breaks no setup check, puts none of its delay on them
+below that. The hold delay of another path into a pin that the reset also reaches
+can still stand between the gate that merges the reset and the pin, as at the first
+stage of the FIFO's read pointer synchronizer, whose shift-mode hold check from the
+acq branch of scan_clk asks for it, but only within the aim. The aim is the flow's own: the sign-off, the views and the checks
+read the constraints without it. ``make check-paths`` fails where a settling,
+as reported to 0.1 ps, is under the level's floor.
+
 The FIFO is cleared by a request and acknowledge handshake between its two sides,
 so neither pointer moves while the other side uses it. What each reset does at the
 ports is given in the interface document, section Resets.
@@ -1480,79 +1495,80 @@ own-checks`` of each level), are:
    :header-rows: 1
 
    * - Group
-     - 1.2 GHz (c17)
-     - 1.25 GHz (d17g)
-     - low power (a17lp)
-     - three MACs (a17m3)
-     - register files (a17rf)
+     - 1.2 GHz (e17)
+     - 1.25 GHz (e17g)
+     - low power (e17lp)
+     - three MACs (e17m3)
+     - register files (e17rf)
    * - core registers
-     - skew 22.8 / skew 13.2
-     - skew 20.8 / skew 11.8
-     - skew 26.2 / skew 19.2
-     - skew 20.5 / skew 14.7
-     - skew 29.0 / skew 18.8
+     - skew 27.4 / skew 17.9
+     - skew 26.9 / skew 14.4
+     - skew 22.4 / skew 12.7
+     - skew 21.5 / skew 12.9
+     - skew 21.6 / skew 11.9
    * - ctl registers
-     - -11.0 / -5.0
-     - 9.2 / 6.3
-     - 12.2 / 8.2
-     - -1.3 / -0.0
-     - 1.9 / 1.4
+     - 5.2 / 5.1
+     - -0.3 / 0.9
+     - 7.9 / 6.3
+     - -0.7 / -0.3
+     - 2.4 / 3.4
    * - acq registers
-     - skew 4.9 / skew 2.3
-     - skew 4.5 / skew 1.9
-     - skew 6.7 / skew 8.5
-     - skew 3.7 / skew 6.5
-     - skew 1.5 / skew 5.4
+     - skew 9.2 / skew 9.4
+     - skew 1.7 / skew 5.3
+     - skew 5.9 / skew 7.0
+     - skew 4.8 / skew 7.2
+     - skew 3.3 / skew 6.3
    * - LO tables
-     - -44.9 / -24.4
-     - -44.0 / -24.4
-     - -47.7 / -29.4
-     - -45.1 / -25.9
-     - -43.0 / -18.8
+     - -43.7 / -23.8
+     - -41.7 / -23.9
+     - -28.1 / -18.9
+     - -28.4 / -17.5
+     - -45.1 / -19.2
    * - history and tap tables
-     - -45.1 / -25.1
-     - -44.4 / -25.3
-     - -47.7 / -29.7
-     - -46.0 / -27.0
+     - -43.5 / -24.4
+     - -42.0 / -24.7
+     - -27.4 / -19.3
+     - -28.6 / -18.5
      - none / none
    * - history and tap tables, read side
      - none / none
      - none / none
      - none / none
      - none / none
-     - -41.7 / -19.6
+     - -41.8 / -18.0
    * - history and tap tables, write side
      - none / none
      - none / none
      - none / none
      - none / none
-     - -37.2 / -16.5
+     - -40.5 / -17.1
    * - NCO table
-     - -43.6 / -26.2
-     - -43.1 / -26.5
-     - -49.4 / -32.3
-     - -47.5 / -29.3
-     - -41.2 / -19.2
+     - -41.4 / -25.2
+     - -40.8 / -26.1
+     - -25.3 / -19.6
+     - -27.5 / -19.5
+     - -35.9 / -16.9
    * - FIFO write side
-     - -6.6 / -5.6
-     - -8.2 / -7.0
-     - -14.1 / -14.0
-     - -12.7 / -11.6
-     - -0.8 / -0.5
+     - -4.3 / -4.5
+     - -5.6 / -6.3
+     - -7.7 / -9.7
+     - -10.3 / -10.0
+     - -3.6 / 0.6
    * - FIFO read side
-     - 0.8 / -0.8
-     - 2.5 / 0.0
-     - -6.5 / -6.4
-     - -6.5 / -6.5
-     - -9.6 / -6.0
+     - -4.3 / -4.2
+     - -5.1 / -4.2
+     - -5.0 / -5.3
+     - -6.7 / -6.7
+     - -8.3 / -5.4
 
 Offsets are measured as in section Skew schedule. A reference group reads its skew.
 Every offset at SS is within 20 ps of its intent. The history and tap tables of the
 register-file derivative read as two groups, the read and the write pins.
 
-The mend of release 1.7 keeps the core's reset out of the table grants, so the
-reset's paths are those of the previous releases. The settling of each reset
-assertion on the release layouts, from the project's path check, is:
+The mend of release 1.7 keeps the core's reset out of the table grants, and the
+layout steps keep each level's floor of section Resets and crossings. The settling
+of the core reset's assertion on the release layouts, from the project's path
+check, is:
 
 .. list-table:: Core reset settling of release 1.7 at SS
    :header-rows: 1
@@ -1560,43 +1576,51 @@ assertion on the release layouts, from the project's path check, is:
    * - Level (layout)
      - Period (ps)
      - Worst end from ``rst_hold``
+     - Floor (ps)
      - Settling (ps)
      - Stage1 to stage2 (ps)
-   * - 1.2 GHz block (c17)
-     - 833.3
-     - ``u_band_filter.u_sequencer.fill[1]``
-     - 158.1
-     - 673.8
-   * - 1.25 GHz grade (d17g)
-     - 800.0
-     - ``u_out_fifo.u_read_sync.stage1[0]``
-     - 61.8
-     - 638.3
-   * - low-power revision (a17lp)
-     - 800.0
-     - ``u_out_fifo.u_read_sync.stage1[9]``
-     - 129.5
-     - 640.1
-   * - three-MAC derivative (a17m3)
-     - 833.3
-     - ``u_out_fifo.u_read_sync.stage1[7]``
-     - 173.2
-     - 672.8
-   * - register-file derivative (a17rf)
+   * - 1.2 GHz block (e17)
      - 833.3
      - ``u_out_fifo.u_read_sync.stage1[8]``
-     - 156.3
-     - 671.9
+     - 246.2
+     - 306.2
+     - 672.1
+   * - 1.25 GHz grade (e17g)
+     - 800.0
+     - ``u_out_fifo.u_read_sync.stage1[5]``
+     - 151.2
+     - 202.7
+     - 640.4
+   * - low-power revision (e17lp)
+     - 800.0
+     - ``u_out_fifo.u_read_sync.stage1[8]``
+     - 203.6
+     - 289.1
+     - 640.6
+   * - three-MAC derivative (e17m3)
+     - 833.3
+     - ``u_out_fifo.u_read_sync.stage1[4]``
+     - 173.2
+     - 236.0
+     - 672.3
+   * - register-file derivative (e17rf)
+     - 833.3
+     - ``u_out_fifo.u_read_sync.stage1[8]``
+     - 166.0
+     - 223.8
+     - 673.4
 
-The core figure is the smallest at every level. Its worst end is the first stage of
-the FIFO's read pointer synchronizer at the east edge but on the 1.2 GHz block, as
-on layout g3. Judged as in section Resets and crossings, with a time constant of at
-most 14.7 ps and a window of 30 ps, the 1.2 GHz block and the derivatives keep at
-least 10 time constants, and at most 9 x 10\ :sup:`-7` of the assertions leave the
-first edge unresolved. The low-power revision keeps 8.8, with at most 6 x
-10\ :sup:`-6`. The grade keeps 4.2, with at most 6 x 10\ :sup:`-4`, about one
-assertion in 1,800. On the grade the synchronizer's data input lies behind seven
-hold buffers that the flow put there, and the reset passes them on its way to the
-stage. A late resolution affects the first edge after the assertion only, and the
-table grants do not read the reset, but the grade's figure is below what release 1.2
-was judged on and is listed as open.
+The core figure is the smallest at every level, and its worst end is the first
+stage of the FIFO's read pointer synchronizer at the east edge. The ctl and acq
+figures are at least 720 ps. Judged as in section Resets and crossings, with a
+time constant of at most 14.7 ps and a window of 30 ps, the grade keeps 13.8 time
+constants, so at most 4 x 10\ :sup:`-8` of the assertions leave the first edge
+unresolved, once in about 50 years at one reset a minute. The derivatives keep 15.2
+(register files) and 16.1 (three MACs), with at most 9 x 10\ :sup:`-9`, the
+low-power revision 19.7 and the 1.2 GHz block 20.8, with at most 1 x
+10\ :sup:`-10`. Every level keeps more than its floor, which is what its previous
+release was judged on. At the first stage of the read pointer synchronizer the
+shift-mode hold delay of the crossing from the acq branch of scan_clk still stands
+between the gate that merges the core reset into the stage and its data input (on
+the grade seven buffers, 238 ps at SS), within the flow's aim. Ahead of that gate the reset's fan-out takes 204 ps there,
+from the output of ``rst_hold`` to the output of the gate.

@@ -635,3 +635,22 @@ case at the MAC_UNITS value that the sign-off bench does not use.
        reset falling 0 to 8 core_clk edges after the write is accepted, for an
        NCO entry, a tap pair and an LO word, which fails on the trees without the
        mend
+   * - TR-3
+     - The release 1.7 layouts gave the core reset less time to settle at SS than
+       each level's previous release: 158.1 ps on the 1.2 GHz block, 61.8 ps on the
+       grade, 129.5 ps on the low-power revision and 156.3 ps on the register-file
+       derivative. Hold repair put the delay of a scan_clk crossing into the first
+       stage of the FIFO's read pointer synchronizer after the gate that merges the
+       core reset into that stage, and on the 1.2 GHz block the reset's path
+       through the sequencer's fill count had not been shortened, since it met the
+       period.
+     - medium
+     - Each level has a floor, the settling of its previous release (Alkes-DDC
+       clocking, section Resets and crossings). The layout steps aim the paths from
+       each reset synchronizer's ``rst_hold`` at the floor and a guard, so setup
+       repair shortens them and hold repair puts no delay on them below it, and the
+       path check fails under the floor.
+     - ``make [GRADE=...] check-paths``, which fails on the release 1.7 layouts c17,
+       d17g, a17lp and a17rf, and ``check-paths-fault``; the layouts of every level
+       after the mend (run record Release 1.7 layouts: the reset settling floors,
+       sections Layouts and Sign-off)

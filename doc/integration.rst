@@ -662,10 +662,10 @@ in its counts. Releases 1.0 to 1.2 are reported as released and not changed.
      - 0
      - 0
      - lp2own
-   * - c17, d17g, a17lp, a17m3, a17rf (release 1.7)
+   * - e17, e17g, e17lp, e17m3, e17rf (release 1.7)
      - 0
      - 0
-     - c17own, d17gown, a17lpown, a17m3own, a17rfown
+     - e17own, e17gown, e17lpown, e17m3own, e17rfown
 
 The one marker of releases 1.0 and 1.1 is an M4 spacing marker between the register
 file's VDD stripe and the via pad of the net to ``wdata_in[60]`` at the FIFO RAM's
@@ -1216,33 +1216,35 @@ kit's views or the copies for each of them.
      - Setup at SS, hold at FF in func and shift (sign-off)
      - Power on the workload at TT, an estimate
      - Static drop, VDD / VSS
-   * - 1.2 GHz block (c17)
+   * - 1.2 GHz block (e17)
      - ``views/release-1.7/alkes_ddc``
-     - +35.2 ps, +10.9 and +10.9 ps
-     - 69.73 mW
+     - +28.4 ps, +9.4 and +9.4 ps
+     - 69.59 mW
      - 1.55% / 1.69%
-   * - 1.25 GHz grade (d17g)
+   * - 1.25 GHz grade (e17g)
      - ``views/release-1.7/alkes_ddc_1g25``
-     - +25.3 ps, +10.1 and +10.1 ps
-     - 72.61 mW
-     - 1.63% / 1.74%
-   * - low-power revision (a17lp)
+     - +30.7 ps, +9.1 and +8.9 ps
+     - 72.70 mW
+     - 1.61% / 1.74%
+   * - low-power revision (e17lp)
      - ``views/release-1.7/alkes_ddc_1g25_lp``
-     - +28.0 ps, +12.2 and +12.2 ps
-     - 47.40 mW
+     - +10.2 ps, +12.2 and +11.8 ps
+     - 47.57 mW
      - 0.95% / 1.01%
-   * - three-MAC derivative (a17m3)
+   * - three-MAC derivative (e17m3)
      - ``views/release-1.7/alkes_ddc_mac3``
-     - +24.6 ps, +11.3 and +11.3 ps
+     - +32.5 ps, +12.1 and +12.1 ps
      - 48.15 mW
-     - 1.40% / 1.19%
-   * - register-file derivative (a17rf)
+     - 1.19% / 1.19%
+   * - register-file derivative (e17rf)
      - ``views/release-1.7/alkes_ddc_mac3rf``
-     - +29.9 ps, +11.2 and +11.2 ps
-     - 48.02 mW
+     - +22.8 ps, +12.2 and +12.2 ps
+     - 48.18 mW
      - 0.97% / 1.02%
 
 Every level's timing models hold the port budgets of its level at SS, TT and FF
 (4,440 of 4,440 port arcs within, ``make check-model`` in each level's own checks),
 and no level has a router marker at a block shape with the kit's SRAM views or with
-the copies (``make check-kit-views``).
+the copies (``make check-kit-views``). The core reset's assertion settles at SS in
+at least the time of each level's previous release, from 202.7 ps on the grade to
+306.2 ps on the 1.2 GHz block (Alkes-DDC clocking, section Release 1.7).

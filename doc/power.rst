@@ -1757,11 +1757,13 @@ Release 1.7
 -----------
 
 Release 1.7 changes only the table channel's grant and acknowledge logic, a few
-gates at each level, and lays every level out again. The sign-off's power on the
-workload at TT, with the specification's 3 mW for each macro, moves by less than
-0.4 mW at every level. The register-file derivative's figure is now the sign-off's
-own, with the limits as locked, and lies 0.16 mW below the stand-in's reading of
-release 1.6.
+gates at each level, and lays every level out again, with the layout steps aimed at
+each level's reset settling floor. The sign-off's power on the workload at TT, with
+the specification's 3 mW for each macro, is within 0.3 mW of the previous release's
+at every level: 0.21 and 0.13 mW higher on the 1.2 GHz block and the grade, 0.08 and
+0.29 mW lower on the low-power revision and the three-MAC derivative, and equal on
+the register-file derivative. The register-file
+derivative's figure is the sign-off's own, with the limits as locked.
 
 .. list-table:: Power on the workload at TT (mW, an estimate: macro models)
    :header-rows: 1
@@ -1772,21 +1774,21 @@ release 1.6.
      - Goal
    * - 1.2 GHz block
      - 69.38 (flow8)
-     - 69.73 (c17)
+     - 69.59 (e17)
      - none
    * - 1.25 GHz grade
      - 72.57 (metal7)
-     - 72.61 (d17g)
+     - 72.70 (e17g)
      - none
    * - low-power revision
      - 47.65 (lp2)
-     - 47.40 (a17lp)
+     - 47.57 (e17lp)
      - 60.0
    * - three-MAC derivative
      - 48.44 (mac3l4)
-     - 48.15 (a17m3)
+     - 48.15 (e17m3)
      - 55.0
    * - register-file derivative
      - 48.18 (rf2, stand-in)
-     - 48.02 (a17rf)
+     - 48.18 (e17rf)
      - 50.0
