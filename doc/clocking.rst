@@ -202,9 +202,10 @@ figure is unchanged. 246.2 ps is at least 16 time constants, and at most 2 x
 years at one reset a minute, which is judged enough for the same reasons.
 
 Each level keeps a floor under the settling of every reset assertion at SS, the
-settling of its previous release: 246.2 ps for the block at 1.2 GHz, 151.2 ps for
-the 1.25 GHz grade, 203.6 ps for its low-power revision, 173.2 ps for the three-MAC
-derivative and 166.0 ps for the register-file derivative. The layout steps read the
+core reset's settling on its previous release: 246.2 ps for the block at 1.2 GHz,
+151.2 ps for the 1.25 GHz grade, 203.6 ps for its low-power revision and 166.0 ps
+for the register-file derivative. The three-MAC derivative keeps 173.2 ps, which its
+first layout of release 1.7 reached, above the 158.9 ps of release 1.5. The layout steps read the
 functional constraints with one more maximum delay, from each ``rst_hold``, of its
 clock period less the floor and a guard of 20 ps for the change from estimated to
 extracted wires. Setup repair then shortens the reset's paths that would settle in

@@ -434,7 +434,9 @@ Release 1.7
 -----------
 
 The sign-off of each level of release 1.7 draws the mutants on the level's tree with
-the mend of the table channel. Both bars are met at every level.
+the mend of the table channel. Both bars are met at every level. The release
+layouts e17 to e17rf give the counts and survivors below, the same as the first
+release 1.7 layouts c17, d17g, a17lp, a17m3 and a17rf.
 
 .. list-table::
    :header-rows: 1
@@ -443,23 +445,23 @@ the mend of the table channel. Both bars are met at every level.
      - All modules
      - Control
      - Survivors
-   * - 1.2 GHz block (c17)
+   * - 1.2 GHz block (e17)
      - 27 of 30
      - 18 of 20
      - 8, 15, 16, 92 and 104 (control)
-   * - 1.25 GHz grade (d17g)
+   * - 1.25 GHz grade (e17g)
      - 27 of 30
      - 19 of 20
      - 8, 15, 16 and 104 (control)
-   * - low-power revision (a17lp)
+   * - low-power revision (e17lp)
      - 26 of 30
      - 19 of 20
      - 8, 12, 16, 17 and 104 (control)
-   * - three-MAC derivative (a17m3)
+   * - three-MAC derivative (e17m3)
      - 26 of 30
      - 19 of 20
      - 8, 12, 15, 16 and 105 (control)
-   * - register-file derivative (a17rf)
+   * - register-file derivative (e17rf)
      - 26 of 30
      - 19 of 20
      - 8, 13, 16, 17 and 105 (control)
