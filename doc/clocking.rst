@@ -1619,7 +1619,7 @@ constants, so at most 4 x 10\ :sup:`-8` of the assertions leave the first edge
 unresolved, once in about 50 years at one reset a minute. The derivatives keep 15.2
 (register files) and 16.1 (three MACs), with at most 9 x 10\ :sup:`-9`, the
 low-power revision 19.7 and the 1.2 GHz block 20.8, with at most 1 x
-10\ :sup:`-10`. Every level keeps more than its floor, which is what its previous
+10\ :sup:`-10`. Every level keeps more than its floor, so at least what its previous
 release was judged on. At the first stage of the read pointer synchronizer the
 shift-mode hold delay of the crossing from the acq branch of scan_clk still stands
 between the gate that merges the core reset into the stage and its data input (on

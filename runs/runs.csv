@@ -162,3 +162,10 @@ mut17,ddf9585,checks,not run,not run,not run,not run,not run,not run,"make mutan
 release17,75736a6,signoff,+24.6,0,+10.1,not run,0,not run,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 4230 s; SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31); every own check passes; c17, d17g, a17lp, a17m3 and a17rf rebuilt bit for bit"
 ci10,bcca28b,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, with nothing else running on the machine: 26 of 26 steps pass in 456 s (every level placed, checked in both modes, proved equal to its RTL and given the early sign-off, five levels side by side)"
 release17r,75736a6,signoff,+24.6,0,+10.1,not run,0,not run,"signoff run --release on the build of run release17, one output folder a level: SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31)"
+e17,ad4aad5,signoff,+28.4,0,+9.4,1 edge by 1 track (free tracks),0,6960.4,"1.2 GHz block, release layout with the reset settling aim: SIGNOFF PASS with 29 checks (--record), power 69.59 mW; core reset settling at SS 306.2 ps (floor 246.2); own checks pass (e17own)"
+e17g,ad4aad5,signoff,+30.7,0,+8.9,2 edges by up to 2 tracks,0,7216.9,"1.25 GHz grade, release layout with the reset settling aim: SIGNOFF PASS with 30 checks (--record), power 72.70 mW; core reset settling at SS 202.7 ps (floor 151.2); own checks pass (e17gown)"
+e17lp,ad4aad5,signoff,+10.2,0,+11.8,2 edges by 1 track,0,7212.2,"low-power revision, release layout with the reset settling aim: SIGNOFF PASS with 30 checks (--record), power 47.57 mW; core reset settling at SS 289.1 ps (floor 203.6); own checks pass (e17lpown)"
+e17m3,ad4aad5,signoff,+32.5,0,+12.1,1 edge at capacity,0,7838.9,"three-MAC derivative, release layout with the reset settling aim: SIGNOFF PASS with 30 checks (--record), power 48.15 mW; core reset settling at SS 236.0 ps (floor 173.2); own checks pass (e17m3own)"
+e17rf,ad4aad5,signoff,+22.8,0,+12.2,2 edges by 1 track,0,7896.4,"register-file derivative, release layout with the reset settling aim: SIGNOFF PASS with 30 checks (--record), power 48.18 mW; core reset settling at SS 223.8 ps (floor 166.0); own checks pass (e17rfown)"
+check17,32a89f1,checks,not run,not run,not run,not run,not run,not run,"make [GRADE=...] check-paths with the settling floors on the first release 1.7 layouts of run release17: fails on c17 (158.1 ps under 246.2), d17g (61.8 under 151.2), a17lp (129.5 under 203.6) and a17rf (156.3 under 166.0); passes on a17m3 (173.2 at 173.2)"
+release17s,4443708,signoff,+10.2,0,+8.9,not run,0,not run,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 3223 s; SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31); every own check passes; e17, e17g, e17lp, e17m3 and e17rf rebuilt bit for bit"
