@@ -294,3 +294,19 @@ Not run or not checked
 - DRC was judged on the sign-off's default sample of 52 windows of each layout.
 - The counts of ends under the floor on the first release 1.7 layouts come from one
   timing session each at SS with extracted parasitics, as the path check reads them.
+
+Release bars
+------------
+
+Run release17sr is ``signoff run signoff/LEVEL.toml --release`` on the build of run
+release17s, each level with its own output folder, two at a time. Every level ends
+SIGNOFF PASS: alkes_ddc with 30 checks, alkes_ddc_1g25, alkes_ddc_1g25_lp,
+alkes_ddc_mac3 and alkes_ddc_mac3rf with 31 each.
+
+Landing checks
+--------------
+
+Run ci11 is ``.ci/run`` at commit 14ff8f6 in a fresh clone with only PATH and an
+empty HOME, beside the last sign-off of run release17sr: 26 of 26 steps pass in
+583 s, every level placed with the flow's aim, checked in both modes, proved equal
+to its RTL and given the early sign-off.

@@ -169,3 +169,5 @@ e17m3,ad4aad5,signoff,+32.5,0,+12.1,1 edge at capacity,0,7838.9,"three-MAC deriv
 e17rf,ad4aad5,signoff,+22.8,0,+12.2,2 edges by 1 track,0,7896.4,"register-file derivative, release layout with the reset settling aim: SIGNOFF PASS with 30 checks (--record), power 48.18 mW; core reset settling at SS 223.8 ps (floor 166.0); own checks pass (e17rfown)"
 check17,32a89f1,checks,not run,not run,not run,not run,not run,not run,"make [GRADE=...] check-paths with the settling floors on the first release 1.7 layouts of run release17: fails on c17 (158.1 ps under 246.2), d17g (61.8 under 151.2), a17lp (129.5 under 203.6) and a17rf (156.3 under 166.0); passes on a17m3 (173.2 at 173.2)"
 release17s,4443708,signoff,+10.2,0,+8.9,not run,0,not run,"make signoff THREADS=8 in a fresh clone with an empty build folder and HOME, five chains two at a time: rc 0 after 3223 s; SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31); every own check passes; e17, e17g, e17lp, e17m3 and e17rf rebuilt bit for bit"
+release17sr,4443708,signoff,+10.2,0,+8.9,not run,0,not run,"signoff run --release on the build of run release17s, one output folder a level: SIGNOFF PASS for alkes_ddc (30), alkes_ddc_1g25 (31), alkes_ddc_1g25_lp (31), alkes_ddc_mac3 (31) and alkes_ddc_mac3rf (31)"
+ci11,14ff8f6,ci,not run,not run,not run,not run,not run,not run,".ci/run in a fresh clone with only PATH and an empty HOME, beside one sign-off run: 26 of 26 steps pass in 583 s (every level placed with the reset settling aim, checked in both modes, proved equal to its RTL and given the early sign-off)"

@@ -37,8 +37,8 @@ check-reset-tests-fault`). Built from a clean checkout with `make signoff` (run
 level ends **SIGNOFF PASS** (30 checks for the 1.2 GHz block, 31 for each other
 level, the record check passing), every own check passes on the five layouts, and
 the five layouts rebuilt bit for bit those of runs e17, e17g, e17lp, e17m3 and
-e17rf. The release bars (`signoff run --release` on the same build, run
-`release17sr`) have not been run to the end on this build. The commits after 4443708 change
+e17rf. Under the release bars (`signoff run --release` on the same build, run
+`release17sr`) every level also ends SIGNOFF PASS. The commits after 4443708 change
 only documents and run records. The run records are `runs/release17.rst` and
 `runs/release17s.rst`.
 
@@ -54,7 +54,7 @@ die area as in the rows below.
 
 | Target | Limit | 1.2 GHz block (e17) | 1.25 GHz grade (e17g) | low power (e17lp) | three MACs (e17m3) | register files (e17rf) |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; PASS, 30 checks in release17s | PASS, 30 checks; PASS, 31 checks in release17s | PASS, 30 checks; PASS, 31 checks in release17s | PASS, 30 checks; PASS, 31 checks in release17s | PASS, 30 checks; PASS, 31 checks in release17s |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; PASS, 30 checks in release17s; also under the release bars (release17sr) | PASS, 30 checks; PASS, 31 checks in release17s; also under the release bars | PASS, 30 checks; PASS, 31 checks in release17s; also under the release bars | PASS, 30 checks; PASS, 31 checks in release17s; also under the release bars | PASS, 30 checks; PASS, 31 checks in release17s; also under the release bars |
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | ≥ 0 | +28.4 ps (TT +120.3, FF +158.1) | +30.7 ps (TT +110.4, FF +146.0) | +10.2 ps (TT +94.2, FF +134.6) | +32.5 ps (TT +116.7, FF +152.6) | +22.8 ps (TT +110.6, FF +148.3) |
 | Hold, func, SS / TT / FF | ≥ 0 | +30.2 / +18.3 / +9.4 ps | +26.6 / +16.6 / +9.1 ps | +26.8 / +18.6 / +12.2 ps | +29.2 / +21.8 / +12.1 ps | +37.2 / +22.6 / +12.2 ps |
 | Hold, shift, SS / TT / FF | ≥ 0 | +30.2 / +18.3 / +9.4 ps | +26.6 / +17.8 / +8.9 ps | +23.0 / +16.9 / +11.8 ps | +25.7 / +20.1 / +12.1 ps | +37.2 / +22.6 / +12.2 ps |
@@ -139,8 +139,8 @@ Closed for release 1.7:
 - The landing checks take every level through global placement with the flow's
   checks in both modes, the floorplan and scan check, equivalence of the placed
   netlist and the sign-off's early check, five levels side by side
-  (`scripts/ci.sh`). Run `ci10` at commit bcca28b, from a fresh clone with an empty
-  HOME and nothing else running, passed 26 of 26 steps in 456 s.
+  (`scripts/ci.sh`). Run `ci11` at commit 14ff8f6, from a fresh clone with an empty
+  HOME, beside one sign-off run, passed 26 of 26 steps in 583 s.
 - Release 1.6's sources beside release 1.5's, both with the mend, are equal at every
   output and every band-table access through the twelve runs (`make
   release-lockstep`, 908,693 edges, 10,295 writes and 235,887 reads), and the
